@@ -125,7 +125,7 @@ num            29 s   -2^28       2^0         none
 den            25 u   2^24        2^0         none
 mn             20 s   -2^9        2^-10       sat20
 PA             14 u   2^13        2^0         none
-PB             21 s   -2^22       2^3         none
+PB             21 s   -2^23       2^3         none
 =============  =====  ==========  ==========  ============================
 
 Multiply-accumulate operation
@@ -187,6 +187,10 @@ step  result  sigma  x       y       c       s           F
 19    x1      -      l31     x3      x1p     16          4
 ====  ======  =====  ======  ======  ======  ==========  ====
 
+Against a floating-point solution of the same weighted equations, the phase differs by at most 11.3 LSB over 2000
+random windows (``python3 model/make_cases.py --check``). Most of it comes from the 9-bit velocity coefficients, and
+the median is 0.4 LSB.
+
 The result is ``I = x1`` and ``Q = x2`` (LSB weight 2^-4 of a tap code) and ``Vn = x3`` (LSB weight 2^-10), with the
 exponent ``e`` passed alongside. The order of independent steps within the schedule is free, because each step
 depends only on its operands.
@@ -232,7 +236,7 @@ bit  set when
 2    the window used the west strip edge rule (edge mode, or a halo row mismatch)
 3    the window used the east strip edge rule (edge mode, or a halo row mismatch)
 4    the halo row received for this result did not match the row needed
-5    a saturation from the lane build onward, or a pivot at or below zero
+5    a saturation in B3, in the motion term or from the lane build onward, or a pivot at or below zero
 6    the result is in the first row of the frame (row above replicated)
 7    the result is in the last row of the frame (row below replicated)
 8    amplitude below the amplitude threshold register ``T`` (``amplitude < T << 3``)
@@ -240,4 +244,5 @@ bit  set when
 ===  ============================================================================
 
 Bits 2 and 3 can be set only for columns 0 and 159. The weight table resets to 255 for entries 0 to 14 and 0 for
-entry 15, and ``L`` and ``T`` reset to 0.
+entry 15. ``L`` resets to 16 and ``T`` to 0. With ``L = 0`` a pixel without horizontal gradient has ``d3 = 0``,
+so it returns a velocity of zero with flag bit 5 set, while its phase and amplitude stay valid.
