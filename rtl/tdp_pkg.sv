@@ -1,0 +1,45 @@
+package tdp_pkg;
+
+  // array size
+  localparam int LANES = 4;
+  localparam int COLUMNS = 160;
+  localparam int COLUMN_WIDTH = 8;
+  localparam int ROW_WIDTH = 9;
+  localparam int ROWS_RESET = 480;
+
+  // pixel link
+  localparam int TAP_WIDTH = 12;
+  localparam int TAPS = 4;
+  localparam int SUBFRAMES = 2;
+  localparam int SUBFRAME_WIDTH = TAPS * TAP_WIDTH;
+  localparam int PIXEL_WIDTH = SUBFRAMES * SUBFRAME_WIDTH;
+
+  // result link
+  localparam int RESULT_FIELD_WIDTH = 16;
+  localparam int RESULT_WIDTH = 4 * RESULT_FIELD_WIDTH;
+
+  // halo link
+  localparam int HALO_WIDTH = 28;
+
+  // ring link
+  localparam int RING_WIDTH = 8;
+  localparam int REGISTER_ADDRESS_WIDTH = 8;
+  localparam int REGISTER_DATA_WIDTH = 16;
+
+  // line store memories
+  localparam int SRAM_WORDS = 256;
+  localparam int SRAM_ADDRESS_WIDTH = 8;
+  localparam int SRAM_DATA_WIDTH = 48;
+
+  // differential samples and solver
+  localparam int DIFFERENCE_WIDTH = TAP_WIDTH + 1;
+  localparam int SOLVER_WIDTH = 20;
+
+  // configuration
+  localparam int WEIGHT_WIDTH = 8;
+  localparam int WEIGHT_LEVELS = 16;
+  localparam int WEIGHT_INDEX_WIDTH = 4;
+  localparam int LAMBDA_WIDTH = 16;
+  localparam int THRESHOLD_WIDTH = 16;
+
+endpackage
