@@ -193,7 +193,26 @@ the median is 0.4 LSB.
 
 The result is ``I = x1`` and ``Q = x2`` (LSB weight 2^-4 of a tap code) and ``Vn = x3`` (LSB weight 2^-10), with the
 exponent ``e`` passed alongside. The order of independent steps within the schedule is free, because each step
-depends only on its operands.
+depends only on its operands. With one issue per cycle, a result usable two cycles after its issue and two cycles to
+normalise a pivot and read its seed, the schedule below gives the solution 34 cycles after the equations are
+registered (cycle 0).
+
+=====  ============================  =====  ============================
+cycle  issue                         cycle  issue
+=====  ============================  =====  ============================
+0      normalise A11                 15     z3p
+2      Newton 1 of r1                16     l32
+4      Newton 2 of r1                17     y2
+6      l21                           18     d3
+7      l31                           19     z3
+8      d2                            20     normalise d3
+9      y1                            22     Newton 1 of r3
+10     u32, normalise d2             24     Newton 2 of r3
+11     z2                            26     x3
+12     Newton 1 of r2                28     x2
+13     d3p                           30     x1p
+14     Newton 2 of r2                32     x1 (result at 34)
+=====  ============================  =====  ============================
 
 Output stage
 ------------

@@ -40,7 +40,7 @@ def bitlength(value):
 # configuration
 
 class Config:
-    def __init__(self, weights=None, rows=480, west_edge=True, east_edge=True, prior=0, threshold=0):
+    def __init__(self, weights=None, rows=480, west_edge=True, east_edge=True, prior=16, threshold=0):
         self.weights = list(weights) if weights is not None else list(DEFAULT_WEIGHTS)
         self.rows = rows
         self.west_edge = west_edge
