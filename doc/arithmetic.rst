@@ -113,7 +113,7 @@ rotated back by 45 degrees so that both subframes measure the same channel::
 
 where ``r`` and ``p`` are the reciprocal mantissa and exponent of ``den`` (below), with ``den`` first narrowed to 20 bits
 when ``p > 18``: ``M = round(den, p - 18)``, and when that gives 2^19 then ``M = 2^18`` and ``p = p + 1``.
-The prior terms handed to the lane are ``PA = L << 6`` and ``PB = round(L * mn, 7)`` for the 8-bit prior weight
+The prior terms handed to the lane are ``PA = L`` and ``PB = round(L * mn, 13)`` for the 16-bit prior weight
 register ``L``.
 
 =============  =====  ==========  ==========  ============================
@@ -124,8 +124,8 @@ dt             15 s   -2^14       2^0         none
 num            29 s   -2^28       2^0         none
 den            25 u   2^24        2^0         none
 mn             20 s   -2^9        2^-10       sat20
-PA             14 u   2^13        2^0         none
-PB             21 s   -2^23       2^3         none
+PA             16 u   2^15        2^0         none
+PB             23 s   -2^25       2^3         none
 =============  =====  ==========  ==========  ============================
 
 Multiply-accumulate operation
@@ -258,10 +258,10 @@ bit  set when
 5    a saturation in B3, in the motion term or from the lane build onward, or a pivot at or below zero
 6    the result is in the first row of the frame (row above replicated)
 7    the result is in the last row of the frame (row below replicated)
-8    amplitude below the amplitude threshold register ``T`` (``amplitude < T << 3``)
+8    amplitude below the 16-bit amplitude threshold register ``T`` (``amplitude < T``)
 9-15 zero
 ===  ============================================================================
 
 Bits 2 and 3 can be set only for columns 0 and 159. The weight table resets to 255 for entries 0 to 14 and 0 for
-entry 15. ``L`` resets to 16 and ``T`` to 0. With ``L = 0`` a pixel without horizontal gradient has ``d3 = 0``,
+entry 15. ``L`` resets to 1024 and ``T`` to 0. With ``L = 0`` a pixel without horizontal gradient has ``d3 = 0``,
 so it returns a velocity of zero with flag bit 5 set, while its phase and amplitude stay valid.

@@ -70,8 +70,8 @@ def write_case(directory, name, frames, config):
         handle.write("%03x\n" % config.rows)
         handle.write("%x\n" % int(config.west_edge))
         handle.write("%x\n" % int(config.east_edge))
-        handle.write("%02x\n" % config.prior)
-        handle.write("%02x\n" % config.threshold)
+        handle.write("%04x\n" % config.prior)
+        handle.write("%04x\n" % config.threshold)
         handle.write("%04x\n" % sum(len(frame) for frame in frames))
     return len(results)
 
@@ -81,10 +81,10 @@ def generate(directory):
     rng = random.Random(7)
 
     smoke = scene(rng, 2, 4, 1, 0.0)
-    write_case(directory, "smoke", smoke, model.Config(rows=4, prior=16))
+    write_case(directory, "smoke", smoke, model.Config(rows=4, prior=1024))
 
     workload = scene(rng, 3, 8, 2, 0.02)
-    write_case(directory, "workload", workload, model.Config(rows=8, prior=32, threshold=40))
+    write_case(directory, "workload", workload, model.Config(rows=8, prior=2048, threshold=320))
 
     weights = [255, 240, 224, 200, 180, 160, 128, 96, 64, 32, 0, 16, 8, 4, 0, 0]
     saturated = scene(rng, 1, 4, 1, 0.3)
@@ -117,8 +117,8 @@ def float_phase(window, config):
             for b in range(3):
                 matrix[a][b] += weight * h[a] * h[b]
     prior = model.motion(products, config)
-    matrix[2][2] += config.prior * 64
-    vector[2] += config.prior * 64 * prior["term"] / 1024.0
+    matrix[2][2] += config.prior
+    vector[2] += config.prior * prior["term"] / 1024.0
     solution = solve3(matrix, vector)
     if solution is None:
         return None
@@ -145,7 +145,7 @@ def solve3(matrix, vector):
 
 def check(count):
     rng = random.Random(11)
-    config = model.Config(prior=16)
+    config = model.Config(prior=1024)
     worst = 0.0
     tried = 0
     for _ in range(count):

@@ -40,7 +40,7 @@ def bitlength(value):
 # configuration
 
 class Config:
-    def __init__(self, weights=None, rows=480, west_edge=True, east_edge=True, prior=16, threshold=0):
+    def __init__(self, weights=None, rows=480, west_edge=True, east_edge=True, prior=1024, threshold=0):
         self.weights = list(weights) if weights is not None else list(DEFAULT_WEIGHTS)
         self.rows = rows
         self.west_edge = west_edge
@@ -165,8 +165,8 @@ def motion(products, config):
 
     return {
         "term": term,
-        "prior_a": config.prior << 6,
-        "prior_b": rnd(config.prior * term, 7),
+        "prior_a": config.prior,
+        "prior_b": rnd(config.prior * term, 13),
         "saturated": flags.saturated,
     }
 
@@ -230,7 +230,7 @@ def output(solution, exponent, config, flag_bits=0):
     flags = flag_bits
     if f.saturated or solution["saturated"]:
         flags |= 1 << 5
-    if amplitude < (config.threshold << 3):
+    if amplitude < config.threshold:
         flags |= 1 << 8
     return phase | (amplitude << 16) | ((velocity & 0xFFFF) << 32) | (flags << 48)
 
