@@ -13,7 +13,7 @@ module tdp_mac (
 );
 
   localparam int N = 20;
-  localparam int W = 42;
+  localparam int W = 45;
   localparam int ROWS = N + 3;
 
   function automatic int rows_after(input int count, input int levels);
@@ -37,6 +37,7 @@ module tdp_mac (
   localparam int LEVELS = level_count(ROWS);
 
   // baugh-wooley correction, 2^20 - 2^39 modulo 2^W
+  // the rounding half is added, not merged, because at shift 21 both have bit 20
   localparam logic [W-1:0] CORRECTION = (W'(1) << 20) - (W'(1) << 39);
 
   // operand select
@@ -64,7 +65,7 @@ module tdp_mac (
         end
       end
     end
-    tree[0][N] = CORRECTION | half_row;
+    tree[0][N] = CORRECTION + half_row;
     tree[0][N+1] = addend_aligned;
     tree[0][N+2] = negate_row;
   end
