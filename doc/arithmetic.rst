@@ -160,13 +160,13 @@ Normal equations and solve
 --------------------------
 
 The lane build adds the prior: ``A33 = sat20(A33 + PA)`` and ``B3 = sat20(B3 + PB)``. The solve is the following list,
-in this order of dependence. Each line is one operation of the form above, or a reciprocal (two operations).
+in this order of dependence. Each line is one operation of the form above, or a reciprocal of ``x`` (two operations).
 ``F`` is the number of fraction bits of the result (LSB weight 2^-F).
 
 ====  ======  =====  ======  ======  ======  ==========  ====
 step  result  sigma  x       y       c       s           F
 ====  ======  =====  ======  ======  ======  ==========  ====
-1     r1, p1                 recip of A11                18
+1     r1, p1         A11                     reciprocal  18
 2     l21     +      A12     r1      0       p1          18
 3     l31     +      A13     r1      0       p1          10
 4     y1      +      B1      r1      0       p1 + 2      4
@@ -175,12 +175,12 @@ step  result  sigma  x       y       c       s           F
 7     z2      -      l21     B1      B2      18          5
 8     d3p     -      l31     A13     A33     19          0
 9     z3p     -      l31     B1      B3      18          -3
-10    r2, p2                 recip of d2                 18
+10    r2, p2         d2                      reciprocal  18
 11    l32     +      u32     r2      0       p2          10
 12    y2      +      z2      r2      0       p2 + 2      4
 13    d3      -      l32     u32     d3p     19          0
 14    z3      -      l32     z2      z3p     18          -3
-15    r3, p3                 recip of d3                 18
+15    r3, p3         d3                      reciprocal  18
 16    x3      +      z3      r3      0       p3 + 5      10
 17    x2      -      l32     x3      y2      16          4
 18    x1p     -      l21     x2      y1      18          4
@@ -195,24 +195,20 @@ The result is ``I = x1`` and ``Q = x2`` (LSB weight 2^-4 of a tap code) and ``Vn
 exponent ``e`` passed alongside. The order of independent steps within the schedule is free, because each step
 depends only on its operands. With one issue per cycle, a result usable two cycles after its issue and two cycles to
 normalise a pivot and read its seed, the schedule below gives the solution 34 cycles after the equations are
-registered (cycle 0).
+registered (cycle 0) as follows::
 
-=====  ============================  =====  ============================
-cycle  issue                         cycle  issue
-=====  ============================  =====  ============================
-0      normalise A11                 15     z3p
-2      Newton 1 of r1                16     l32
-4      Newton 2 of r1                17     y2
-6      l21                           18     d3
-7      l31                           19     z3
-8      d2                            20     normalise d3
-9      y1                            22     Newton 1 of r3
-10     u32, normalise d2             24     Newton 2 of r3
-11     z2                            26     x3
-12     Newton 1 of r2                28     x2
-13     d3p                           30     x1p
-14     Newton 2 of r2                32     x1 (result at 34)
-=====  ============================  =====  ============================
+   0      normalise A11                 15     z3p
+   2      Newton 1 of r1                16     l32
+   4      Newton 2 of r1                17     y2
+   6      l21                           18     d3
+   7      l31                           19     z3
+   8      d2                            20     normalise d3
+   9      y1                            22     Newton 1 of r3
+   10     u32, normalise d2             24     Newton 2 of r3
+   11     z2                            26     x3
+   12     Newton 1 of r2                28     x2
+   13     d3p                           30     x1p
+   14     Newton 2 of r2                32     x1 (result at 34)
 
 Output stage
 ------------
@@ -247,20 +243,20 @@ velocity       16 s   -2^7        2^-8        sat16, sets flag bit 5
 Flags
 -----
 
-===  ============================================================================
-bit  set when
-===  ============================================================================
-0    the result is for column 0
-1    at least one of the four centre weights ``w[s][j]`` is zero
-2    the window used the west strip edge rule (edge mode, or a halo row mismatch)
-3    the window used the east strip edge rule (edge mode, or a halo row mismatch)
-4    the halo row received for this result did not match the row needed
-5    a saturation in B3, in the motion term or from the lane build onward, or a pivot at or below zero
-6    the result is in the first row of the frame (row above replicated)
-7    the result is in the last row of the frame (row below replicated)
-8    amplitude below the 16-bit amplitude threshold register ``T`` (``amplitude < T``)
-9-15 zero
-===  ============================================================================
+=======  ============================================================================
+bit      set when
+=======  ============================================================================
+0        the result is for column 0
+1        at least one of the four centre weights ``w[s][j]`` is zero
+2        the window used the west strip edge rule (edge mode, or a halo row mismatch)
+3        the window used the east strip edge rule (edge mode, or a halo row mismatch)
+4        the halo row received for this result did not match the row needed
+5        a saturation in B3, in the motion term or from the lane build onward, or a pivot at or below zero
+6        the result is in the first row of the frame (row above replicated)
+7        the result is in the last row of the frame (row below replicated)
+8        amplitude below the 16-bit amplitude threshold register ``T`` (``amplitude < T``)
+9 to 15  always zero
+=======  ============================================================================
 
 Bits 2 and 3 can be set only for columns 0 and 159. The weight table resets to 255 for entries 0 to 14 and 0 for
 entry 15. ``L`` resets to 1024 and ``T`` to 0. With ``L = 0`` a pixel without horizontal gradient has ``d3 = 0``,
