@@ -2,10 +2,10 @@ module tdp_halo (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        edge_west,
-  input  logic        edge_east,
-  input  logic [8:0]  rows_per_frame,
-  input  logic        frame_parity,
+  input  logic        halo_enable,
+  input  logic [1:0]  edge_west,
+  input  logic [1:0]  edge_east,
+  input  logic        row_bank,
 
   input  logic        halo_west_in_valid,
   input  logic [27:0] halo_west_in_data,
@@ -28,13 +28,16 @@ module tdp_halo (
   output logic        west_busy,
   output logic        east_busy,
 
-  output logic        west_record_valid,
-  input  logic        west_pop,
-  output logic [2:0][95:0] west_rows,
+  input  logic        west_take,
+  input  logic        east_take,
+  input  logic [8:0]  take_row,
+  input  logic        take_parity,
+  input  logic        take_flush,
+  output logic        west_available,
+  output logic        east_available,
+  output logic [2:0][3:0][12:0] west_rows,
   output logic [2:0]  west_good,
-  output logic        east_record_valid,
-  input  logic        east_pop,
-  output logic [2:0][95:0] east_rows,
+  output logic [2:0][3:0][12:0] east_rows,
   output logic [2:0]  east_good
 );
 
@@ -50,9 +53,9 @@ module tdp_halo (
   logic [1:0][27:0] out_data;
   logic [1:0] out_ready;
   logic [1:0] send;
-  logic [1:0] pop;
-  logic [1:0] record_valid;
-  logic [1:0][2:0][95:0] rows;
+  logic [1:0] take;
+  logic [1:0] available;
+  logic [1:0][2:0][3:0][12:0] rows;
   logic [1:0][2:0] good;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -64,12 +67,12 @@ module tdp_halo (
   end
 
   // side 0 is west, side 1 is east
-  assign edge_mode = {edge_east, edge_west};
+  assign edge_mode = {edge_east[row_bank], edge_west[row_bank]};
   assign in_valid = {halo_east_in_valid, halo_west_in_valid};
   assign in_data = {halo_east_in_data, halo_west_in_data};
   assign out_ready = {halo_east_out_ready, halo_west_out_ready};
   assign send = {east_send, west_send};
-  assign pop = {east_pop, west_pop};
+  assign take = {east_take, west_take};
   assign halo_west_in_ready = in_ready[0];
   assign halo_east_in_ready = in_ready[1];
   assign halo_west_out_valid = out_valid[0];
@@ -78,8 +81,8 @@ module tdp_halo (
   assign halo_east_out_data = out_data[1];
   assign west_busy = out_valid[0];
   assign east_busy = out_valid[1];
-  assign west_record_valid = record_valid[0];
-  assign east_record_valid = record_valid[1];
+  assign west_available = available[0];
+  assign east_available = available[1];
   assign west_rows = rows[0];
   assign east_rows = rows[1];
   assign west_good = good[0];
@@ -87,102 +90,103 @@ module tdp_halo (
 
   for (genvar side = 0; side < 2; side++) begin : gen_side
     logic        accept;
-    logic [3:0]  word_type;
-    logic [23:0] payload;
-    logic [8:0]  expect_row;
-    logic        expect_parity;
+    logic        word_valid;
+    logic [27:0] word;
+    logic        word_take;
+    logic        word_valid_next;
     logic        collecting;
     logic [1:0]  word_index;
-    logic [3:0][23:0] assembly;
-    logic        push;
-    logic        push_good;
-    logic        header_match;
-    logic        record_valid_next;
+    logic        data_word;
+    logic [23:0] half;
+    logic [3:0][12:0] record;
+    logic        record_full;
+    logic [8:0]  record_row;
+    logic        record_parity;
+    logic        dummy;
+    logic        match;
     logic [95:0] hold;
     logic [2:0]  send_index;
     logic        out_transfer;
-    logic        push_good_record;
 
+    // receive one word every other cycle at most
     assign accept = in_valid[side] && in_ready[side];
-    assign word_type = in_data[side][27:24];
-    assign payload = in_data[side][23:0];
-    assign header_match = (payload[8:0] == expect_row) && (payload[9] == expect_parity);
+    assign word_take = word_valid && (edge_mode[side] || !record_full);
+    assign word_valid_next = accept || (word_valid && !word_take);
+    assign data_word = collecting && (word[27:24] == {DATA, word_index});
 
-    // receive: one record per expected row, good or not
-    always_comb begin
-      push = 1'b0;
-      push_good = 1'b0;
-      if (accept && !edge_mode[side]) begin
-        if (word_type == HEADER) begin
-          push = !header_match;
-        end else if (collecting && (word_type == {DATA, word_index}) && (word_index == 2'd3)) begin
-          push = 1'b1;
-          push_good = 1'b1;
-        end
-      end
-      record_valid_next = (record_valid[side] && !pop[side]) || push;
+    always_ff @(posedge clk) begin
+      in_ready[side] <= running && halo_enable && !word_valid_next;
     end
 
     always_ff @(posedge clk) begin
-      in_ready[side] <= running && (edge_mode[side] || !record_valid_next);
+      if (accept) begin
+        word <= in_data[side];
+      end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        expect_row <= '0;
-        expect_parity <= 1'b0;
+        word_valid <= 1'b0;
         collecting <= 1'b0;
         word_index <= '0;
-        record_valid[side] <= 1'b0;
-        good[side] <= '0;
-      end else if (edge_mode[side]) begin
-        expect_row <= '0;
-        expect_parity <= frame_parity;
-        collecting <= 1'b0;
-        record_valid[side] <= 1'b0;
+        record_full <= 1'b0;
       end else begin
-        record_valid[side] <= record_valid_next;
-        if (push) begin
-          if (expect_row == rows_per_frame - 9'd1) begin
-            expect_row <= '0;
-            expect_parity <= !expect_parity;
-          end else begin
-            expect_row <= expect_row + 9'd1;
-          end
-        end
-        if (accept) begin
-          if (word_type == HEADER) begin
-            collecting <= header_match;
+        word_valid <= word_valid_next;
+        if (word_take) begin
+          if (edge_mode[side]) begin
+            collecting <= 1'b0;
+          end else if (word[27:24] == HEADER) begin
+            collecting <= 1'b1;
             word_index <= '0;
-          end else if (collecting && (word_type == {DATA, word_index})) begin
-            collecting <= (word_index != 2'd3);
+          end else if (data_word) begin
             word_index <= word_index + 2'd1;
+            if (word_index == 2'd3) begin
+              collecting <= 1'b0;
+              record_full <= 1'b1;
+            end
           end else begin
             collecting <= 1'b0;
           end
         end
-        if (pop[side]) begin
-          good[side] <= {good[side][1:0], push_good_record};
+        if (take[side]) begin
+          record_full <= 1'b0;
         end
+      end
+    end
+
+    // subtract tap pairs as the data words arrive
+    always_ff @(posedge clk) begin
+      if (word_take && !edge_mode[side] && (word[27:24] == HEADER)) begin
+        record_row <= word[8:0];
+        record_parity <= word[9];
+      end
+      if (word_take && data_word && !word_index[0]) begin
+        half <= word[23:0];
+      end
+      if (word_take && data_word && word_index[0]) begin
+        record[2*word_index[1]] <= {half[11], half[11:0]} - {word[11], word[11:0]};
+        record[2*word_index[1] + 1] <= {half[23], half[23:12]} - {word[23], word[23:12]};
+      end
+    end
+
+    // three rows, newest first
+    assign dummy = take_flush || edge_mode[side];
+    assign available[side] = dummy || record_full;
+    assign match = (record_row == take_row) && (record_parity == take_parity);
+
+    always_ff @(posedge clk) begin
+      if (take[side]) begin
+        rows[side][2] <= rows[side][1];
+        rows[side][1] <= rows[side][0];
+        rows[side][0] <= record;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        push_good_record <= 1'b0;
-      end else if (push) begin
-        push_good_record <= push_good;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (accept && collecting && (word_type == {DATA, word_index})) begin
-        assembly[word_index] <= payload;
-      end
-      if (pop[side]) begin
-        rows[side][2] <= rows[side][1];
-        rows[side][1] <= rows[side][0];
-        rows[side][0] <= assembly;
+        good[side] <= '1;
+      end else if (take[side]) begin
+        good[side] <= {good[side][1:0], dummy || match};
       end
     end
 
@@ -190,7 +194,7 @@ module tdp_halo (
     assign out_transfer = out_valid[side] && out_ready[side];
 
     always_ff @(posedge clk) begin
-      if (send[side] && !edge_mode[side]) begin
+      if (send[side]) begin
         hold <= send_data;
       end
     end
@@ -206,9 +210,9 @@ module tdp_halo (
     end
 
     always_ff @(posedge clk) begin
-      if (!running || edge_mode[side]) begin
+      if (!running) begin
         out_valid[side] <= 1'b0;
-      end else if (send[side]) begin
+      end else if (send[side] && !edge_mode[side]) begin
         out_valid[side] <= 1'b1;
       end else if (out_transfer && (send_index == 3'd4)) begin
         out_valid[side] <= 1'b0;

@@ -6,11 +6,9 @@ module tdp_line_store (
   input  logic [7:0]  request_column,
   input  logic        request_parity,
   input  logic        request_write,
-  input  logic        request_reread,
   input  logic [95:0] request_data,
 
   output logic        column_valid,
-  input  logic        column_taken,
   output logic [95:0] column_top,
   output logic [95:0] column_middle,
   output logic [95:0] column_bottom
@@ -20,17 +18,13 @@ module tdp_line_store (
   logic [95:0] write_data;
   logic        parity;
   logic        write;
-  logic        reread;
   logic        read_cycle;
-  logic        write_cycle;
-  logic [1:0][1:0] enable;
-  logic [1:0][1:0] write_enable;
+  logic        capture_cycle;
+  logic [1:0]  enable;
+  logic        write_enable;
   logic        read_enable;
   logic [1:0][1:0][47:0] read_data;
   logic [1:0][95:0] captured;
-  logic [1:0][95:0] kept;
-  logic [95:0] same_row;
-  logic [95:0] other_row;
 
   // request registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,12 +32,10 @@ module tdp_line_store (
       address <= '0;
       parity <= 1'b0;
       write <= 1'b0;
-      reread <= 1'b0;
     end else if (request_valid) begin
       address <= request_column;
       parity <= request_parity;
       write <= request_write;
-      reread <= request_reread;
     end
   end
 
@@ -57,25 +49,19 @@ module tdp_line_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_cycle <= 1'b0;
-      write_cycle <= 1'b0;
+      capture_cycle <= 1'b0;
       column_valid <= 1'b0;
       enable <= '0;
-      write_enable <= '0;
+      write_enable <= 1'b0;
       read_enable <= 1'b0;
     end else begin
       read_cycle <= request_valid;
-      write_cycle <= read_cycle;
+      capture_cycle <= read_cycle;
+      column_valid <= capture_cycle;
       read_enable <= request_valid;
+      write_enable <= read_cycle && write;
       for (int p = 0; p < 2; p++) begin
-        for (int s = 0; s < 2; s++) begin
-          enable[p][s] <= request_valid || (read_cycle && write && (parity == p[0]));
-          write_enable[p][s] <= read_cycle && write && (parity == p[0]);
-        end
-      end
-      if (write_cycle) begin
-        column_valid <= 1'b1;
-      end else if (column_taken) begin
-        column_valid <= 1'b0;
+        enable[p] <= request_valid || (read_cycle && write && (parity == p[0]));
       end
     end
   end
@@ -85,8 +71,8 @@ module tdp_line_store (
     for (genvar s = 0; s < 2; s++) begin : gen_subframe
       tdp_sram_256x48 sram (
         .clk        (clk),
-        .enable     (enable[p][s]),
-        .write      (write_enable[p][s]),
+        .enable     (enable[p]),
+        .write      (write_enable),
         .read       (read_enable),
         .address    (address),
         .write_data (write_data[48*s +: 48]),
@@ -96,26 +82,16 @@ module tdp_line_store (
   end
 
   // The capture registers load every cycle with nothing in front of them, because the macro's
-  // clock-to-output leaves no room for an enable. The macro holds its output until the next read,
-  // and the next read is only requested after the column has been taken.
+  // clock-to-output leaves no room for an enable. The macro holds its output until its next
+  // read, and the write cycle keeps read low to avoid the write-through.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       captured[p] <= {read_data[p][1], read_data[p][0]};
     end
   end
 
-  assign same_row = parity ? captured[1] : captured[0];
-  assign other_row = parity ? captured[0] : captured[1];
-
-  // columns 0 and 1 of row r-2
-  always_ff @(posedge clk) begin
-    if (column_valid && column_taken && !reread && (address[7:1] == 7'd0)) begin
-      kept[address[0]] <= same_row;
-    end
-  end
-
-  assign column_top = reread ? kept[address[0]] : same_row;
-  assign column_middle = other_row;
-  assign column_bottom = reread ? same_row : write_data;
+  assign column_top = parity ? captured[1] : captured[0];
+  assign column_middle = parity ? captured[0] : captured[1];
+  assign column_bottom = write_data;
 
 endmodule

@@ -11,21 +11,19 @@ module tdp_pixel_in (
   output logic        frame_start,
   output logic        frame_parity,
 
-  output logic        pixel_valid,
-  input  logic        pixel_ready,
-  output logic [95:0] pixel_data,
-  output logic [7:0]  pixel_column,
-  output logic        pixel_parity,
-  output logic        pixel_write,
-  output logic        pixel_output,
-  output logic        pixel_first,
-  output logic        pixel_last,
-  input  logic        column0_done,
-
-  output logic        west_send,
-  output logic        east_send,
-  output logic [8:0]  send_row,
-  output logic        send_parity,
+  output logic        step_valid,
+  input  logic        step_ready,
+  output logic [95:0] step_data,
+  output logic [7:0]  step_column,
+  output logic        step_write,
+  output logic        step_output,
+  output logic        step_first,
+  output logic        step_last,
+  output logic        step_parity,
+  output logic        step_bank,
+  output logic [8:0]  step_row,
+  output logic        step_frame,
+  input  logic        row_done,
   input  logic        west_busy,
   input  logic        east_busy
 );
@@ -36,81 +34,87 @@ module tdp_pixel_in (
   logic       accept;
   logic       generate_flush;
   logic       advance;
+  logic       row_end;
+  logic       frame_end;
   logic [7:0] column;
   logic [8:0] row;
   logic       line_parity;
-  logic       previous_pending;
-  logic       previous_single;
-  logic       column0_wait;
+  logic       pending;
+  logic       row_wait;
   logic       flush_pending;
   logic       flushing;
+  logic       flush_due;
   logic [1:0] spacing;
-  logic       row_end;
-  logic       frame_end;
-  logic       row_output;
 
   logic [7:0] column_next;
   logic [8:0] row_next;
-  logic       previous_pending_next;
-  logic       column0_wait_next;
+  logic       pending_next;
+  logic       row_wait_next;
   logic       flushing_next;
-  logic       full_next;
+  logic       step_valid_next;
   logic [1:0] spacing_next;
   logic       ready_next;
 
   assign accept = pixel_in_valid && pixel_in_ready;
-  assign generate_flush = flushing && !pixel_valid;
+  assign generate_flush = flushing && !step_valid && (spacing == 2'd0);
   assign advance = accept || generate_flush;
   assign row_end = (column == LAST_COLUMN);
-  assign frame_end = row_end && (row == rows_per_frame - 9'd1) && !flushing;
-  assign row_output = (row != 9'd0) || previous_pending;
+  assign frame_end = row_end && (row == rows_per_frame - 9'd1);
+  assign flush_due = flush_pending && pending && (row == 9'd0) && (column == 8'd0);
 
-  // next state for the registered ready
+  // position of the next pixel
   always_comb begin
     column_next = column;
+    row_next = row;
+    pending_next = pending;
     if (advance) begin
       column_next = row_end ? 8'd0 : column + 8'd1;
     end
-    row_next = row;
-    previous_pending_next = previous_pending;
     if (advance && row_end) begin
       if (row == 9'd0) begin
-        previous_pending_next = 1'b0;
+        pending_next = 1'b0;
       end
-      if (frame_end) begin
+      if (generate_flush) begin
         row_next = '0;
-        previous_pending_next = 1'b1;
-      end else if (!flushing) begin
+      end else if (frame_end) begin
+        row_next = '0;
+        pending_next = 1'b1;
+      end else begin
         row_next = row + 9'd1;
       end
     end
-    column0_wait_next = column0_wait && !column0_done;
-    if (advance && row_end && row_output) begin
-      column0_wait_next = 1'b1;
+  end
+
+  // link control
+  always_comb begin
+    row_wait_next = row_wait && !row_done;
+    if (advance && row_end) begin
+      row_wait_next = 1'b1;
     end
     flushing_next = flushing;
     if (generate_flush && row_end) begin
       flushing_next = 1'b0;
-    end else if (flush_pending && previous_pending && !flushing && !pixel_valid && !pixel_in_ready && (column == 8'd0) && (row == 9'd0) && !column0_wait) begin
+    end else if (flush_due && !pixel_in_ready && !row_wait) begin
       flushing_next = 1'b1;
     end
-    full_next = (pixel_valid && !pixel_ready) || advance;
-    spacing_next = accept ? 2'd3 : ((spacing != 2'd0) ? spacing - 2'd1 : 2'd0);
-    ready_next = running && !flushing_next && !full_next && (spacing_next == 2'd0);
-    if ((column_next == 8'd0) && (column0_wait_next || west_busy || west_send)) begin
+    step_valid_next = (step_valid && !step_ready) || advance;
+    spacing_next = advance ? 2'd3 : ((spacing != 2'd0) ? spacing - 2'd1 : 2'd0);
+
+    ready_next = running && !flushing_next && !step_valid_next && (spacing_next == 2'd0);
+    if ((column_next == 8'd0) && (row_wait_next || west_busy)) begin
       ready_next = 1'b0;
     end
-    // hold the link while a flush is due at the frame start
-    if (flush_pending && previous_pending_next && (row_next == 9'd0) && (column_next == 8'd0)) begin
+    if ((column_next == LAST_COLUMN) && east_busy) begin
       ready_next = 1'b0;
     end
-    if ((column_next == LAST_COLUMN) && (east_busy || east_send)) begin
+    // keep the link closed while a flush waits at the frame boundary
+    if (flush_pending && pending_next && (row_next == 9'd0) && (column_next == 8'd0)) begin
       ready_next = 1'b0;
     end
   end
 
-  // Port flops have no asynchronous reset, so they move only on clock edges. They fall on the first
-  // edge with rst_n low, because running is cleared asynchronously.
+  // The port flop has no asynchronous reset so that it moves only on clock edges. It falls on the
+  // first edge with rst_n low because running is cleared asynchronously.
   always_ff @(posedge clk) begin
     pixel_in_ready <= ready_next;
   end
@@ -120,80 +124,81 @@ module tdp_pixel_in (
     if (!rst_n) begin
       running <= 1'b0;
       frame_start <= 1'b0;
-      frame_parity <= 1'b0;
+      frame_parity <= 1'b1;
       column <= '0;
       row <= '0;
       line_parity <= 1'b0;
-      previous_pending <= 1'b0;
-      previous_single <= 1'b0;
-      column0_wait <= 1'b0;
+      pending <= 1'b0;
+      row_wait <= 1'b0;
       flush_pending <= 1'b0;
       flushing <= 1'b0;
       spacing <= '0;
     end else begin
       running <= 1'b1;
-      frame_start <= !running || (accept && frame_end);
+      frame_start <= accept && (row == 9'd0) && (column == 8'd0);
       column <= column_next;
-      column0_wait <= column0_wait_next;
+      row <= row_next;
+      pending <= pending_next;
+      row_wait <= row_wait_next;
       flushing <= flushing_next;
       spacing <= spacing_next;
 
-      if (flush_request) begin
-        flush_pending <= 1'b1;
-      end else if (flushing || (!previous_pending && (column == 8'd0) && (row == 9'd0))) begin
-        flush_pending <= 1'b0;
+      if (accept && (row == 9'd0) && (column == 8'd0)) begin
+        frame_parity <= !frame_parity;
       end
-
-      row <= row_next;
-      previous_pending <= previous_pending_next;
-      if (advance && row_end && !flushing) begin
+      if (accept && row_end) begin
         line_parity <= !line_parity;
       end
-      if (accept && frame_end) begin
-        frame_parity <= !frame_parity;
-        previous_single <= (rows_per_frame == 9'd1);
+
+      if (flush_request) begin
+        flush_pending <= 1'b1;
+      end else if (flushing || (!pending && (row == 9'd0) && (column == 8'd0))) begin
+        flush_pending <= 1'b0;
       end
     end
   end
 
-  // pixel register toward the window
+  // step toward the window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_valid <= 1'b0;
-      pixel_column <= '0;
-      pixel_parity <= 1'b0;
-      pixel_write <= 1'b0;
-      pixel_output <= 1'b0;
-      pixel_first <= 1'b0;
-      pixel_last <= 1'b0;
-      west_send <= 1'b0;
-      east_send <= 1'b0;
-      send_row <= '0;
-      send_parity <= 1'b0;
+      step_valid <= 1'b0;
+      step_column <= '0;
+      step_write <= 1'b0;
+      step_output <= 1'b0;
+      step_first <= 1'b0;
+      step_last <= 1'b0;
+      step_parity <= 1'b0;
+      step_bank <= 1'b0;
+      step_row <= '0;
+      step_frame <= 1'b0;
     end else begin
+      step_valid <= step_valid_next;
       if (advance) begin
-        pixel_valid <= 1'b1;
-      end else if (pixel_ready) begin
-        pixel_valid <= 1'b0;
+        step_column <= column;
+        step_write <= accept;
+        step_output <= (row != 9'd0) || pending;
+        step_first <= (row == 9'd1) && accept;
+        step_last <= (row == 9'd0);
+        step_parity <= line_parity;
+        step_row <= row;
       end
-      if (advance) begin
-        pixel_column <= column;
-        pixel_parity <= line_parity;
-        pixel_write <= accept;
-        pixel_output <= row_output;
-        pixel_first <= (row == 9'd1) || ((row == 9'd0) && previous_single);
-        pixel_last <= (row == 9'd0);
-        send_row <= row;
-        send_parity <= frame_parity;
+      // frame parity of the centre row and of the incoming row
+      if (accept && (row == 9'd0) && (column == 8'd0)) begin
+        step_bank <= frame_parity;
+        step_frame <= !frame_parity;
+      end else if (accept && (row == 9'd0)) begin
+        step_bank <= !frame_parity;
+        step_frame <= frame_parity;
+      end else if (advance) begin
+        step_bank <= frame_parity;
+        step_frame <= frame_parity;
       end
-      west_send <= accept && (column == 8'd0);
-      east_send <= accept && row_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      pixel_data <= pixel_in_data;
+      step_data <= pixel_in_data;
     end
   end
 

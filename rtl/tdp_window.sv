@@ -1,0 +1,342 @@
+module tdp_window (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [1:0]  edge_west,
+  input  logic [1:0]  edge_east,
+  input  logic        halo_enable,
+
+  input  logic        step_valid,
+  output logic        step_ready,
+  input  logic [95:0] step_data,
+  input  logic [7:0]  step_column,
+  input  logic        step_write,
+  input  logic        step_output,
+  input  logic        step_first,
+  input  logic        step_last,
+  input  logic        step_parity,
+  input  logic        step_bank,
+  input  logic [8:0]  step_row,
+  input  logic        step_frame,
+  output logic        row_done,
+  output logic        west_busy,
+  output logic        east_busy,
+
+  input  logic        halo_west_in_valid,
+  input  logic [27:0] halo_west_in_data,
+  output logic        halo_west_in_ready,
+  output logic        halo_west_out_valid,
+  output logic [27:0] halo_west_out_data,
+  input  logic        halo_west_out_ready,
+  input  logic        halo_east_in_valid,
+  input  logic [27:0] halo_east_in_data,
+  output logic        halo_east_in_ready,
+  output logic        halo_east_out_valid,
+  output logic [27:0] halo_east_out_data,
+  input  logic        halo_east_out_ready,
+
+  output logic        window_valid,
+  input  logic        window_ready,
+  output logic signed [3:0][14:0] window_west,
+  output logic signed [3:0][14:0] window_east,
+  output logic [95:0] window_centre,
+  output logic [7:0]  window_flags,
+  output logic        window_bank
+);
+
+  localparam logic [7:0] LAST_COLUMN = 8'd159;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    EAST_TAKE,
+    EAST_LOAD,
+    EAST_EMIT,
+    WEST_TAKE,
+    WEST_LOAD,
+    WEST_EMIT
+  } state_t;
+
+  state_t      state;
+  logic        take;
+  logic [2:0]  in_flight;
+  logic [7:0]  column;
+  logic        write;
+  logic        output_row;
+  logic        first;
+  logic        last;
+  logic        bank;
+  logic [8:0]  row;
+  logic        frame;
+  logic        west_send;
+  logic        east_send;
+
+  logic        column_valid;
+  logic [95:0] column_top;
+  logic [95:0] column_middle;
+  logic [95:0] column_bottom;
+
+  logic        west_take;
+  logic        east_take;
+  logic        west_available;
+  logic        east_available;
+  logic [2:0][3:0][12:0] west_rows;
+  logic [2:0][3:0][12:0] east_rows;
+  logic [2:0]  west_good;
+  logic [2:0]  east_good;
+
+  logic        d_valid;
+  logic [2:0][3:0][12:0] difference;
+  logic [2:0][3:0][12:0] column_difference;
+  logic signed [3:0][14:0] column_sum;
+  logic        window_free;
+  logic        d_move;
+  logic        west_halo;
+  logic        east_halo;
+  logic        west_mismatch;
+  logic        east_mismatch;
+  logic        west_use;
+  logic        east_use;
+
+  logic signed [3:0][14:0] previous_west;
+  logic signed [3:0][14:0] kept_sum0;
+  logic signed [3:0][14:0] kept_sum1;
+  logic [95:0] previous_centre;
+  logic [95:0] kept_centre0;
+
+  assign take = step_valid && step_ready;
+  assign window_free = !window_valid || window_ready;
+  assign d_move = d_valid && window_free;
+  assign step_ready = (state == IDLE) && (in_flight == 3'd0)
+                      && (!d_valid || (d_move && (column != LAST_COLUMN)));
+
+  // step held for the rest of its column
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      column <= '0;
+      write <= 1'b0;
+      output_row <= 1'b0;
+      first <= 1'b0;
+      last <= 1'b0;
+      bank <= 1'b0;
+      row <= '0;
+      frame <= 1'b0;
+      west_send <= 1'b0;
+      east_send <= 1'b0;
+    end else begin
+      in_flight <= {in_flight[1:0], take};
+      west_send <= take && step_write && (step_column == 8'd0);
+      east_send <= take && step_write && (step_column == LAST_COLUMN);
+      if (take) begin
+        column <= step_column;
+        write <= step_write;
+        output_row <= step_output;
+        first <= step_first;
+        last <= step_last;
+        bank <= step_bank;
+        row <= step_row;
+        frame <= step_frame;
+      end
+    end
+  end
+
+  tdp_line_store line_store (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .request_valid  (take),
+    .request_column (step_column),
+    .request_parity (step_parity),
+    .request_write  (step_write),
+    .request_data   (step_data),
+    .column_valid   (column_valid),
+    .column_top     (column_top),
+    .column_middle  (column_middle),
+    .column_bottom  (column_bottom)
+  );
+
+  tdp_halo halo (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .halo_enable         (halo_enable),
+    .edge_west           (edge_west),
+    .edge_east           (edge_east),
+    .row_bank            (frame),
+    .halo_west_in_valid  (halo_west_in_valid),
+    .halo_west_in_data   (halo_west_in_data),
+    .halo_west_in_ready  (halo_west_in_ready),
+    .halo_west_out_valid (halo_west_out_valid),
+    .halo_west_out_data  (halo_west_out_data),
+    .halo_west_out_ready (halo_west_out_ready),
+    .halo_east_in_valid  (halo_east_in_valid),
+    .halo_east_in_data   (halo_east_in_data),
+    .halo_east_in_ready  (halo_east_in_ready),
+    .halo_east_out_valid (halo_east_out_valid),
+    .halo_east_out_data  (halo_east_out_data),
+    .halo_east_out_ready (halo_east_out_ready),
+    .west_send           (west_send),
+    .east_send           (east_send),
+    .send_data           (column_bottom),
+    .send_row            (row),
+    .send_parity         (frame),
+    .west_busy           (west_busy),
+    .east_busy           (east_busy),
+    .west_take           (west_take),
+    .east_take           (east_take),
+    .take_row            (row),
+    .take_parity         (frame),
+    .take_flush          (!write),
+    .west_available      (west_available),
+    .east_available      (east_available),
+    .west_rows           (west_rows),
+    .west_good           (west_good),
+    .east_rows           (east_rows),
+    .east_good           (east_good)
+  );
+
+  // tap differences of the three rows
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int j = 0; j < 2; j++) begin
+        column_difference[0][2*s + j] = {1'b0, column_top[48*s + 12*j +: 12]} - {1'b0, column_top[48*s + 12*(j + 2) +: 12]};
+        column_difference[1][2*s + j] = {1'b0, column_middle[48*s + 12*j +: 12]} - {1'b0, column_middle[48*s + 12*(j + 2) +: 12]};
+        column_difference[2][2*s + j] = {1'b0, column_bottom[48*s + 12*j +: 12]} - {1'b0, column_bottom[48*s + 12*(j + 2) +: 12]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_valid) begin
+      difference <= column_difference;
+    end else if (state == EAST_LOAD) begin
+      difference <= {east_rows[0], east_rows[1], east_rows[2]};
+    end else if (state == WEST_LOAD) begin
+      difference <= {west_rows[0], west_rows[1], west_rows[2]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+    end else if (column_valid) begin
+      d_valid <= 1'b1;
+    end else if (d_move) begin
+      d_valid <= 1'b0;
+    end
+  end
+
+  // column sum with the frame edge rows replicated
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [12:0] top;
+      logic [12:0] bottom;
+      top = first ? difference[1][k] : difference[0][k];
+      bottom = last ? difference[1][k] : difference[2][k];
+      column_sum[k] = {{2{top[12]}}, top} + {difference[1][k][12], difference[1][k], 1'b0} + {{2{bottom[12]}}, bottom};
+    end
+  end
+
+  // strip edge rule and halo row check
+  assign west_halo = !edge_west[bank];
+  assign east_halo = !edge_east[bank];
+  assign west_mismatch = west_halo && (!west_good[1] || (!first && !west_good[2]) || (!last && !west_good[0]));
+  assign east_mismatch = east_halo && (!east_good[1] || (!first && !east_good[2]) || (!last && !east_good[0]));
+  assign west_use = west_halo && !west_mismatch;
+  assign east_use = east_halo && !east_mismatch;
+
+  // end of row: column 159, then column 0
+  assign east_take = (state == EAST_TAKE) && east_available;
+  assign west_take = (state == WEST_TAKE) && west_available;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      row_done <= 1'b0;
+    end else begin
+      row_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (d_move && (column == LAST_COLUMN)) begin
+            state <= EAST_TAKE;
+          end
+        end
+        EAST_TAKE: begin
+          if (east_available) begin
+            state <= EAST_LOAD;
+          end
+        end
+        EAST_LOAD: begin
+          state <= EAST_EMIT;
+        end
+        EAST_EMIT: begin
+          if (window_free) begin
+            state <= WEST_TAKE;
+          end
+        end
+        WEST_TAKE: begin
+          if (west_available) begin
+            state <= WEST_LOAD;
+          end
+        end
+        WEST_LOAD: begin
+          state <= WEST_EMIT;
+        end
+        WEST_EMIT: begin
+          if (window_free) begin
+            state <= IDLE;
+            row_done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // window record
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+    end else if (d_move) begin
+      window_valid <= output_row && (column >= 8'd2);
+    end else if ((state == EAST_EMIT) || (state == WEST_EMIT)) begin
+      if (window_free) begin
+        window_valid <= output_row;
+      end
+    end else if (window_ready) begin
+      window_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_move) begin
+      previous_west <= window_east;
+      window_west <= previous_west;
+      window_east <= column_sum;
+      previous_centre <= column_middle;
+      window_centre <= previous_centre;
+      window_flags <= {last, first, 6'd0};
+      window_bank <= bank;
+      if (column == 8'd0) begin
+        kept_sum0 <= column_sum;
+        kept_centre0 <= column_middle;
+      end
+      if (column == 8'd1) begin
+        kept_sum1 <= column_sum;
+      end
+    end else if ((state == EAST_EMIT) && window_free) begin
+      window_west <= previous_west;
+      if (east_use) begin
+        window_east <= column_sum;
+      end
+      window_centre <= previous_centre;
+      window_flags <= {last, first, 1'b0, east_mismatch, !east_use, 3'd0};
+    end else if ((state == WEST_EMIT) && window_free) begin
+      window_west <= west_use ? column_sum : kept_sum0;
+      window_east <= kept_sum1;
+      window_centre <= kept_centre0;
+      window_flags <= {last, first, 1'b0, west_mismatch, 1'b0, !west_use, 1'b0, 1'b1};
+    end
+  end
+
+endmodule

@@ -1,0 +1,377 @@
+`timescale 1ns / 1ps
+
+module tdp_front_tb;
+
+  localparam int MAX_PIXELS = 8192;
+  localparam int MAX_RECORDS = 8192;
+  localparam int MAX_WORDS = 1024;
+  localparam int COLUMNS = 160;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+
+  logic        pixel_in_valid;
+  logic [95:0] pixel_in_data;
+  logic        pixel_in_ready;
+  logic [8:0]  rows_per_frame;
+  logic        flush_request;
+  logic        frame_start;
+  logic        frame_parity;
+  logic [1:0]  edge_west;
+  logic [1:0]  edge_east;
+  logic        halo_enable;
+
+  logic        step_valid;
+  logic        step_ready;
+  logic [95:0] step_data;
+  logic [7:0]  step_column;
+  logic        step_write;
+  logic        step_output;
+  logic        step_first;
+  logic        step_last;
+  logic        step_parity;
+  logic        step_bank;
+  logic [8:0]  step_row;
+  logic        step_frame;
+  logic        row_done;
+  logic        west_busy;
+  logic        east_busy;
+
+  logic        halo_west_in_valid;
+  logic [27:0] halo_west_in_data;
+  logic        halo_west_in_ready;
+  logic        halo_west_out_valid;
+  logic [27:0] halo_west_out_data;
+  logic        halo_west_out_ready;
+  logic        halo_east_in_valid;
+  logic [27:0] halo_east_in_data;
+  logic        halo_east_in_ready;
+  logic        halo_east_out_valid;
+  logic [27:0] halo_east_out_data;
+  logic        halo_east_out_ready;
+
+  logic        window_valid;
+  logic        window_ready;
+  logic signed [3:0][14:0] window_west;
+  logic signed [3:0][14:0] window_east;
+  logic [95:0] window_centre;
+  logic [7:0]  window_flags;
+  logic        window_bank;
+
+  tdp_pixel_in pixel_in (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pixel_in_valid (pixel_in_valid),
+    .pixel_in_data  (pixel_in_data),
+    .pixel_in_ready (pixel_in_ready),
+    .rows_per_frame (rows_per_frame),
+    .flush_request  (flush_request),
+    .frame_start    (frame_start),
+    .frame_parity   (frame_parity),
+    .step_valid     (step_valid),
+    .step_ready     (step_ready),
+    .step_data      (step_data),
+    .step_column    (step_column),
+    .step_write     (step_write),
+    .step_output    (step_output),
+    .step_first     (step_first),
+    .step_last      (step_last),
+    .step_parity    (step_parity),
+    .step_bank      (step_bank),
+    .step_row       (step_row),
+    .step_frame     (step_frame),
+    .row_done       (row_done),
+    .west_busy      (west_busy),
+    .east_busy      (east_busy)
+  );
+
+  tdp_window window (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .edge_west           (edge_west),
+    .edge_east           (edge_east),
+    .halo_enable         (halo_enable),
+    .step_valid          (step_valid),
+    .step_ready          (step_ready),
+    .step_data           (step_data),
+    .step_column         (step_column),
+    .step_write          (step_write),
+    .step_output         (step_output),
+    .step_first          (step_first),
+    .step_last           (step_last),
+    .step_parity         (step_parity),
+    .step_bank           (step_bank),
+    .step_row            (step_row),
+    .step_frame          (step_frame),
+    .row_done            (row_done),
+    .west_busy           (west_busy),
+    .east_busy           (east_busy),
+    .halo_west_in_valid  (halo_west_in_valid),
+    .halo_west_in_data   (halo_west_in_data),
+    .halo_west_in_ready  (halo_west_in_ready),
+    .halo_west_out_valid (halo_west_out_valid),
+    .halo_west_out_data  (halo_west_out_data),
+    .halo_west_out_ready (halo_west_out_ready),
+    .halo_east_in_valid  (halo_east_in_valid),
+    .halo_east_in_data   (halo_east_in_data),
+    .halo_east_in_ready  (halo_east_in_ready),
+    .halo_east_out_valid (halo_east_out_valid),
+    .halo_east_out_data  (halo_east_out_data),
+    .halo_east_out_ready (halo_east_out_ready),
+    .window_valid        (window_valid),
+    .window_ready        (window_ready),
+    .window_west         (window_west),
+    .window_east         (window_east),
+    .window_centre       (window_centre),
+    .window_flags        (window_flags),
+    .window_bank         (window_bank)
+  );
+
+  always #3.635 clk = !clk;
+
+  // case data
+  logic [95:0]  pixels [MAX_PIXELS];
+  logic [224:0] expected [MAX_RECORDS];
+  logic [27:0]  west_words [MAX_WORDS];
+  logic [27:0]  east_words [MAX_WORDS];
+  logic [15:0]  settings [7];
+
+  string case_name;
+  int seed;
+  int gaps;
+  int stalls;
+  int halo_delay;
+  int corrupt;
+  int pixel_count;
+  int record_count;
+  int west_count;
+  int east_count;
+  int errors = 0;
+  int received = 0;
+  int drain = 0;
+  longint cycle = 0;
+  longint first_accept = -1;
+  longint last_accept = 0;
+
+  initial begin
+    string prefix;
+    if (!$value$plusargs("case=%s", case_name)) case_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("gaps=%d", gaps)) gaps = 0;
+    if (!$value$plusargs("stalls=%d", stalls)) stalls = 0;
+    if (!$value$plusargs("halo_delay=%d", halo_delay)) halo_delay = 0;
+    if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = 0;
+    void'($urandom(seed));
+    prefix = "tests/cases/";
+    $readmemh({prefix, "window_", case_name, "_config.hex"}, settings);
+    $readmemh({prefix, "window_", case_name, ".hex"}, expected);
+    if (case_name == "inner") begin
+      $readmemh({prefix, "window_inner_pixels.hex"}, pixels);
+      $readmemh({prefix, "window_inner_west.hex"}, west_words);
+      $readmemh({prefix, "window_inner_east.hex"}, east_words);
+    end else begin
+      $readmemh({prefix, case_name, "_pixels.hex"}, pixels);
+    end
+    pixel_count = 32'(settings[3]) * COLUMNS;
+    record_count = 32'(settings[4]);
+    west_count = 32'(settings[5]);
+    east_count = 32'(settings[6]);
+    if (corrupt != 0) begin
+      pixels[corrupt][40] = !pixels[corrupt][40];
+    end
+    $display("case %s: %0d pixels, %0d records, rows per frame %0d, gaps %0d, stalls %0d, halo delay %0d",
+             case_name, pixel_count, record_count, settings[0], gaps, stalls, halo_delay);
+  end
+
+  assign rows_per_frame = settings[0][8:0];
+  assign edge_west = {2{settings[1][0]}};
+  assign edge_east = {2{settings[2][0]}};
+
+  // reset, watchdog
+  initial begin
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > 40 * longint'(pixel_count) + 20000) begin
+      $display("BENCH FAIL: watchdog, %0d of %0d records", received, record_count);
+      $finish;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halo_enable <= 1'b0;
+    end else if (frame_start) begin
+      halo_enable <= 1'b1;
+    end
+  end
+
+  // pixel source
+  int sent = 0;
+  int flush_wait = 0;
+  logic flushed = 1'b0;
+
+  always @(posedge clk) begin
+    int next;
+    flush_request <= 1'b0;
+    if (!rst_n) begin
+      pixel_in_valid <= 1'b0;
+    end else begin
+      next = sent;
+      if (pixel_in_valid && pixel_in_ready) begin
+        next = sent + 1;
+        if (first_accept < 0) first_accept <= cycle;
+        last_accept <= cycle;
+      end
+      sent <= next;
+      if (!(pixel_in_valid && !pixel_in_ready)) begin
+        pixel_in_valid <= (next < pixel_count) && ((gaps == 0) || ($urandom_range(99) >= 30));
+        pixel_in_data <= pixels[next];
+      end
+      if ((next == pixel_count) && !flushed) begin
+        flush_wait <= flush_wait + 1;
+        if (flush_wait == 20) begin
+          flush_request <= 1'b1;
+          flushed <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // window sink
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      window_ready <= 1'b0;
+    end else begin
+      if (window_valid && window_ready) begin
+        if (received >= record_count) begin
+          $display("ERROR: extra record %h", {window_bank, window_flags, window_centre, window_east, window_west});
+          errors++;
+        end else if ({window_bank, window_flags, window_centre, window_east, window_west} !== expected[received]) begin
+          if (errors < 10) begin
+            $display("ERROR: record %0d (row %0d, position %0d) got %h flags %h, expected %h flags %h", received,
+                     received / COLUMNS, received % COLUMNS,
+                     {window_bank, window_flags, window_centre, window_east, window_west}, window_flags,
+                     expected[received], expected[received][223:216]);
+          end
+          errors++;
+        end
+        received++;
+      end
+      window_ready <= (stalls == 0) || ($urandom_range(99) >= 40);
+    end
+  end
+
+  // neighbours: halo words from the model's frames, own edge columns checked
+  int west_sent = 0;
+  int east_sent = 0;
+  int west_pause = 0;
+  int east_pause = 0;
+  int west_checked = 0;
+  int east_checked = 0;
+
+  function automatic logic [27:0] own_word(int index, int column);
+    int row_index;
+    int part;
+    logic [95:0] pixel;
+    row_index = index / 5;
+    part = index % 5;
+    pixel = pixels[row_index * COLUMNS + column];
+    if (part == 0) begin
+      return {4'b0001, 14'd0, 1'((row_index / settings[0]) % 2), 9'(row_index % settings[0])};
+    end
+    return {2'b10, 2'(part - 1), pixel[24 * (part - 1) +: 24]};
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      halo_west_in_valid <= 1'b0;
+      halo_east_in_valid <= 1'b0;
+      halo_west_out_ready <= 1'b0;
+      halo_east_out_ready <= 1'b0;
+    end else begin
+      int west_next;
+      int east_next;
+      west_next = west_sent;
+      east_next = east_sent;
+      if (halo_west_in_valid && halo_west_in_ready) west_next++;
+      if (halo_east_in_valid && halo_east_in_ready) east_next++;
+      west_sent <= west_next;
+      east_sent <= east_next;
+
+      if (!(halo_west_in_valid && !halo_west_in_ready)) begin
+        if ((west_next != west_sent) && (west_next % 5 == 0) && (halo_delay != 0)) begin
+          west_pause <= $urandom_range(halo_delay);
+          halo_west_in_valid <= 1'b0;
+        end else if (west_pause > 0) begin
+          west_pause <= west_pause - 1;
+          halo_west_in_valid <= 1'b0;
+        end else begin
+          halo_west_in_valid <= west_next < west_count;
+          halo_west_in_data <= west_words[west_next];
+        end
+      end
+      if (!(halo_east_in_valid && !halo_east_in_ready)) begin
+        if ((east_next != east_sent) && (east_next % 5 == 0) && (halo_delay != 0)) begin
+          east_pause <= $urandom_range(halo_delay);
+          halo_east_in_valid <= 1'b0;
+        end else if (east_pause > 0) begin
+          east_pause <= east_pause - 1;
+          halo_east_in_valid <= 1'b0;
+        end else begin
+          halo_east_in_valid <= east_next < east_count;
+          halo_east_in_data <= east_words[east_next];
+        end
+      end
+
+      if (halo_west_out_valid && halo_west_out_ready) begin
+        if (halo_west_out_data !== own_word(west_checked, 0)) begin
+          $display("ERROR: west halo word %0d got %h expected %h", west_checked, halo_west_out_data,
+                   own_word(west_checked, 0));
+          errors++;
+        end
+        west_checked++;
+      end
+      if (halo_east_out_valid && halo_east_out_ready) begin
+        if (halo_east_out_data !== own_word(east_checked, COLUMNS - 1)) begin
+          $display("ERROR: east halo word %0d got %h expected %h", east_checked, halo_east_out_data,
+                   own_word(east_checked, COLUMNS - 1));
+          errors++;
+        end
+        east_checked++;
+      end
+      halo_west_out_ready <= (halo_delay == 0) || ($urandom_range(99) >= 30);
+      halo_east_out_ready <= (halo_delay == 0) || ($urandom_range(99) >= 30);
+    end
+  end
+
+  // end of run
+  always @(posedge clk) begin
+    if (rst_n && flushed && (received == record_count) && !window_valid && (drain > 200)) begin
+      if (!settings[1][0] && (west_checked != 5 * pixel_count / COLUMNS)) begin
+        $display("ERROR: %0d west halo words sent, expected %0d", west_checked, 5 * pixel_count / COLUMNS);
+        errors++;
+      end
+      if (!settings[2][0] && (east_checked != 5 * pixel_count / COLUMNS)) begin
+        $display("ERROR: %0d east halo words sent, expected %0d", east_checked, 5 * pixel_count / COLUMNS);
+        errors++;
+      end
+      $display("FIGURE cycles_per_pixel %0.2f", real'(last_accept - first_accept) / real'(pixel_count - 1));
+      $display("records %0d, errors %0d", received, errors);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish;
+    end
+    if (flushed && (drain <= 200)) begin
+      drain <= drain + 1;
+    end
+  end
+
+endmodule
