@@ -263,7 +263,8 @@ Ring
 ----
 
 The ring carries 8-byte packets on ``ring_in_data``, one byte per ``ring_clk`` cycle with ``ring_in_valid`` high.
-Packets may follow one another without a gap.
+The ring has no ready signal, so every byte is taken in the cycle it is offered. Packets may follow one another
+without a gap.
 
 =====  ===================================
 byte   content

@@ -1,0 +1,261 @@
+Plan
+====
+
+Neuquen-TDP demodulates one 160-column strip of a stacked VGA indirect time-of-flight sensor. Each pixel brings eight
+12-bit tap samples, four taps from each of two subframes, and the block returns phase, amplitude and a signed velocity
+from a weighted least-squares solve in in-phase, quadrature and velocity, so that motion between the subframes does not
+bias the phase. The block is hardened once as the macro ``neuquen_tdp`` in IHP SG13G2 at 137.5 MHz (7.27 ns) and is
+placed four times side by side on the chip, with halo and ring pins joining neighbours by abutment. What is seen at
+the ports and registers is given in the interface specification and the arithmetic in the arithmetic specification.
+Figures in this document are plan figures unless a run is named.
+
+Units
+-----
+
+Pixels enter on the south edge, pass the line store and the window in the lower part of the die, are reduced by the
+gradient unit and the motion estimator, are solved by the lanes in the upper part and leave on the north edge.
+
+================  ===================  ================================================================  ======
+unit              module               function                                                          cells
+================  ===================  ================================================================  ======
+pixel input       ``tdp_pixel_in``     skid register on the pixel link, row and column counters          400
+line store        ``tdp_line_store``   four SRAMs, read and write schedule, read capture registers       900
+halo              ``tdp_halo``         halo transmit and receive, store of the neighbours' edge columns  1,200
+window            ``tdp_window``       3x3 window per subframe, strip and frame edge rules                1,500
+gradient          ``tdp_gradient``     differential channels, gradients, weights, weighted products       3,500
+motion            ``tdp_motion``       per-pixel motion term, one reciprocal per pixel                   2,500
+dispatch          ``tdp_dispatch``     queue of four pixels, round-robin hand-out to the lanes           600
+solver lane       ``tdp_lane``         build and LDL solve of the 3x3 normal equations, per lane         4,200
+output            ``tdp_output``       CORDIC, velocity rounding, flags, result skid buffer              2,200
+ring              ``tdp_ring``         ring link, packet decode and forwarding, write buffer             600
+configuration     ``tdp_config``       shadow registers, commit flag, two working banks                  1,300
+================  ===================  ================================================================  ======
+
+The cell counts are estimates. The block totals 14,700 + 4,200 x ``LANES`` cells, about 31,500 at four lanes. The lane
+count is the package constant ``LANES``, planned at 4 and accepted from 3 to 5. After the first synthesis it is set to
+the value whose synthesised logic cell count (buffers and tie cells aside) comes nearest 31,000, and the placed count
+is reported beside it. A placed count would include tree, buffer and hold cells and would favour three lanes. SRAMs,
+clock gates, the clock multiplexer and the synchronisers sit behind the wrappers ``tdp_sram_256x48``,
+``tdp_clock_gate``, ``tdp_clock_mux``, ``tdp_sync`` and ``tdp_reset_sync``.
+
+Rates and the lane period
+-------------------------
+
+The pixel link delivers at most one pixel every four cycles, and every unit from the window to the queue, and the
+output stage, takes one pixel or result every four cycles. A lane holds one pixel at a time and takes the next one only
+after handing over its solution, at most every 40 cycles, so the block sustains ``LANES``/40 pixels per cycle. At four
+lanes this is 0.1 pixel per cycle, 1,600 cycles per row and 768,000 cycles (5.6 ms) per 480-row frame, about 179
+frames per second. At five lanes the output stage still has a margin of two (one result every 8 cycles against one
+every 4).
+
+The lane period is set by the solve. A 16x16 multiply alone takes 6.8 ns at the slow corner, so the lane's one 20x20
+multiply-accumulate unit has two pipeline stages and a result feeds the next operation two cycles after issue. The
+solve follows the fixed schedule of the arithmetic specification (section Normal equations and solve). Its dependent
+chain is three reciprocals of six cycles each (two to normalise and read the seed, two for each Newton step) and eight
+multiply-accumulates of two cycles (l21, d2, l32, d3, x3, x2, x1p, x1), which gives 3 x 6 + 8 x 2 = 34 cycles from
+the registered equations to the registered solution. The other eight of the 22 multiply-accumulates fill free issue
+slots. A cycle to take the pixel, two to build the equations from the gradient unit's weighted products and one to
+hand over bring the period to about 38 cycles, inside the 40-cycle bound. The bound is a requirement, so it is checked
+by an assertion in the lane and by the testbench's ``lane_cycles_per_pixel`` figure over whole frames.
+
+The first input row of each frame completes the last output row of the previous frame, so frame boundaries cost no
+throughput. A flush before each frame would cost about 650 cycles a frame. The queue of four pixels ahead of dispatch
+keeps the lanes busy while the column-0 window of a row waits for the west halo.
+
+Arithmetic
+----------
+
+The datapath is two's-complement fixed point, 20 bits wide in the solver and rounded to nearest with ties away from
+zero at every narrowing. The word lengths, bit growth and saturation points follow the method of "VLSI Signal
+Processing through Bit-Serial Architectures and Silicon Compilation" (chapter 5, sections 5.2.2 and 5.3), applied node
+by node in the arithmetic specification, which the reference model matches bit for bit.
+
+Memories
+--------
+
+Four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros (596.48 x 118.78 um, 70,850 um2 each) hold the two previous rows of
+raw taps. Memory ``sram[p][s]`` holds subframe ``s`` (four taps, 48 bits) of the row whose parity is ``p``, at column
+address 0 to 159. For pixel (r, c) all four memories are read at address c in one cycle, and the two memories of
+parity r mod 2 are written with the new pixel in the next cycle, so a pixel uses two of its four cycles. At the end of
+each row columns 0 and 1 are read again for the column-0 window, in the free cycles, while columns 0 and 1 of row r-2
+come from registers because the memories already hold row r there.
+
+The macro's clock-to-output at the slow corner is 5.3 to 5.5 ns, which leaves about 1.4 ns of the 7.27 ns period
+after uncertainty and setup. The read data is therefore captured in registers next to the macro pins with no logic in
+between, and these capture registers load every cycle. The wrapper ties the BIST inputs off, ``A_BM`` to all ones and
+``A_DLY`` high.
+
+Clocks, resets and modes
+------------------------
+
+======================  ===========  =======================  ==================================================
+clock                   source       period                   domain
+======================  ===========  =======================  ==================================================
+``clk``                 south pin    7.27 ns, 40 ns in shift  core, and every scan chain in shift
+``ring_clk``            south pin    40 ns                    ring, asynchronous, replaced by ``clk`` in shift
+======================  ===========  =======================  ==================================================
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, each through its own ``tdp_reset_sync``
+(asynchronous assertion, release after two edges of its clock). A third ``tdp_reset_sync`` on ``clk`` resets the
+configuration only while both pins are low. The configuration handshake crosses the domains through ``tdp_sync`` in
+both directions, and the ring side's address and data hold registers have no reset and change only while request and
+acknowledge are both low, so a reset of either domain can neither corrupt nor invent a write. Port output registers
+have no asynchronous reset, so that a neighbour or the readout never samples an asynchronous edge.
+
+The two modes are ``func`` and ``shift``. ``scan_mode`` is high only in ``shift``, where it passes the raw resets
+through the reset synchronisers and clocks the ring domain from ``clk`` through ``tdp_clock_mux``. ``scan_en`` enables
+shifting and holds every ``tdp_clock_gate`` open. Scan flops replace every flop after synthesis and are stitched by
+location after global placement into eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. These ports are declared
+in the RTL (outputs tied low) and placed from the first floorplan, so the RTL, the abstract and the pin order agree.
+With about 6,500 flops a chain holds about 810, and one load at 25 MHz takes about 33 us. No chain ends on the first
+stage of a synchroniser. Wide register banks loaded under an enable, such as the working banks and the window, are
+clocked through ``tdp_clock_gate``.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as it is high, at 54% utilisation, fixed at RTL freeze from the placed
+area.
+
+==========================================================  ==============
+item                                                        area (um2)
+==========================================================  ==============
+6,500 scan flops at 64 um2                                  416,000
+24,500 other cells at 11 um2                                269,500
+standard cells after synthesis, rounded                     690,000
+plus 15% for clock tree and repair                          793,500
+four memories                                               283,000
+total placed                                                1,076,500
+core at 54% utilisation                                     1,993,500
+==========================================================  ==============
+
+At 1.5:1 the core is about 1,729 x 1,153 um. With the core margin of about 10 um on each side the outline is set to
+1,755 x 1,170 um (core 1,735.68 x 1,149.12 um on the row grid).
+
+The four memories form a 2x2 block 1,263 um wide (two macros and a 70 um column gap) and 398 um high (two macros and
+a 160 um channel), centred east to west with 246 um beside it on each side and its lower edge 70 um above the south
+edge. The lower row is mirrored (MX) so that its pins face north, and the upper row is unmirrored (R0) so that its
+pins face south, into the channel. The lower row holds parity 0 and the upper row parity 1. The west column holds
+subframe 0 and the east column subframe 1, so each subframe's window lies beside its own memories. Every macro has a
+10 um placement keep-out, so 140 um of the channel is placeable. The channel holds the memory address, data and
+capture registers, the kept columns and the windows, about 96,000 um2 in 176,800 um2 or 54%. Metal1 to Metal3 are
+blocked over the macros, Metal4 is free only between their supply pins and Metal5 is the one free horizontal layer,
+so the column gap carries most vertical routing.
+
+The band below the memories holds the pixel input registers, the reset synchronisers and the test control. The
+differential channels, the gradient unit and the motion estimator sit north of the memories in the middle, the lanes
+fill the upper part from west to east, and the output stage sits at the middle of the north edge. The halo registers
+sit at both ends of the channel beside the halo pins, and the ring registers beside the ring pins. The configuration
+registers sit near the gradient unit.
+
+==============================  =====  ======  ====================================================
+pins                            side   layer   placement
+==============================  =====  ======  ====================================================
+clocks, resets, scan, pixel     south  Metal2  120 pins at 4.8 um pitch, centred
+result                          north  Metal2  66 pins at 4.8 um pitch, centred
+halo                            west   Metal3  60 pins at 2.52 um pitch from 201.6 um, level with the channel
+halo                            east   Metal3  the same offsets as the west partners
+ring                            west   Metal3  9 pins at 2.52 um pitch from 899.64 um
+ring                            east   Metal3  the same offsets as the west partners
+==============================  =====  ======  ====================================================
+
+Offsets are measured from the south edge. Each east pin lies at the offset of its west partner with the same layer
+and shape, ``halo_east_out_*`` beside ``halo_west_in_*``, ``halo_east_in_*`` beside ``halo_west_out_*`` and
+``ring_out_*`` beside ``ring_in_*``, so that abutted instances connect pin to pin.
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. TopMetal1 stripes 4.0 um wide at 75.6 um pitch run north to south over the whole
+die and are the block's power pins, where the chip's TopMetal2 connects. Metal5 straps 2.0 um wide at 20 um pitch over
+each memory join its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) to TopMetal1. They are
+kept narrow because Metal5 is the only horizontal routing layer over the macros. The block draws nothing on
+TopMetal2.
+
+The static drop of 3% per rail is shared between the levels, because their drops add. The block's own limit is 2.0%
+from its TopMetal1 pins to the cells (24 mV at 1.2 V), and 1.0% is left to the chip's grid down to those pins. The
+drop is computed with the activity of the sustained workload.
+
+Clock tree
+----------
+
+The ``clk`` tree is built from the south pin. Its insertion delay must be at most 2.7 ns and its skew at most 0.6 ns
+at every corner, because the chip balances four instances and its readout registers from one tree. Memory clock pins
+are sinks of the same tree, so the capture registers and the macros see one clock. Hold at the memory inputs, up to
+about 1.1 ns at the slow corner, is met with delay cells on the data path and not by moving the memory clock. The
+routed insertion delay is published in the integration notes and the timing models, and the models must agree with
+it within 50 ps.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers. An input budget is the time used outside the block
+before the pin and an output budget the time left outside after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 16 26
+
+   * - ports
+     - clock
+     - budget
+     - in ``shift``
+   * - ``pixel_in_valid``, ``pixel_in_data``
+     - ``clk``
+     - input 3.3 ns
+     - input 45% of the period (18 ns)
+   * - ``pixel_in_ready``
+     - ``clk``
+     - output 3.6 ns
+     - output 55% of the period (22 ns)
+   * - ``result_valid``, ``result_data``
+     - ``clk``
+     - output 3.6 ns
+     - output 55%
+   * - ``result_ready``
+     - ``clk``
+     - input 3.3 ns
+     - input 45%
+   * - ``halo_*_in_valid``, ``halo_*_in_data``, ``halo_*_out_ready``
+     - ``clk``
+     - input 3.3 ns
+     - input 45%
+   * - ``halo_*_out_valid``, ``halo_*_out_data``, ``halo_*_in_ready``
+     - ``clk``
+     - output 4.0 ns
+     - output 55%
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - input 16 ns
+     - input 45%
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - output 24 ns
+     - output 55%
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - input 3.3 ns, output 3.6 ns
+     - input 45%, output 55%
+
+A path between two abutted instances leaves the sender with the period less its output budget and the receiver with
+the period less its input budget. It closes when the two budgets add up to at least the period. The halo's 4.0 and
+3.3 ns add up to 7.3 ns against 7.27 ns. The required ring budgets of 16 ns in and out would let each side use 24 ns,
+48 ns in all inside a 40 ns period, so the ring output budget is 24 ns, tighter than required, and 16 + 24 = 40 ns. In
+``shift`` inputs take 45% and outputs 55% of the period, which add up to the period too.
+
+Integration notes
+-----------------
+
+Four instances are arrayed by abutment from west to east, instance 0 at the west. Halo and ring pins then meet pin to
+pin with no routing between instances. On the outer sides the chip ties ``halo_*_in_valid`` low and
+``halo_*_out_ready`` high, and configures those sides in edge mode (edge mode 1 for instance 0, 2 for instance 3 and
+0 for the instances between). All four use the same rows per frame. The chip drives ``ring_in`` of instance 0, and
+``ring_out`` of instance 3 may be left open. At power-up both resets are asserted, the ring is released and the
+configuration written and committed, and then the core resets are released together so that the instances start
+their frames in step.
+
+The chip balances the four ``clk`` pins and its readout registers from one tree against the published insertion
+delay, at most 2.7 ns (not yet measured). The chip's grid may drop at most 1.0% of the supply down to the block's
+TopMetal1 pins, and TopMetal2 belongs to the chip. The hand-off contains the GDS, the abstract (LEF), timing models
+for the slow, typical and fast corners, the netlist, the parasitics, the constraints by mode and the pin order.
+Figures that rest on an abstract or typical-only memory model are marked as estimates.
