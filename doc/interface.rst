@@ -240,15 +240,15 @@ data k      ``10kk``        pixel bits ``24k+23`` down to ``24k``, for k = 0, 1,
 The words of one row are sent once the pixel has been taken, and a side whose words have not all been taken holds
 the next pixel for that side (see Pixel link).
 
-A receiver counts the rows it needs from row 0 and frame parity 0 after a core reset, in step with its own frames.
-A header whose row and parity match the row needed starts the row. The four data words that follow, in the order
-k = 0 to 3, give the neighbour's edge pixel of that row, which the window uses as the side column of output rows
-r-1, r and r+1 (at the frame edges the row above or below is replicated as in the strip). A header for another row
-closes the row needed as missing, and the receiver then expects the next row. Every result whose window needs a
-missing row uses the strip edge rule on that side and carries flag bit 2 (west) or 3 (east) and flag bit 4. Data words
-out of order, words of any other type, and bits 23:10 of a header are ignored. The receiver therefore never waits for
-a row that a restarted neighbour will not send again. Rows match again once both instances start their frames at the
-same input row with the same parity, as they do after a common core reset.
+A receiver takes one record, a header followed by the data words k = 0 to 3 in order, for every row it needs. The
+rows needed run from row 0 with frame parity 0 after a core reset, in step with the receiver's own frames. A record
+whose row and parity match the row needed gives the neighbour's edge pixel of that row, which the window uses as the
+side column of output rows r-1, r and r+1 (at the frame edges the row above or below is replicated as in the strip).
+A record for any other row marks the row needed as missing. Every result whose window needs a missing row uses the
+strip edge rule on that side and carries flag bit 2 (west) or 3 (east) and flag bit 4. A header always starts a new
+record, and words that do not continue a record, words of any other type and bits 23:10 of a header are ignored. The
+receiver therefore never waits for a row that a restarted neighbour will not send again. Rows match again once both
+instances start their frames at the same input row with the same parity, as they do after a common core reset.
 
 Each side has an edge mode bit (see Registers). A side in edge mode sends no words, uses its own edge column in place
 of the halo, sets flag bit 2 or 3 on the results of that edge column, and accepts and discards every word offered to
@@ -256,8 +256,8 @@ it, so that a neighbour can never block on it. The two instances on either side 
 mode on it and the same rows per frame, so such a change is committed while the pixel stream is stopped or during a
 core reset. The outer sides of the chip must be in edge mode, with ``halo_*_in_valid`` tied low there.
 
-The halo inputs are not ready during a core reset, and after it until the first frame start, so that every word is
-judged by the edge mode of the frame it belongs to.
+The halo inputs are not ready during a core reset. After a configuration reset they stay not ready until the first
+frame start, so that no word is judged by the reset edge mode before the first frame's configuration is in force.
 
 Ring
 ----
@@ -321,8 +321,9 @@ next frame start, and a write after the commit withdraws it until the next commi
 A flush completes the last output row of a stream. A flush that reaches the core while the last row of a frame is
 pending (after that frame's last pixel and before the next pixel (0, 0)) starts at once. A flush that arrives during
 a frame is held until that frame's last pixel has been taken. During the flush ``pixel_in_ready`` is low, the block
-produces the 160 results of the pending row, and no halo words are sent. A flush with no row pending, or written
-during a core reset, has no effect.
+produces the 160 results of the pending row, and no halo words are sent. A flush that reaches the core between
+frames with no row pending (after a core reset or a flush, before the next pixel (0, 0)) has no effect, and so has a
+flush written during a core reset.
 
 Resets
 ------
@@ -375,9 +376,9 @@ Requests that meet
    * - Flush against pixel (0, 0) of the next frame
      - The order is free. If the pixel is taken first, the flush waits for the end of that frame. Nothing is lost in
        either order.
-   * - Missing halo row
-     - A header for another row ends the wait for the row needed. The edge rule is applied on that side and the
-       results are flagged.
+   * - Halo record for another row than the one needed
+     - The record ends the wait for the row needed, which counts as missing. The edge rule is applied on that side
+       and the results are flagged.
    * - Neighbour held in reset
      - The block takes pixels until it needs a halo row from that neighbour or has a halo word for it, then waits.
        It continues when the neighbour runs again, with missing rows flagged as above.
