@@ -164,8 +164,8 @@ module tdp_halo (
         half <= word[23:0];
       end
       if (word_take && data_word && word_index[0]) begin
-        record[2*word_index[1]] <= {half[11], half[11:0]} - {word[11], word[11:0]};
-        record[2*word_index[1] + 1] <= {half[23], half[23:12]} - {word[23], word[23:12]};
+        record[2*word_index[1]] <= {1'b0, half[11:0]} - {1'b0, word[11:0]};
+        record[2*word_index[1] + 1] <= {1'b0, half[23:12]} - {1'b0, word[23:12]};
       end
     end
 

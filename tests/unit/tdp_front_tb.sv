@@ -142,6 +142,7 @@ module tdp_front_tb;
   int stalls;
   int halo_delay;
   int corrupt;
+  int corrupt_halo;
   int pixel_count;
   int record_count;
   int west_count;
@@ -161,6 +162,7 @@ module tdp_front_tb;
     if (!$value$plusargs("stalls=%d", stalls)) stalls = 0;
     if (!$value$plusargs("halo_delay=%d", halo_delay)) halo_delay = 0;
     if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = 0;
+    if (!$value$plusargs("corrupt_halo=%d", corrupt_halo)) corrupt_halo = 0;
     void'($urandom(seed));
     prefix = "tests/cases/";
     $readmemh({prefix, "window_", case_name, "_config.hex"}, settings);
@@ -178,6 +180,9 @@ module tdp_front_tb;
     east_count = 32'(settings[6]);
     if (corrupt != 0) begin
       pixels[corrupt][40] = !pixels[corrupt][40];
+    end
+    if (corrupt_halo != 0) begin
+      west_words[corrupt_halo][5] = !west_words[corrupt_halo][5];
     end
     $display("case %s: %0d pixels, %0d records, rows per frame %0d, gaps %0d, stalls %0d, halo delay %0d",
              case_name, pixel_count, record_count, settings[0], gaps, stalls, halo_delay);
