@@ -189,7 +189,8 @@ subframe   tap 0  tap 1  tap 2  tap 3
 ``pixel_in_ready`` is low for at least three cycles after each transfer, so at most one pixel is taken every four
 cycles. It is also held low in these cases, and the sender must simply wait:
 
-* while the queue in front of the lanes is full, which keeps the link at the sustained rate given in the plan,
+* while the queue in front of the lanes is full, which keeps the link at the sustained rate of the plan (section
+  Rates and the lane period),
 * before pixel (r+1, 0) until the column-0 window of row r-1 has been formed, because that pixel overwrites the
   memory row that the window reads (with the west side on the halo, the window needs the west neighbour's pixel
   (r, 159) as well),

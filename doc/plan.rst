@@ -108,8 +108,8 @@ shifting and holds every ``tdp_clock_gate`` open. Scan flops replace every flop 
 location after global placement into eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. These ports are declared
 in the RTL (outputs tied low) and placed from the first floorplan, so the RTL, the abstract and the pin order agree.
 With about 6,500 flops a chain holds about 810, and one load at 25 MHz takes about 33 us. No chain ends on the first
-stage of a synchroniser. Wide register banks loaded under an enable, such as the working banks and the window, are
-clocked through ``tdp_clock_gate``.
+stage of a synchroniser. Wide register banks loaded under an enable, such as the working banks, may be clocked
+through ``tdp_clock_gate``.
 
 Floorplan
 ---------
