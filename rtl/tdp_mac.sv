@@ -1,166 +1,161 @@
 module tdp_mac (
   input  logic               clk,
-  input  logic               rst_n,
-  input  logic               issue,
-  input  logic signed [19:0] operand_a,
-  input  logic signed [19:0] operand_b,
+  input  logic signed [19:0] multiplicand,
+  input  logic signed [19:0] multiplier,
   input  logic signed [19:0] addend,
   input  logic               negate,
   input  logic        [4:0]  shift,
-  output logic               result_valid,
   output logic signed [19:0] result,
   output logic               saturated
 );
 
   localparam int N = 20;
-  localparam int W = 45;
-  localparam int ROWS = N + 3;
+  localparam int W = 44;
+  localparam int DIGITS = N / 2;
+  localparam int LOG_W = $clog2(W);
 
-  function automatic int rows_after(input int count, input int levels);
-    int remaining;
-    remaining = count;
-    for (int level = 0; level < levels; level++) begin
-      remaining = 2 * (remaining / 3) + remaining % 3;
-    end
-    return remaining;
+  function automatic logic [2*W-1:0] compress(input logic [W-1:0] x, input logic [W-1:0] y, input logic [W-1:0] z);
+    logic [W-2:0] majority;
+    majority = (x[W-2:0] & y[W-2:0]) | (x[W-2:0] & z[W-2:0]) | (y[W-2:0] & z[W-2:0]);
+    return {majority, 1'b0, x ^ y ^ z};
   endfunction
 
-  function automatic int level_count(input int count);
-    int levels;
-    levels = 0;
-    while (rows_after(count, levels) > 2) begin
-      levels++;
+  // booth radix-4 digits, sign flipped for a negated product
+  logic [DIGITS-1:0] digit_one;
+  logic [DIGITS-1:0] digit_two;
+  logic [DIGITS-1:0] digit_negative;
+
+  for (genvar k = 0; k < DIGITS; k++) begin : encode
+    logic high;
+    logic middle;
+    logic low;
+
+    assign high = multiplier[2*k+1];
+    assign middle = multiplier[2*k];
+    if (k == 0) begin : first
+      assign low = 1'b0;
+    end else begin : other
+      assign low = multiplier[2*k-1];
     end
-    return levels;
-  endfunction
 
-  localparam int LEVELS = level_count(ROWS);
-
-  // baugh-wooley correction, 2^20 - 2^39 modulo 2^W
-  // the rounding half is added, not merged, because at shift 21 both have bit 20
-  localparam logic [W-1:0] CORRECTION = (W'(1) << 20) - (W'(1) << 39);
-
-  // operand select
-  logic signed [19:0] multiplicand;
-  logic        [W-1:0] addend_aligned;
-  logic        [W-1:0] negate_row;
-  logic        [W-1:0] half_row;
-
-  assign multiplicand = negate ? ~operand_a : operand_a;
-  assign addend_aligned = W'($signed(addend)) << shift;
-  assign negate_row = negate ? W'($signed(operand_b)) : '0;
-  assign half_row = (shift == 5'd0) ? '0 : (W'(1) << (shift - 5'd1));
-
-  // partial products
-  logic [W-1:0] tree [LEVELS+1][ROWS];
-
-  always_comb begin
-    for (int j = 0; j < N; j++) begin
-      tree[0][j] = '0;
-      for (int i = 0; i < N; i++) begin
-        if ((i == N - 1) != (j == N - 1)) begin
-          tree[0][j][i+j] = ~(multiplicand[i] & operand_b[j]);
-        end else begin
-          tree[0][j][i+j] = multiplicand[i] & operand_b[j];
-        end
-      end
-    end
-    tree[0][N] = CORRECTION + half_row;
-    tree[0][N+1] = addend_aligned;
-    tree[0][N+2] = negate_row;
+    assign digit_one[k] = middle ^ low;
+    assign digit_two[k] = (high & !middle & !low) | (!high & middle & low);
+    assign digit_negative[k] = high ^ negate;
   end
 
-  // carry-save reduction
-  for (genvar level = 0; level < LEVELS; level++) begin : reduce
-    localparam int COUNT = rows_after(ROWS, level);
-    localparam int GROUPS = COUNT / 3;
+  // partial product rows
+  // Every row carries its inverted sign bit, and the constant that completes the sign extension of all rows is spread
+  // over the free bits above them (row 0 takes 2^20 + 2^21 as the pattern s, s, ~s). Each row also holds the
+  // negation carry of the row below it, and the carry of the top row needs a row of its own.
+  logic [W-1:0] rows [DIGITS];
+  logic [W-1:0] top_carry;
 
-    for (genvar g = 0; g < GROUPS; g++) begin : compress
-      logic [W-1:0] x;
-      logic [W-1:0] y;
-      logic [W-1:0] z;
-      logic [W-1:0] majority;
+  for (genvar k = 0; k < DIGITS; k++) begin : select
+    logic [N:0] magnitude;
+    logic [N:0] signed_row;
 
-      assign x = tree[level][3*g];
-      assign y = tree[level][3*g+1];
-      assign z = tree[level][3*g+2];
-      assign tree[level+1][2*g] = x ^ y ^ z;
-      assign majority = (x & y) | (x & z) | (y & z);
-      assign tree[level+1][2*g+1] = {majority[W-2:0], 1'b0};
-    end
+    assign magnitude = ({N+1{digit_one[k]}} & {multiplicand[N-1], multiplicand})
+                     | ({N+1{digit_two[k]}} & {multiplicand, 1'b0});
+    assign signed_row = magnitude ^ {N+1{digit_negative[k]}};
 
-    for (genvar k = 3 * GROUPS; k < COUNT; k++) begin : pass
-      assign tree[level+1][k - GROUPS] = tree[level][k];
-    end
-
-    for (genvar k = rows_after(ROWS, level + 1); k < ROWS; k++) begin : unused
-      assign tree[level+1][k] = '0;
+    if (k == 0) begin : first
+      assign rows[k] = W'({!signed_row[N], signed_row[N], signed_row});
+    end else if (k < DIGITS - 1) begin : middle
+      assign rows[k] = W'({1'b1, !signed_row[N], signed_row[N-1:0], 1'b0, digit_negative[k-1]}) << (2 * k - 2);
+    end else begin : last
+      assign rows[k] = {{(W-2*k-N-1){1'b1}}, !signed_row[N], signed_row[N-1:0], 1'b0, digit_negative[k-1], {(2*k-2){1'b0}}};
     end
   end
+
+  assign top_carry = W'(digit_negative[DIGITS-1]) << (2 * (DIGITS - 1));
+
+  // accumulate operand with the rounding half less one below it
+  logic [W-1:0] addend_row;
+  logic [W-1:0] below_half;
+
+  assign below_half = ~('1 << shift) >> 1;
+  assign addend_row = (W'(addend) << shift) | below_half;
+
+  // carry-save tree, the accumulate operand joins at the second level
+  logic [2*W-1:0] level_one [3];
+  logic [2*W-1:0] level_two [3];
+  logic [2*W-1:0] level_three [2];
+  logic [2*W-1:0] level_four;
+  logic [2*W-1:0] level_five;
+
+  assign level_one[0] = compress(rows[0], rows[1], rows[2]);
+  assign level_one[1] = compress(rows[3], rows[4], rows[5]);
+  assign level_one[2] = compress(rows[6], rows[7], rows[8]);
+
+  assign level_two[0] = compress(level_one[0][W-1:0], level_one[0][2*W-1:W], level_one[1][W-1:0]);
+  assign level_two[1] = compress(level_one[1][2*W-1:W], level_one[2][W-1:0], level_one[2][2*W-1:W]);
+  assign level_two[2] = compress(rows[9], top_carry, addend_row);
+
+  assign level_three[0] = compress(level_two[0][W-1:0], level_two[0][2*W-1:W], level_two[1][W-1:0]);
+  assign level_three[1] = compress(level_two[1][2*W-1:W], level_two[2][W-1:0], level_two[2][2*W-1:W]);
+
+  assign level_four = compress(level_three[0][W-1:0], level_three[0][2*W-1:W], level_three[1][W-1:0]);
+  assign level_five = compress(level_four[W-1:0], level_four[2*W-1:W], level_three[1][2*W-1:W]);
 
   // stage one registers
-  logic         stage_valid;
   logic [W-1:0] stage_sum;
   logic [W-1:0] stage_carry;
   logic [4:0]   stage_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= issue;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (issue) begin
-      stage_sum <= tree[LEVELS][0];
-      stage_carry <= tree[LEVELS][1];
-      stage_shift <= shift;
-    end
+    stage_sum <= level_five[W-1:0];
+    stage_carry <= level_five[2*W-1:W];
+    stage_shift <= shift;
   end
 
-  // final add
-  logic signed [W-1:0] total;
-  logic signed [W-1:0] quotient;
-  logic        [W-1:0] fraction_mask;
-  logic                exact;
-  logic                round_down;
-  logic signed [W-1:0] rounded;
-  logic                too_large;
-  logic                too_small;
+  // final add, with and without a carry in
+  logic [W-1:0] propagate;
+  logic [W-1:0] generate_bit;
+  logic [W-1:0] group_generate [LOG_W+1];
+  logic [W-1:0] group_propagate [LOG_W+1];
+  logic [W-1:0] total;
+  logic [W-1:0] total_plus_one;
 
-  assign total = stage_sum + stage_carry;
-  assign quotient = total >>> stage_shift;
-  assign fraction_mask = (W'(1) << stage_shift) - W'(1);
-  assign exact = (total & fraction_mask) == '0;
+  assign propagate = stage_sum ^ stage_carry;
+  assign generate_bit = stage_sum & stage_carry;
+  assign group_generate[0] = generate_bit;
+  assign group_propagate[0] = propagate;
 
-  // half_row pushed ties upward, so a negative tie lands one step too high
-  assign round_down = (stage_shift != 5'd0) && exact && (total[W-1] || total == '0);
-  assign rounded = quotient - W'(round_down);
-
-  // saturate
-  assign too_large = !rounded[W-1] && (rounded[W-2:N-1] != '0);
-  assign too_small = rounded[W-1] && (rounded[W-2:N-1] != '1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= stage_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      saturated <= too_large || too_small;
-      if (too_large) begin
-        result <= {1'b0, {(N-1){1'b1}}};
-      end else if (too_small) begin
-        result <= {1'b1, {(N-1){1'b0}}};
-      end else begin
-        result <= rounded[N-1:0];
+  for (genvar level = 0; level < LOG_W; level++) begin : prefix
+    for (genvar i = 0; i < W; i++) begin : node
+      localparam int J = ((i >> level) << level) - 1;
+      if (((i >> level) & 1) == 1) begin : combine
+        assign group_generate[level+1][i] = group_generate[level][i] | (group_propagate[level][i] & group_generate[level][J]);
+        assign group_propagate[level+1][i] = group_propagate[level][i] & group_propagate[level][J];
+      end else begin : pass
+        assign group_generate[level+1][i] = group_generate[level][i];
+        assign group_propagate[level+1][i] = group_propagate[level][i];
       end
+    end
+  end
+
+  assign total = propagate ^ {group_generate[LOG_W][W-2:0], 1'b0};
+  assign total_plus_one = propagate ^ {group_generate[LOG_W][W-2:0] | group_propagate[LOG_W][W-2:0], 1'b1};
+
+  // Stage one added the half less one, so the carry in completes the rounding of a non-negative total and is left
+  // out for a negative one, which rounds ties away from zero. A shift of zero adds nothing.
+  logic [W-1:0] rounded;
+
+  assign rounded = (stage_shift != 5'd0 && !total[W-1]) ? total_plus_one : total;
+
+  // shift and saturate
+  logic [W-1:0] high_mask;
+  logic         in_range;
+
+  assign high_mask = '1 << (stage_shift + 6'd19);
+  assign in_range = ((rounded ^ {W{rounded[W-1]}}) & high_mask) == '0;
+
+  always_comb begin
+    saturated = !in_range;
+    if (in_range) begin
+      result = N'(rounded >> stage_shift);
+    end else begin
+      result = {rounded[W-1], {(N-1){!rounded[W-1]}}};
     end
   end
 
