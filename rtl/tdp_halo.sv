@@ -97,14 +97,13 @@ module tdp_halo (
     logic        collecting;
     logic [1:0]  word_index;
     logic        data_word;
-    logic [23:0] half;
+    logic [25:0] pair;
     logic [3:0][12:0] record;
     logic        record_full;
     logic [8:0]  record_row;
     logic        record_parity;
     logic        dummy;
     logic        match;
-    logic [95:0] hold;
     logic [2:0]  send_index;
     logic        out_transfer;
 
@@ -161,11 +160,12 @@ module tdp_halo (
         record_parity <= word[9];
       end
       if (word_take && data_word && !word_index[0]) begin
-        half <= word[23:0];
+        pair <= {1'b0, word[23:12], 1'b0, word[11:0]};
       end
       if (word_take && data_word && word_index[0]) begin
-        record[2*word_index[1]] <= {1'b0, half[11:0]} - {1'b0, word[11:0]};
-        record[2*word_index[1] + 1] <= {1'b0, half[23:12]} - {1'b0, word[23:12]};
+        record[3] <= pair[25:13] - {1'b0, word[23:12]};
+        record[2] <= pair[12:0] - {1'b0, word[11:0]};
+        record[1:0] <= record[3:2];
       end
     end
 
@@ -193,12 +193,6 @@ module tdp_halo (
     // transmit header then four data words
     assign out_transfer = out_valid[side] && out_ready[side];
 
-    always_ff @(posedge clk) begin
-      if (send[side]) begin
-        hold <= send_data;
-      end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         send_index <= '0;
@@ -220,7 +214,7 @@ module tdp_halo (
       if (send[side]) begin
         out_data[side] <= {HEADER, 14'd0, send_parity, send_row};
       end else if (out_transfer) begin
-        out_data[side] <= {DATA, send_index[1:0], hold[24*send_index[1:0] +: 24]};
+        out_data[side] <= {DATA, send_index[1:0], send_data[24*send_index[1:0] +: 24]};
       end
     end
   end

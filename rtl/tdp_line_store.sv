@@ -8,7 +8,6 @@ module tdp_line_store (
   input  logic        request_write,
   input  logic [95:0] request_data,
 
-  output logic        column_valid,
   output logic [95:0] column_top,
   output logic [95:0] column_middle,
   output logic [95:0] column_bottom
@@ -19,7 +18,6 @@ module tdp_line_store (
   logic        parity;
   logic        write;
   logic        read_cycle;
-  logic        capture_cycle;
   logic [1:0]  enable;
   logic        write_enable;
   logic        read_enable;
@@ -40,7 +38,7 @@ module tdp_line_store (
   end
 
   always_ff @(posedge clk) begin
-    if (request_valid) begin
+    if (request_valid && request_write) begin
       write_data <= request_data;
     end
   end
@@ -49,15 +47,11 @@ module tdp_line_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_cycle <= 1'b0;
-      capture_cycle <= 1'b0;
-      column_valid <= 1'b0;
       enable <= '0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
     end else begin
       read_cycle <= request_valid;
-      capture_cycle <= read_cycle;
-      column_valid <= capture_cycle;
       read_enable <= request_valid;
       write_enable <= read_cycle && write;
       for (int p = 0; p < 2; p++) begin

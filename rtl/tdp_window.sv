@@ -49,15 +49,15 @@ module tdp_window (
   typedef enum logic [2:0] {
     IDLE,
     EAST_TAKE,
-    EAST_LOAD,
     EAST_EMIT,
     WEST_TAKE,
-    WEST_LOAD,
     WEST_EMIT
   } state_t;
 
   state_t      state;
   logic        take;
+  logic        reread;
+  logic        parity;
   logic [2:0]  in_flight;
   logic [7:0]  column;
   logic        write;
@@ -70,7 +70,6 @@ module tdp_window (
   logic        west_send;
   logic        east_send;
 
-  logic        column_valid;
   logic [95:0] column_top;
   logic [95:0] column_middle;
   logic [95:0] column_bottom;
@@ -87,6 +86,7 @@ module tdp_window (
   logic        d_valid;
   logic [2:0][3:0][12:0] difference;
   logic [2:0][3:0][12:0] column_difference;
+  logic [2:0][3:0][12:0] sum_rows;
   logic signed [3:0][14:0] column_sum;
   logic        window_free;
   logic        d_move;
@@ -101,12 +101,15 @@ module tdp_window (
   logic signed [3:0][14:0] kept_sum0;
   logic signed [3:0][14:0] kept_sum1;
   logic [95:0] previous_centre;
-  logic [95:0] kept_centre0;
 
   assign take = step_valid && step_ready;
   assign window_free = !window_valid || window_ready;
   assign d_move = d_valid && window_free;
-  assign step_ready = (state == IDLE) && (in_flight == 3'd0)
+  assign reread = d_move && (column == LAST_COLUMN);
+
+  // The halo words are sent from the line store's write register, so the next column waits
+  // until both sides have sent theirs.
+  assign step_ready = (state == IDLE) && (in_flight == 3'd0) && !west_busy && !east_busy
                       && (!d_valid || (d_move && (column != LAST_COLUMN)));
 
   // step held for the rest of its column
@@ -115,6 +118,7 @@ module tdp_window (
       in_flight <= '0;
       column <= '0;
       write <= 1'b0;
+      parity <= 1'b0;
       output_row <= 1'b0;
       first <= 1'b0;
       last <= 1'b0;
@@ -130,6 +134,7 @@ module tdp_window (
       if (take) begin
         column <= step_column;
         write <= step_write;
+        parity <= step_parity;
         output_row <= step_output;
         first <= step_first;
         last <= step_last;
@@ -143,12 +148,11 @@ module tdp_window (
   tdp_line_store line_store (
     .clk            (clk),
     .rst_n          (rst_n),
-    .request_valid  (take),
-    .request_column (step_column),
-    .request_parity (step_parity),
-    .request_write  (step_write),
+    .request_valid  (take || reread),
+    .request_column (take ? step_column : 8'd0),
+    .request_parity (take ? step_parity : parity),
+    .request_write  (take && step_write),
     .request_data   (step_data),
-    .column_valid   (column_valid),
     .column_top     (column_top),
     .column_middle  (column_middle),
     .column_bottom  (column_bottom)
@@ -204,20 +208,24 @@ module tdp_window (
     end
   end
 
+  // The difference registers load every cycle, because the capture and write registers hold
+  // their column until the next request.
   always_ff @(posedge clk) begin
-    if (column_valid) begin
-      difference <= column_difference;
-    end else if (state == EAST_LOAD) begin
-      difference <= {east_rows[0], east_rows[1], east_rows[2]};
-    end else if (state == WEST_LOAD) begin
-      difference <= {west_rows[0], west_rows[1], west_rows[2]};
-    end
+    difference <= column_difference;
+  end
+
+  always_comb begin
+    case (state)
+      EAST_EMIT: sum_rows = {east_rows[0], east_rows[1], east_rows[2]};
+      WEST_EMIT: sum_rows = {west_rows[0], west_rows[1], west_rows[2]};
+      default:   sum_rows = difference;
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
-    end else if (column_valid) begin
+    end else if (in_flight[2]) begin
       d_valid <= 1'b1;
     end else if (d_move) begin
       d_valid <= 1'b0;
@@ -229,9 +237,9 @@ module tdp_window (
     for (int k = 0; k < 4; k++) begin
       logic [12:0] top;
       logic [12:0] bottom;
-      top = first ? difference[1][k] : difference[0][k];
-      bottom = last ? difference[1][k] : difference[2][k];
-      column_sum[k] = {{2{top[12]}}, top} + {difference[1][k][12], difference[1][k], 1'b0} + {{2{bottom[12]}}, bottom};
+      top = first ? sum_rows[1][k] : sum_rows[0][k];
+      bottom = last ? sum_rows[1][k] : sum_rows[2][k];
+      column_sum[k] = {{2{top[12]}}, top} + {sum_rows[1][k][12], sum_rows[1][k], 1'b0} + {{2{bottom[12]}}, bottom};
     end
   end
 
@@ -261,11 +269,8 @@ module tdp_window (
         end
         EAST_TAKE: begin
           if (east_available) begin
-            state <= EAST_LOAD;
+            state <= EAST_EMIT;
           end
-        end
-        EAST_LOAD: begin
-          state <= EAST_EMIT;
         end
         EAST_EMIT: begin
           if (window_free) begin
@@ -274,11 +279,8 @@ module tdp_window (
         end
         WEST_TAKE: begin
           if (west_available) begin
-            state <= WEST_LOAD;
+            state <= WEST_EMIT;
           end
-        end
-        WEST_LOAD: begin
-          state <= WEST_EMIT;
         end
         WEST_EMIT: begin
           if (window_free) begin
@@ -319,7 +321,6 @@ module tdp_window (
       window_bank <= bank;
       if (column == 8'd0) begin
         kept_sum0 <= column_sum;
-        kept_centre0 <= column_middle;
       end
       if (column == 8'd1) begin
         kept_sum1 <= column_sum;
@@ -334,7 +335,7 @@ module tdp_window (
     end else if ((state == WEST_EMIT) && window_free) begin
       window_west <= west_use ? column_sum : kept_sum0;
       window_east <= kept_sum1;
-      window_centre <= kept_centre0;
+      window_centre <= column_middle;
       window_flags <= {last, first, 1'b0, west_mismatch, 1'b0, !west_use, 1'b0, 1'b1};
     end
   end
