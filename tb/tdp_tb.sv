@@ -6,7 +6,6 @@ module tdp_tb;
   localparam int MAX_EVENTS = 256;
   localparam int MAX_RECORDS = 128;
   localparam int MAX_WORDS = 1024;
-  localparam int MAX_ERRORS = 10;
 
   localparam logic [7:0] PACKET = 8'd1;
   localparam logic [7:0] CORE_RESET = 8'd2;
@@ -112,6 +111,7 @@ module tdp_tb;
   longint from_cycle = 0;
   longint to_cycle = 0;
   int     errors = 0;
+  int     max_errors = 10;
   int     pixel_index = 0;
   int     pixel_limit = 0;
   int     result_index = 0;
@@ -121,7 +121,7 @@ module tdp_tb;
   function automatic void fail(string message);
     $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
     errors++;
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL stopped after %0d errors", errors);
       $finish;
     end
@@ -425,11 +425,11 @@ module tdp_tb;
   end
 
   // port rules: outputs change only on clock edges, are low from the first edge in reset, and an output valid
-  // holds with its data until the transfer
+  // holds with its data until the transfer. The first edge is not judged, because outputs start unknown.
   realtime     clk_edge = 0.0;
   realtime     ring_edge = 0.0;
-  logic        rst_n_at_edge = 1'b0;
-  logic        ring_rst_n_at_edge = 1'b0;
+  logic        rst_n_at_edge = 1'b1;
+  logic        ring_rst_n_at_edge = 1'b1;
   bit          first_frame_started = 1'b0;
   logic        result_waiting = 1'b0;
   logic [63:0] result_held = '0;
@@ -610,6 +610,7 @@ module tdp_tb;
     string prefix;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
     random_state = 32'h9E3779B9 ^ seed;
 
     case (test)
