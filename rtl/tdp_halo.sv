@@ -147,7 +147,7 @@ module tdp_halo (
             collecting <= 1'b0;
           end
         end
-        if (take[side]) begin
+        if (take[side] && !dummy) begin
           record_full <= 1'b0;
         end
       end

@@ -143,6 +143,8 @@ module tdp_front_tb;
   int halo_delay;
   int corrupt;
   int corrupt_halo;
+  int reset_at;
+  int flush_early;
   int pixel_count;
   int record_count;
   int west_count;
@@ -163,6 +165,8 @@ module tdp_front_tb;
     if (!$value$plusargs("halo_delay=%d", halo_delay)) halo_delay = 0;
     if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = 0;
     if (!$value$plusargs("corrupt_halo=%d", corrupt_halo)) corrupt_halo = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("flush_early=%d", flush_early)) flush_early = 0;
     void'($urandom(seed));
     prefix = "tests/cases/";
     $readmemh({prefix, "window_", case_name, "_config.hex"}, settings);
@@ -193,9 +197,49 @@ module tdp_front_tb;
   assign edge_east = {2{settings[2][0]}};
 
   // reset, watchdog
-  initial begin
-    repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
+  logic config_rst_n = 1'b0;
+  int reset_cycles = 0;
+  int frames_seen = 0;
+
+  int reset_hold = 0;
+  logic reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (cycle == 5) begin
+      rst_n <= 1'b1;
+      config_rst_n <= 1'b1;
+    end
+    if ((reset_at != 0) && !reset_done && (received == reset_at)) begin
+      $display("core reset after %0d records at cycle %0d", received, cycle);
+      rst_n <= 1'b0;
+      reset_hold <= 6;
+      reset_done <= 1'b1;
+    end else if (reset_hold > 0) begin
+      reset_hold <= reset_hold - 1;
+      if (reset_hold == 1) begin
+        rst_n <= 1'b1;
+      end
+    end
+  end
+
+  // ports low while the core is in reset, frame starts in order
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && (reset_cycles >= 1)) begin
+      if (pixel_in_ready || halo_west_in_ready || halo_east_in_ready || halo_west_out_valid || halo_east_out_valid) begin
+        $display("ERROR: port handshake high in reset (%b%b%b%b%b) at cycle %0d", pixel_in_ready, halo_west_in_ready, halo_east_in_ready, halo_west_out_valid, halo_east_out_valid, cycle);
+        errors++;
+      end
+    end
+    if (!rst_n) begin
+      frames_seen <= 0;
+    end else if (frame_start) begin
+      if (frame_parity !== 1'(frames_seen % 2)) begin
+        $display("ERROR: frame %0d started with parity %0d", frames_seen, frame_parity);
+        errors++;
+      end
+      frames_seen <= frames_seen + 1;
+    end
   end
 
   always @(posedge clk) begin
@@ -206,8 +250,8 @@ module tdp_front_tb;
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge config_rst_n) begin
+    if (!config_rst_n) begin
       halo_enable <= 1'b0;
     end else if (frame_start) begin
       halo_enable <= 1'b1;
@@ -224,6 +268,9 @@ module tdp_front_tb;
     flush_request <= 1'b0;
     if (!rst_n) begin
       pixel_in_valid <= 1'b0;
+      sent <= 0;
+      flush_wait <= 0;
+      flushed <= 1'b0;
     end else begin
       next = sent;
       if (pixel_in_valid && pixel_in_ready) begin
@@ -233,8 +280,11 @@ module tdp_front_tb;
       end
       sent <= next;
       if (!(pixel_in_valid && !pixel_in_ready)) begin
-        pixel_in_valid <= (next < pixel_count) && ((gaps == 0) || ($urandom_range(99) >= 30));
+        pixel_in_valid <= (next < pixel_count) && ($urandom_range(99) >= gaps);
         pixel_in_data <= pixels[next];
+      end
+      if ((flush_early != 0) && (next == pixel_count / 2) && (sent != next)) begin
+        flush_request <= 1'b1;
       end
       if ((next == pixel_count) && !flushed) begin
         flush_wait <= flush_wait + 1;
@@ -251,13 +301,14 @@ module tdp_front_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       window_ready <= 1'b0;
+      received = 0;
     end else begin
       if (window_valid && window_ready) begin
         if (received >= record_count) begin
           $display("ERROR: extra record %h", {window_bank, window_flags, window_centre, window_east, window_west});
           errors++;
         end else if ({window_bank, window_flags, window_centre, window_east, window_west} !== expected[received]) begin
-          if (errors < 10) begin
+          if (errors < 40) begin
             $display("ERROR: record %0d (row %0d, position %0d) got %h flags %h, expected %h flags %h", received,
                      received / COLUMNS, received % COLUMNS,
                      {window_bank, window_flags, window_centre, window_east, window_west}, window_flags,
@@ -267,7 +318,7 @@ module tdp_front_tb;
         end
         received++;
       end
-      window_ready <= (stalls == 0) || ($urandom_range(99) >= 40);
+      window_ready <= $urandom_range(99) >= stalls;
     end
   end
 
@@ -294,6 +345,12 @@ module tdp_front_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      west_sent <= 0;
+      east_sent <= 0;
+      west_pause <= 0;
+      east_pause <= 0;
+      west_checked = 0;
+      east_checked = 0;
       halo_west_in_valid <= 1'b0;
       halo_east_in_valid <= 1'b0;
       halo_west_out_ready <= 1'b0;
@@ -363,6 +420,10 @@ module tdp_front_tb;
       end
       if (!settings[2][0] && (east_checked != 5 * pixel_count / COLUMNS)) begin
         $display("ERROR: %0d east halo words sent, expected %0d", east_checked, 5 * pixel_count / COLUMNS);
+        errors++;
+      end
+      if (frames_seen != settings[3] / settings[0]) begin
+        $display("ERROR: %0d frame starts, expected %0d", frames_seen, settings[3] / settings[0]);
         errors++;
       end
       $display("FIGURE cycles_per_pixel %0.2f", real'(last_accept - first_accept) / real'(pixel_count - 1));

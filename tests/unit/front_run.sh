@@ -1,0 +1,45 @@
+#!/bin/sh
+set -e
+cd "$(dirname "$0")/../.."
+build=${BUILD:-build/front}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$build"
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module tdp_front_tb -Mdir "$build/obj" -o front_tb \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+  rtl/tdp_sram_256x48.sv rtl/tdp_line_store.sv rtl/tdp_halo.sv rtl/tdp_window.sv rtl/tdp_pixel_in.sv \
+  tests/unit/tdp_front_tb.sv > "$build/build.log" 2>&1
+
+failed=0
+while read -r arguments; do
+  if "$build/obj/front_tb" $arguments > "$build/run.log" 2>&1 && tail -n 5 "$build/run.log" | grep -q "BENCH PASS"; then
+    echo "pass  $arguments  $(grep FIGURE "$build/run.log")"
+  else
+    echo "FAIL  $arguments"
+    grep -m 5 "ERROR\|FAIL" "$build/run.log" || true
+    failed=1
+  fi
+done <<EOF
++case=smoke
++case=workload
++case=saturated
++case=inner
++case=smoke +gaps=30 +stalls=40 +seed=2
++case=workload +gaps=30 +stalls=40 +seed=3
++case=saturated +gaps=50 +stalls=70 +seed=4
++case=workload +stalls=80 +seed=5
++case=inner +gaps=30 +stalls=40 +halo_delay=300 +seed=6
++case=inner +gaps=10 +stalls=20 +halo_delay=2000 +seed=7
++case=workload +reset_at=700 +gaps=20 +stalls=30 +seed=8
++case=inner +reset_at=700 +halo_delay=200 +seed=9
++case=inner +flush_early=1 +gaps=20 +stalls=30 +seed=10
++case=workload +flush_early=1 +seed=11
+EOF
+
+if [ "$failed" -eq 0 ]; then
+  echo PASS
+else
+  echo FAIL
+  exit 1
+fi
