@@ -1,20 +1,35 @@
-NUM_CORES ?= 8
-FLOW_WORK := $(CURDIR)/build/flow
+NUM_CORES ?= 4
+BUILD ?= $(CURDIR)/build
+FLOW_WORK ?= $(BUILD)/flow
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/neuquen_tdp/base
+PLACED := $(RESULTS)/3_3_place_gp.odb
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
-RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/neuquen_tdp/base
 
 .PHONY: synth floorplan place cts route finish check-floorplan early clean
+
+# stages read by the flow's own rules
+# a stage whose hook or constraints changed is removed, so the flow restarts from it
+# a change of func.sdc reruns synthesis, which reads its clock period
+$(RESULTS)/2_1_floorplan.odb: flow/scan_replace.tcl
+	rm -f $@
+
+$(RESULTS)/2_4_floorplan_pdn.odb: flow/check_grid.tcl $(RESULTS)/2_1_floorplan.odb
+	rm -f $@
+
+$(PLACED): flow/scan_stitch.tcl flow/check_constraints.tcl flow/check_mode.tcl \
+	flow/constraints/shift.sdc $(RESULTS)/2_4_floorplan_pdn.odb
+	rm -f $@
 
 synth:
 	$(ORFS) synth
 
-floorplan:
+floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 	$(ORFS) floorplan
 
-# through global placement
-place:
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+# synthesis through global placement
+place: $(PLACED)
+	$(ORFS) $(PLACED)
 
 cts:
 	$(ORFS) cts
@@ -26,10 +41,10 @@ finish:
 	$(ORFS) finish
 
 early:
-	signoff run signoff/neuquen_tdp.toml --early $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/neuquen_tdp.toml -j $(NUM_CORES) --early $(PLACED) --out $(BUILD)/signoff/neuquen_tdp.early
 
 check-floorplan:
-	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+	PLACED_ODB=$(PLACED) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(FLOW_WORK)

@@ -1,60 +1,101 @@
-set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 
-proc connect_pin {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  $iterm connect $net
-}
-
-# scan flops in serpentine order by row
-set flops {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
-    lassign [$inst getLocation] x y
-    set row [expr {int([ord::dbu_to_microns $y] / 40.0)}]
-    if {$row % 2} {
-      set x [expr {-$x}]
+# a named buffer at each scan port, which the stitcher finds by name
+# the port buffers of global placement are reused, and the tie cells behind scan_out are dropped
+proc scan_port_buffer {port_name buffer_name} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL"} {
+    error "no port $port_name"
+  }
+  set net [$port getNet]
+  set buffer NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set buffer $inst
+    } elseif {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    } else {
+      error "port $port_name already drives [$inst getName]"
     }
-    lappend flops [list $row $x $inst]
+  }
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    set pin [lindex [$port getBPins] 0]
+    set box [$pin getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {[$port getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+    } else {
+      [$buffer findITerm X] connect $net
+    }
+  } else {
+    $buffer rename $buffer_name
+  }
+
+  # the stitcher joins the free side
+  if {[$port getIoType] eq "INPUT"} {
+    set free [$buffer findITerm X]
+    if {[$free getNet] eq "NULL"} {
+      $free connect [odb::dbNet_create $block ${buffer_name}_out]
+    }
+  } else {
+    set free [$buffer findITerm A]
+    set old [$free getNet]
+    if {$old ne "NULL"} {
+      $free disconnect
+      foreach iterm [$old getITerms] {
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
   }
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -stable -integer -index 0 $flops]
-if {[llength $flops] < $chain_count} {
-  error "only [llength $flops] scan flops"
-}
 
-# scan enable
-set enable_net [[$block findBTerm scan_en] getNet]
-foreach entry $flops {
-  connect_pin [lindex $entry 2] SCE $enable_net
-}
-
-# chains of equal length
-set length [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+scan_port_buffer scan_en scan_en_buffer_0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach entry $members {
-    set inst [lindex $entry 2]
-    connect_pin $inst SCD $previous
-    set previous [[$inst findITerm Q] getNet]
-  }
-
-  # the RTL ties scan_out low, so the tie cell is dropped and the last flop drives the port
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set old_net [$port getNet]
-  foreach iterm [$old_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tie [$iterm getInst]
-      odb::dbInst_destroy $tie
-    }
-  }
-  $port disconnect
-  $port connect $previous
-  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-    odb::dbNet_destroy $old_net
-  }
+  scan_port_buffer "scan_in\[$chain\]" scan_in_buffer_$chain
+  scan_port_buffer "scan_out\[$chain\]" scan_out_buffer_$chain
 }
-puts "scan: [llength $flops] flops in $chain_count chains of up to $length"
+
+# chains by location, now that the flops are placed
+set_dft_config -max_chains $chain_count -clock_mixing clock_mix \
+  -scan_enable_name_pattern "scan_en_buffer_{}/X" \
+  -scan_in_name_pattern "scan_in_buffer_{}/X" \
+  -scan_out_name_pattern "scan_out_buffer_{}/A"
+execute_dft_plan
+
+# no chain may end on the first stage of a synchroniser, so such a stage swaps places with the flop ahead of it
+set block [ord::get_db_block]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set output_pin [[$block findInst scan_out_buffer_$chain] findITerm A]
+  set last_net [$output_pin getNet]
+  set last [[$last_net getFirstOutput] getInst]
+  if {![string match {*.meta[$_]*} [$last getName]]} {
+    continue
+  }
+  set last_input [$last findITerm SCD]
+  set middle_net [$last_input getNet]
+  set middle [[$middle_net getFirstOutput] getInst]
+  set middle_input [$middle findITerm SCD]
+  set first_net [$middle_input getNet]
+  $last_input disconnect
+  $middle_input disconnect
+  $output_pin disconnect
+  $last_input connect $first_net
+  $middle_input connect $last_net
+  $output_pin connect $middle_net
+  puts "scan chain $chain now ends on [$middle getName] instead of [$last getName]"
+}
+
+source $::env(FLOW_DIR)/check_constraints.tcl

@@ -14,6 +14,15 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO SCAN_CHAINS TARGET_UTILIZATION} {
+  if {[info exists ::env($name)]} {
+    dict set settings $name $::env($name)
+  }
+  if {![dict exists $settings $name]} {
+    fail "flow setting $name is missing"
+    dict set settings $name {}
+  }
+}
 if {[dict get $settings MIN_ROUTING_LAYER] ni {Metal1 Metal2}} {
   fail "lowest routing layer [dict get $settings MIN_ROUTING_LAYER]"
 }
@@ -23,8 +32,9 @@ if {[dict get $settings MAX_ROUTING_LAYER] ne "TopMetal1"} {
 if {[dict get $settings MACRO_PLACE_HALO] ne "10 10"} {
   fail "macro keep-out [dict get $settings MACRO_PLACE_HALO], not 10 um"
 }
-if {[dict get $settings SCAN_CHAINS] != 8} {
-  fail "[dict get $settings SCAN_CHAINS] scan chains, not 8"
+set chain_count [dict get $settings SCAN_CHAINS]
+if {$chain_count != 8} {
+  fail "$chain_count scan chains, not 8"
 }
 
 read_db $::env(PLACED_ODB)
@@ -34,9 +44,31 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 
 # outline
-set aspect [expr {$die_width / $die_height}]
-if {abs($aspect - 1.5) > 0.02} {
-  fail "outline aspect [format %.3f $aspect], not 1.5"
+if {abs($die_width - 1755.0) > 0.01 || abs($die_height - 1170.0) > 0.01} {
+  fail "outline $die_width x $die_height um, not 1755 x 1170 um"
+}
+
+# routing layers in the database
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set routing_level [$layer getRoutingLevel]
+  if {[$layer getName] eq [dict get $settings MAX_ROUTING_LAYER]} {
+    set top_level $routing_level
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $top_level} {
+          fail "supply shape of [$net getName] on [[$box getTechLayer] getName]"
+          break
+        }
+      }
+    }
+  }
 }
 
 # utilisation
@@ -46,50 +78,105 @@ set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  set cell_area [expr {$cell_area + $area}]
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
   }
 }
 set utilisation [expr {100.0 * $cell_area / $core_area}]
-puts [format "utilisation %.1f%%" $utilisation]
-if {abs($utilisation - 54.0) > 6.0} {
-  fail [format "utilisation %.1f%%, not about 54%%" $utilisation]
+set target [dict get $settings TARGET_UTILIZATION]
+puts [format "utilisation %.1f%%, target %s%%" $utilisation $target]
+if {abs($utilisation - $target) > 6.0} {
+  fail [format "utilisation %.1f%%, not within 6 points of %s%%" $utilisation $target]
 }
 
-# macros
+# memories: 2x2 block, parity by row, subframe by column
 if {[llength $macros] != 4} {
   fail "[llength $macros] macros, not 4"
 }
-set middle [expr {$die_height / 2.0}]
+set west_edge $die_width
+set east_edge 0.0
+set lower_top 0.0
+set upper_bottom $die_height
 foreach inst $macros {
+  set name [$inst getName]
   set box [$inst getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
   set y [ord::dbu_to_microns [$box yMin]]
-  set orientation [$inst getOrient]
-  if {$y < $middle / 2.0 && $orientation ne "MX"} {
-    fail "lower macro [$inst getName] is $orientation, not MX"
+  set west_edge [expr {min($west_edge, $x)}]
+  set east_edge [expr {max($east_edge, [ord::dbu_to_microns [$box xMax]])}]
+  if {![regexp {gen_parity\\?\[(\d)\\?\].*gen_subframe\\?\[(\d)\\?\]} $name -> parity subframe]} {
+    fail "macro $name does not name its parity and subframe"
+    continue
   }
-  if {$y >= $middle / 2.0 && $orientation ne "R0"} {
-    fail "upper macro [$inst getName] is $orientation, not R0"
+  set expected [expr {$parity == 0 ? "MX" : "R0"}]
+  if {[$inst getOrient] ne $expected} {
+    fail "macro $name is [$inst getOrient], not $expected"
   }
-  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
-    fail "macro [$inst getName] is [$inst getPlacementStatus]"
+  if {$parity == 0 && ($y < 60.0 || $y > 80.0)} {
+    fail "lower macro $name at y $y um, not about 70 um"
   }
+  if {$parity == 0} {
+    set lower_top [expr {max($lower_top, [ord::dbu_to_microns [$box yMax]])}]
+  } else {
+    set upper_bottom [expr {min($upper_bottom, $y)}]
+  }
+  if {($subframe == 0) != ($x < $die_width / 2.0)} {
+    fail "macro $name of subframe $subframe is in the wrong column"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "macro $name is [$inst getPlacementStatus]"
+  }
+}
+if {abs($upper_bottom - $lower_top - 160.0) > 4.0} {
+  fail [format "channel between the memory rows is %.1f um, not 160 um" [expr {$upper_bottom - $lower_top}]]
+}
+set centre_offset [expr {($west_edge + $east_edge) / 2.0 - $die_width / 2.0}]
+if {abs($centre_offset) > 1.0} {
+  fail [format "memory block %.1f um off the centre" $centre_offset]
 }
 
 # keep-outs
-# no standard cell may lie within 10 um of a macro
+# each memory and its keep-out lie under a hard placement blockage; cells are held to it once legalised,
+# since global placement still overlaps
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_origins {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict set row_origins $row_y $row_x
+}
+set legal 1
+foreach cell [$block getInsts] {
+  if {[[$cell getMaster] isBlock]} {
+    continue
+  }
+  lassign [$cell getLocation] x y
+  if {![dict exists $row_origins $y] || ($x - [dict get $row_origins $y]) % $site_width != 0} {
+    set legal 0
+    break
+  }
+}
+lassign [dict get $settings MACRO_PLACE_HALO] keepout
+set keepout [ord::microns_to_dbu $keepout]
 foreach inst $macros {
   set box [$inst getBBox]
-  set keepout [ord::microns_to_dbu 10.0]
   set xlo [expr {[$box xMin] - $keepout}]
   set ylo [expr {[$box yMin] - $keepout}]
   set xhi [expr {[$box xMax] + $keepout}]
   set yhi [expr {[$box yMax] + $keepout}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$area xMin] <= $xlo && [$area yMin] <= $ylo && [$area xMax] >= $xhi && [$area yMax] >= $yhi} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "no placement blockage covers the keep-out of [$inst getName]"
+  }
   set inside 0
   foreach cell [$block getInsts] {
-    if {[[$cell getMaster] isBlock]} {
+    if {[[$cell getMaster] isBlock] || [$cell getPlacementStatus] eq "NONE"} {
       continue
     }
     set cell_box [$cell getBBox]
@@ -97,8 +184,10 @@ foreach inst $macros {
       incr inside
     }
   }
-  if {$inside > 0} {
+  if {$inside > 0 && $legal} {
     fail "$inside cells inside the keep-out of [$inst getName]"
+  } elseif {$inside > 0} {
+    puts "$inside cells not yet legalised overlap the keep-out of [$inst getName]"
   }
 }
 
@@ -131,6 +220,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign $place layer x y
+  dict set pin_x $name $x
   set side none
   if {$y < 1.0} { set side south }
   if {$y > $die_height - 1.0} { set side north }
@@ -151,6 +241,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# south order: scan inputs, test control and resets west of clk, scan outputs east of it
+set order {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend order "scan_in\[$chain\]"
+}
+lappend order scan_en scan_mode rst_n ring_rst_n ring_clk clk pixel_in_ready
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend order "scan_out\[$chain\]"
+}
+set previous -1.0
+foreach name $order {
+  if {![dict exists $pin_x $name]} {
+    fail "port $name is missing"
+    continue
+  }
+  if {[dict get $pin_x $name] <= $previous} {
+    fail "port $name is out of the south order"
+  }
+  set previous [dict get $pin_x $name]
+}
+if {abs([dict get $pin_x clk] - $die_width / 2.0) > 10.0} {
+  fail "clk is not in the middle of the south edge"
+}
+
 # west and east partners
 set partners {halo_west_in_ halo_east_out_ halo_west_out_ halo_east_in_ ring_in_ ring_out_}
 set pairs 0
@@ -163,10 +277,10 @@ foreach bterm [$block getBTerms] {
         fail "port $name has no east partner"
         continue
       }
-      set y [lindex [pin_place $bterm] 2]
-      set partner_y [lindex [pin_place $partner] 2]
-      if {$y ne $partner_y} {
-        fail "port $name at $y um, its partner [$partner getName] at $partner_y um"
+      set west_place [pin_place $bterm]
+      set east_place [pin_place $partner]
+      if {[lindex $west_place 2] != [lindex $east_place 2] || [lindex $west_place 0] ne [lindex $east_place 0]} {
+        fail "port $name at $west_place, its partner [$partner getName] at $east_place"
       }
       incr pairs
     }
@@ -174,44 +288,92 @@ foreach bterm [$block getBTerms] {
 }
 puts "west and east pairs: $pairs"
 
-# scan chains
+# scan flops
 set flops 0
 set plain 0
-set unstitched 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential]} {
+  if {![$master isSequential] || [$master isBlock]} {
     continue
   }
-  set scan_input [$inst findITerm SCD]
-  if {$scan_input eq "NULL"} {
-    if {[$inst findITerm D] ne "NULL" && [$inst findITerm CLK] ne "NULL" && [string match *df* [$master getName]]} {
-      incr plain
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr flops
+  } elseif {[$inst findITerm D] ne "NULL"} {
+    incr plain
+  }
+}
+puts "scan flops $flops, plain flops $plain"
+if {$flops == 0 || $plain > 0} {
+  fail "$plain flops are not scan flops"
+}
+
+# chains, traced from scan_in to scan_out
+proc net_sink {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_buffer_* [[$iterm getInst] getName]]} {
+      return $iterm
     }
+  }
+  return NULL
+}
+set stitched 0
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [$block findInst scan_in_buffer_$chain]
+  if {$start eq "NULL" || $buffer eq "NULL" || [[$buffer findITerm A] getNet] ne [$start getNet]} {
+    fail "scan_in\[$chain\] does not reach its chain"
     continue
   }
-  incr flops
-  if {[$scan_input getNet] eq "NULL" || [[$inst findITerm SCE] getNet] eq "NULL"} {
-    incr unstitched
-  }
-}
-puts "scan flops $flops, plain flops $plain, unstitched $unstitched"
-if {$flops == 0 || $plain > 0 || $unstitched > 0} {
-  fail "scan replacement or stitching incomplete"
-}
-for {set chain 0} {$chain < 8} {incr chain} {
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set driver_found 0
-  if {$port ne "NULL" && [$port getNet] ne "NULL"} {
-    foreach iterm [[$port getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
-        set driver_found 1
+  set net [[$buffer findITerm X] getNet]
+  set length 0
+  set wire 0.0
+  set last NULL
+  while {1} {
+    set sink [net_sink $net]
+    if {$sink eq "NULL"} {
+      fail "chain $chain breaks after $length flops"
+      break
+    }
+    set inst [$sink getInst]
+    if {[[$sink getMTerm] getName] ne "SCD"} {
+      set end [[$inst findITerm X] getNet]
+      if {[lsearch -exact [lmap bterm [$end getBTerms] {$bterm getName}] "scan_out\[$chain\]"] < 0} {
+        fail "chain $chain ends at [$inst getName], not at scan_out\[$chain\]"
       }
+      break
+    }
+    if {$last ne "NULL"} {
+      lassign [$last getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set wire [expr {$wire + [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+    }
+    set last $inst
+    incr length
+    set net [[$inst findITerm Q] getNet]
+    if {$length > $flops} {
+      fail "chain $chain loops"
+      break
     }
   }
-  if {!$driver_found} {
-    fail "scan_out\[$chain\] is not driven by a scan flop"
+  if {$last ne "NULL" && [string match *.meta* [$last getName]]} {
+    fail "chain $chain ends on the synchroniser stage [$last getName]"
   }
+  incr stitched $length
+  lappend lengths $length
+  if {$length > 1} {
+    puts [format "chain %d: %d flops, %.0f um, %.1f um per link" $chain $length $wire [expr {$wire / ($length - 1)}]]
+    if {$wire / ($length - 1) > 60.0} {
+      fail [format "chain %d is not ordered by location (%.1f um per link)" $chain [expr {$wire / ($length - 1)}]]
+    }
+  }
+}
+if {$stitched != $flops} {
+  fail "$stitched of $flops scan flops are on a chain"
+}
+set longest [expr {($flops + $chain_count - 1) / $chain_count}]
+if {$lengths ne {} && [tcl::mathfunc::max {*}$lengths] > $longest} {
+  fail "chain lengths $lengths, longer than $longest"
 }
 
 if {$failures > 0} {

@@ -6,11 +6,12 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# mode
+# test control
+# scan_mode is low in functional operation, so the reset synchronisers and the ring clock mux take their
+# functional inputs; scan_en stays free so that the flow repairs hold on the scan inputs as well
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 
-# derates
+# on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -20,53 +21,63 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [all_outputs]
 
-# pixel input
+# clk: pixel link
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 3.3 [get_ports {pixel_in_valid pixel_in_data[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {pixel_in_valid pixel_in_data[*]}]
+set pixel_inputs [get_ports {pixel_in_valid pixel_in_data[*]}]
+set_input_delay {*}$core -max 3.3 $pixel_inputs
+set_input_delay {*}$core -min 0.0 $pixel_inputs
 set_output_delay {*}$core -max 3.6 [get_ports pixel_in_ready]
 set_output_delay {*}$core -min 0.0 [get_ports pixel_in_ready]
 
-# results
-set_output_delay {*}$core -max 3.6 [get_ports {result_valid result_data[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {result_valid result_data[*]}]
+# clk: result link
+set result_outputs [get_ports {result_valid result_data[*]}]
+set_output_delay {*}$core -max 3.6 $result_outputs
+set_output_delay {*}$core -min 0.0 $result_outputs
 set_input_delay {*}$core -max 3.3 [get_ports result_ready]
 set_input_delay {*}$core -min 0.0 [get_ports result_ready]
 
-# halo links
-set halo_inputs [get_ports {halo_*_in_valid halo_*_in_data[*] halo_*_out_ready}]
-set halo_outputs [get_ports {halo_*_out_valid halo_*_out_data[*] halo_*_in_ready}]
+# clk: halo links
+set halo_inputs [get_ports {halo_west_in_valid halo_west_in_data[*] halo_west_out_ready
+  halo_east_in_valid halo_east_in_data[*] halo_east_out_ready}]
+set halo_outputs [get_ports {halo_west_in_ready halo_west_out_valid halo_west_out_data[*]
+  halo_east_in_ready halo_east_out_valid halo_east_out_data[*]}]
 set_input_delay {*}$core -max 3.3 $halo_inputs
 set_input_delay {*}$core -min 0.0 $halo_inputs
 set_output_delay {*}$core -max 4.0 $halo_outputs
 set_output_delay {*}$core -min 0.0 $halo_outputs
 
-# ring link
-set ring [at_mean_arrival ring_clk]
-set_input_delay {*}$ring -max 16.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay {*}$ring -max 24.0 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
-
-# resets
-# both resets assert asynchronously and are released through their own synchronisers,
-# so only a bound on the path into the first stages is kept and hold is not checked
-set_max_delay -ignore_clock_latency 7.27 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 7.27 -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
-
-# ring and core crossings
-# the configuration handshake passes through tdp_sync in both directions and the address and data
-# hold registers change only while request and acknowledge are low, so a one-period bound replaces the timed path
-set_max_delay -ignore_clock_latency 7.27 -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 7.27 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# scan ports
-# scan_in and scan_out only carry data in shift, where they are timed
-set_input_delay {*}$core -max 3.3 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+# clk: scan ports
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -max 3.3 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
 set_output_delay {*}$core -max 3.6 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# ring_clk: ring link
+set ring [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max 16.0 $ring_inputs
+set_input_delay {*}$ring -min 0.0 $ring_inputs
+set_output_delay {*}$ring -max 24.0 $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
+
+# resets
+# rst_n and ring_rst_n assert asynchronously and are released through their own reset synchronisers,
+# so the path to the first stages is bounded to one core period instead of timed to a clock edge
+set_input_delay {*}$core -max 3.3 [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}$core -min 0.0 [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency 7.27 -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clk and ring_clk crossings
+# request and acknowledge pass through two-stage synchronisers, and the address and data hold registers
+# change only while both are low, so these paths need only settle within one core period; hold is not
+# meaningful between unrelated clocks
+set_max_delay -ignore_clock_latency 7.27 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# the acknowledge and the configuration reset enter the ring domain through synchronisers, with the
+# same one core period bound
+set_max_delay -ignore_clock_latency 7.27 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
