@@ -75,8 +75,8 @@ module tdp_line_store (
     end
   end
 
-  // The capture registers load every cycle with nothing in front of them, because the macro's
-  // clock-to-output leaves no room for an enable. The macro holds its output until its next
+  // the capture registers load every cycle with nothing in front of them, because the macro's
+  // clock-to-output leaves no room for an enable. the macro holds its output until its next
   // read, and the write cycle keeps read low to avoid the write-through.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin

@@ -113,8 +113,8 @@ module tdp_pixel_in (
     end
   end
 
-  // The port flop has no asynchronous reset so that it moves only on clock edges. It falls on the
-  // first edge with rst_n low because running is cleared asynchronously.
+  // the port flop has no asynchronous reset so that it moves only on clock edges, and it falls
+  // on the first edge with rst_n low because running is cleared asynchronously
   always_ff @(posedge clk) begin
     pixel_in_ready <= ready_next;
   end

@@ -83,13 +83,13 @@ module tdp_window (
   logic [2:0]  west_good;
   logic [2:0]  east_good;
 
-  logic        d_valid;
+  logic        difference_valid;
   logic [2:0][3:0][12:0] difference;
   logic [2:0][3:0][12:0] column_difference;
   logic [2:0][3:0][12:0] sum_rows;
   logic signed [3:0][14:0] column_sum;
   logic        window_free;
-  logic        d_move;
+  logic        difference_move;
   logic        west_halo;
   logic        east_halo;
   logic        west_mismatch;
@@ -104,13 +104,13 @@ module tdp_window (
 
   assign take = step_valid && step_ready;
   assign window_free = !window_valid || window_ready;
-  assign d_move = d_valid && window_free;
-  assign reread = d_move && (column == LAST_COLUMN);
+  assign difference_move = difference_valid && window_free;
+  assign reread = difference_move && (column == LAST_COLUMN);
 
-  // The halo words are sent from the line store's write register, so the next column waits
-  // until both sides have sent theirs.
+  // the halo words are sent from the line store's write register, so the next column waits
+  // until both sides have sent theirs
   assign step_ready = (state == IDLE) && (in_flight == 3'd0) && !west_busy && !east_busy
-                      && (!d_valid || (d_move && (column != LAST_COLUMN)));
+                      && (!difference_valid || (difference_move && (column != LAST_COLUMN)));
 
   // step held for the rest of its column
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,8 +208,8 @@ module tdp_window (
     end
   end
 
-  // The difference registers load every cycle, because the capture and write registers hold
-  // their column until the next request.
+  // the difference registers load every cycle, because the capture and write registers hold
+  // their column until the next request
   always_ff @(posedge clk) begin
     difference <= column_difference;
   end
@@ -224,11 +224,11 @@ module tdp_window (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_valid <= 1'b0;
+      difference_valid <= 1'b0;
     end else if (in_flight[2]) begin
-      d_valid <= 1'b1;
-    end else if (d_move) begin
-      d_valid <= 1'b0;
+      difference_valid <= 1'b1;
+    end else if (difference_move) begin
+      difference_valid <= 1'b0;
     end
   end
 
@@ -251,7 +251,7 @@ module tdp_window (
   assign west_use = west_halo && !west_mismatch;
   assign east_use = east_halo && !east_mismatch;
 
-  // end of row: column 159, then column 0
+  // end of row, column 159 then column 0
   assign east_take = (state == EAST_TAKE) && east_available;
   assign west_take = (state == WEST_TAKE) && west_available;
 
@@ -263,7 +263,7 @@ module tdp_window (
       row_done <= 1'b0;
       case (state)
         IDLE: begin
-          if (d_move && (column == LAST_COLUMN)) begin
+          if (difference_move && (column == LAST_COLUMN)) begin
             state <= EAST_TAKE;
           end
         end
@@ -299,7 +299,7 @@ module tdp_window (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
-    end else if (d_move) begin
+    end else if (difference_move) begin
       window_valid <= output_row && (column >= 8'd2);
     end else if ((state == EAST_EMIT) || (state == WEST_EMIT)) begin
       if (window_free) begin
@@ -311,7 +311,7 @@ module tdp_window (
   end
 
   always_ff @(posedge clk) begin
-    if (d_move) begin
+    if (difference_move) begin
       previous_west <= window_east;
       window_west <= previous_west;
       window_east <= column_sum;

@@ -196,7 +196,7 @@ module tdp_front_tb;
   assign edge_west = {2{settings[1][0]}};
   assign edge_east = {2{settings[2][0]}};
 
-  // reset, watchdog
+  // resets and watchdog
   logic config_rst_n = 1'b0;
   int reset_cycles = 0;
   int frames_seen = 0;
@@ -322,7 +322,7 @@ module tdp_front_tb;
     end
   end
 
-  // neighbours: halo words from the model's frames, own edge columns checked
+  // neighbours sending the model's halo words and checking the own edge columns
   int west_sent = 0;
   int east_sent = 0;
   int west_pause = 0;
