@@ -110,12 +110,14 @@ def main():
         write_case(name, records, rows, config.west_edge, config.east_edge, len(pixels) // model.COLUMNS)
 
     rng = random.Random(23)
-    rows = 5
-    frames = random_frames(rng, 2, rows)
-    west_frames = random_frames(rng, 2, rows)
-    east_frames = random_frames(rng, 2, rows)
-    west_bad = {(0, 2)}
-    east_bad = {(1, 4)}
+    write_inner(rng, "inner", 2, 5, {(0, 2)}, {(1, 4)})
+    write_inner(rng, "short", 3, 2, {(1, 1)}, set())
+
+
+def write_inner(rng, name, count, rows, west_bad, east_bad):
+    frames = random_frames(rng, count, rows)
+    west_frames = random_frames(rng, count, rows)
+    east_frames = random_frames(rng, count, rows)
     mismatches = {}
     for key in affected(frames, west_bad):
         mismatches[key] = (True, mismatches.get(key, (False, False))[1])
@@ -125,11 +127,11 @@ def main():
     records = window_records(frames, config, west_frames, east_frames, mismatches)
     west = halo_words(west_frames, model.COLUMNS - 1, west_bad)
     east = halo_words(east_frames, 0, east_bad)
-    write_lines(os.path.join(CASES, "window_inner_pixels.hex"),
+    write_lines(os.path.join(CASES, "window_%s_pixels.hex" % name),
                 ["%024x" % model.pack_pixel(pixel) for frame in frames for line in frame for pixel in line])
-    write_lines(os.path.join(CASES, "window_inner_west.hex"), ["%07x" % word for word in west])
-    write_lines(os.path.join(CASES, "window_inner_east.hex"), ["%07x" % word for word in east])
-    write_case("inner", records, rows, False, False, 2 * rows, (len(west), len(east)))
+    write_lines(os.path.join(CASES, "window_%s_west.hex" % name), ["%07x" % word for word in west])
+    write_lines(os.path.join(CASES, "window_%s_east.hex" % name), ["%07x" % word for word in east])
+    write_case(name, records, rows, False, False, count * rows, (len(west), len(east)))
 
 
 if __name__ == "__main__":

@@ -35,6 +35,9 @@ done <<EOF
 +case=inner +reset_at=700 +halo_delay=200 +seed=9
 +case=inner +flush_early=1 +gaps=20 +stalls=30 +seed=10
 +case=workload +flush_early=1 +seed=11
++case=short
++case=short +gaps=30 +stalls=50 +halo_delay=900 +drop=20 +seed=12
++case=workload +gaps=40 +stalls=20 +drop=30 +seed=13
 EOF
 
 if [ "$failed" -eq 0 ]; then

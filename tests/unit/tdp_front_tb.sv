@@ -145,6 +145,7 @@ module tdp_front_tb;
   int corrupt_halo;
   int reset_at;
   int flush_early;
+  int drop;
   int pixel_count;
   int record_count;
   int west_count;
@@ -167,14 +168,15 @@ module tdp_front_tb;
     if (!$value$plusargs("corrupt_halo=%d", corrupt_halo)) corrupt_halo = 0;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("flush_early=%d", flush_early)) flush_early = 0;
+    if (!$value$plusargs("drop=%d", drop)) drop = 0;
     void'($urandom(seed));
     prefix = "tests/cases/";
     $readmemh({prefix, "window_", case_name, "_config.hex"}, settings);
     $readmemh({prefix, "window_", case_name, ".hex"}, expected);
-    if (case_name == "inner") begin
-      $readmemh({prefix, "window_inner_pixels.hex"}, pixels);
-      $readmemh({prefix, "window_inner_west.hex"}, west_words);
-      $readmemh({prefix, "window_inner_east.hex"}, east_words);
+    if ((settings[5] != 0) || (settings[6] != 0)) begin
+      $readmemh({prefix, "window_", case_name, "_pixels.hex"}, pixels);
+      $readmemh({prefix, "window_", case_name, "_west.hex"}, west_words);
+      $readmemh({prefix, "window_", case_name, "_east.hex"}, east_words);
     end else begin
       $readmemh({prefix, case_name, "_pixels.hex"}, pixels);
     end
@@ -279,7 +281,7 @@ module tdp_front_tb;
         last_accept <= cycle;
       end
       sent <= next;
-      if (!(pixel_in_valid && !pixel_in_ready)) begin
+      if (!(pixel_in_valid && !pixel_in_ready) || ($urandom_range(99) < drop)) begin
         pixel_in_valid <= (next < pixel_count) && ($urandom_range(99) >= gaps);
         pixel_in_data <= pixels[next];
       end
