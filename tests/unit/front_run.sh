@@ -38,6 +38,7 @@ done <<EOF
 +case=short
 +case=short +gaps=30 +stalls=50 +halo_delay=900 +drop=20 +seed=12
 +case=workload +gaps=40 +stalls=20 +drop=30 +seed=13
++case=smoke +noise=1 +halo_delay=50 +seed=14
 EOF
 
 if [ "$failed" -eq 0 ]; then

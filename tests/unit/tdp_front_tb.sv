@@ -146,6 +146,7 @@ module tdp_front_tb;
   int reset_at;
   int flush_early;
   int drop;
+  int noise;
   int pixel_count;
   int record_count;
   int west_count;
@@ -169,6 +170,7 @@ module tdp_front_tb;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("flush_early=%d", flush_early)) flush_early = 0;
     if (!$value$plusargs("drop=%d", drop)) drop = 0;
+    if (!$value$plusargs("noise=%d", noise)) noise = 0;
     void'($urandom(seed));
     prefix = "tests/cases/";
     $readmemh({prefix, "window_", case_name, "_config.hex"}, settings);
@@ -375,8 +377,8 @@ module tdp_front_tb;
           west_pause <= west_pause - 1;
           halo_west_in_valid <= 1'b0;
         end else begin
-          halo_west_in_valid <= west_next < west_count;
-          halo_west_in_data <= west_words[west_next];
+          halo_west_in_valid <= (west_next < west_count) || ((noise != 0) && settings[1][0]);
+          halo_west_in_data <= settings[1][0] ? 28'($urandom) : west_words[west_next];
         end
       end
       if (!(halo_east_in_valid && !halo_east_in_ready)) begin
@@ -387,8 +389,8 @@ module tdp_front_tb;
           east_pause <= east_pause - 1;
           halo_east_in_valid <= 1'b0;
         end else begin
-          halo_east_in_valid <= east_next < east_count;
-          halo_east_in_data <= east_words[east_next];
+          halo_east_in_valid <= (east_next < east_count) || ((noise != 0) && settings[2][0]);
+          halo_east_in_data <= settings[2][0] ? 28'($urandom) : east_words[east_next];
         end
       end
 
@@ -422,6 +424,14 @@ module tdp_front_tb;
       end
       if (!settings[2][0] && (east_checked != 5 * pixel_count / COLUMNS)) begin
         $display("ERROR: %0d east halo words sent, expected %0d", east_checked, 5 * pixel_count / COLUMNS);
+        errors++;
+      end
+      if ((settings[1][0] && (west_checked != 0)) || (settings[2][0] && (east_checked != 0))) begin
+        $display("ERROR: halo words sent on an edge side");
+        errors++;
+      end
+      if ((noise != 0) && ((west_sent < pixel_count / 8) || (east_sent < pixel_count / 8))) begin
+        $display("ERROR: edge side took only %0d west and %0d east words", west_sent, east_sent);
         errors++;
       end
       if (frames_seen != settings[3] / settings[0]) begin
