@@ -10,7 +10,7 @@ module tdp_mac (
 );
 
   localparam int N = 20;
-  localparam int W = 44;
+  localparam int W = 41;
   localparam int DIGITS = N / 2;
   localparam int LOG_W = $clog2(W);
 
@@ -68,6 +68,10 @@ module tdp_mac (
   end
 
   assign top_carry = W'(digit_negative[DIGITS-1]) << (2 * (DIGITS - 1));
+
+  // The total is 41 bits wide, which holds every product and an accumulate operand shifted by up to 19. Larger
+  // shifts are used only for plain products, so a nonzero accumulate operand there is an error.
+  accumulate_in_range: assert property (@(posedge clk) shift <= 5'd19 || addend == '0);
 
   // accumulate operand with the rounding half less one below it
   logic [W-1:0] addend_row;
@@ -138,24 +142,42 @@ module tdp_mac (
   assign total_plus_one = propagate ^ {group_generate[LOG_W][W-2:0] | group_propagate[LOG_W][W-2:0], 1'b1};
 
   // Stage one added the half less one, so the carry in completes the rounding of a non-negative total and is left
-  // out for a negative one, which rounds ties away from zero. A shift of zero adds nothing.
-  logic [W-1:0] rounded;
+  // out for a negative one, which rounds ties away from zero. A shift of zero adds nothing. Both totals are shifted
+  // because the sign that chooses between them comes last out of the adder.
+  logic         carry_in;
+  logic [N-1:0] quotient;
+  logic [N-1:0] quotient_plus_one;
 
-  assign rounded = (stage_shift != 5'd0 && !total[W-1]) ? total_plus_one : total;
+  assign carry_in = stage_shift != 5'd0 && !total[W-1];
+  assign quotient = N'($signed(total) >>> stage_shift);
+  assign quotient_plus_one = N'($signed(total_plus_one) >>> stage_shift);
 
-  // shift and saturate
+  // The range is tested on the total before the carry in. The carry in can only push a total of all ones below
+  // the range over its top, and that pattern shows on sum ^ carry without the adder.
+  logic [W-N:0] range_mask;
   logic [W-1:0] high_mask;
+  logic         high_zero;
+  logic         high_one;
+  logic         low_ones;
   logic         in_range;
 
-  assign high_mask = '1 << (stage_shift + 6'd19);
-  assign in_range = ((rounded ^ {W{rounded[W-1]}}) & high_mask) == '0;
+  for (genvar k = 0; k <= W - N; k++) begin : thermometer
+    assign range_mask[k] = stage_shift <= 5'(k);
+  end
 
+  assign high_mask = {range_mask, {(N-1){1'b0}}};
+  assign high_zero = (total & high_mask) == '0;
+  assign high_one = (total | ~high_mask) == '1;
+  assign low_ones = (propagate | high_mask) == '1;
+  assign in_range = (high_zero || high_one) && !(carry_in && low_ones);
+
+  // shift and saturate
   always_comb begin
     saturated = !in_range;
     if (in_range) begin
-      result = N'(rounded >> stage_shift);
+      result = carry_in ? quotient_plus_one : quotient;
     end else begin
-      result = {rounded[W-1], {(N-1){!rounded[W-1]}}};
+      result = {total[W-1], {(N-1){!total[W-1]}}};
     end
   end
 

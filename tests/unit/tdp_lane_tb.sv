@@ -119,7 +119,6 @@ module tdp_lane_tb;
   // checks
   int   cycle = 0;
   int   errors = 0;
-  int   taken = 0;
   int   handed = 0;
   int   saturated_count = 0;
   int   take_cycle = -1;
@@ -127,6 +126,7 @@ module tdp_lane_tb;
   int   latency_max = 0;
   int   period_min = 1 << 30;
   int   period_max = 0;
+  int   waits = 0;
   int   stalls = 0;
   int   pending_case = -1;
   logic held = 1'b0;
@@ -139,34 +139,33 @@ module tdp_lane_tb;
     end
   endtask
 
+  // The period counts from one take to the next, less the cycles spent waiting for out_ready or in_valid, so that
+  // it is checked under back-pressure as well.
   always @(posedge clk) begin
     cycle++;
     if (rst_n) begin
-      // take
+      if (in_ready && pending_case >= 0) begin
+        fail("in_ready high while a pixel is held");
+      end
       if (in_valid && in_ready) begin
-        if (pending_case >= 0) begin
-          fail("pixel taken while the previous one is held");
-        end
-        if (take_cycle >= 0 && steady) begin
-          period_min = (cycle - take_cycle < period_min) ? cycle - take_cycle : period_min;
-          period_max = (cycle - take_cycle > period_max) ? cycle - take_cycle : period_max;
-          if (cycle - take_cycle > PERIOD_LIMIT) begin
-            fail($sformatf("period %0d cycles", cycle - take_cycle));
+        if (take_cycle >= 0) begin
+          period_min = (cycle - take_cycle - waits < period_min) ? cycle - take_cycle - waits : period_min;
+          period_max = (cycle - take_cycle - waits > period_max) ? cycle - take_cycle - waits : period_max;
+          if (cycle - take_cycle - waits > PERIOD_LIMIT) begin
+            fail($sformatf("period %0d cycles", cycle - take_cycle - waits));
           end
         end
         pending_case = next_case;
         take_cycle = cycle;
-        taken++;
+        waits = 0;
+      end else if ((out_valid && !out_ready) || (in_ready && !in_valid)) begin
+        waits++;
       end
 
-      // readiness
-      if (in_ready && out_valid) begin
-        fail("in_ready high while a solution is held");
-      end
       if (handover_cycle >= 0 && cycle == handover_cycle + 1 && !in_ready) begin
         fail("in_ready low after the hand-over");
       end
-      if (!out_valid && pending_case >= 0 && take_cycle >= 0 && cycle - 1 - take_cycle > PERIOD_LIMIT) begin
+      if (!out_valid && pending_case >= 0 && cycle - 1 - take_cycle > PERIOD_LIMIT) begin
         fail($sformatf("no solution %0d cycles after the equations", cycle - 1 - take_cycle));
         take_cycle = cycle;
       end
@@ -182,12 +181,14 @@ module tdp_lane_tb;
       end
 
       // hand-over
+      if (out_valid && !$past(out_valid)) begin
+        latency_max = (cycle - 1 - take_cycle > latency_max) ? cycle - 1 - take_cycle : latency_max;
+      end
       if (out_valid && out_ready) begin
         if (pending_case < 0) begin
           fail("solution without a pixel");
         end else begin
           logic [255:0] word;
-          int latency;
           word = cases[pending_case];
           if (out_i !== word[I_LSB +: 20] || out_q !== word[Q_LSB +: 20] || out_v !== word[V_LSB +: 20]
               || out_saturated !== word[SAT_BIT] || out_tag !== word[TAG_LSB +: 13]) begin
@@ -202,15 +203,11 @@ module tdp_lane_tb;
           handover_cycle = cycle;
         end
       end
-      if (out_valid && !$past(out_valid)) begin
-        latency_max = (cycle - 1 - take_cycle > latency_max) ? cycle - 1 - take_cycle : latency_max;
-      end
     end
 
     if (handed == total && total > 0) begin
       $display("%0d solves checked, %0d saturated, %0d stall cycles", handed, saturated_count, stalls);
-      $display("equations to solution %0d cycles, period %0d to %0d cycles without back-pressure", latency_max,
-               period_min, period_max);
+      $display("equations to solution %0d cycles, period %0d to %0d cycles", latency_max, period_min, period_max);
       if (errors == 0 && period_max > 0 && period_max <= PERIOD_LIMIT) begin
         $display("PASS");
       end else begin

@@ -80,6 +80,9 @@ module tdp_mac_tb;
       addend = operand($urandom_range(9));
       negate = 1'($urandom());
       shift = 5'($urandom_range(23));
+      if (shift > 19) begin
+        addend = '0;
+      end
       exact_value = longint'(multiplicand) * longint'(multiplier);
       if (negate) begin
         exact_value = -exact_value;
