@@ -32,16 +32,31 @@ module tdp_ring
   logic                              acknowledge_synced;
   logic                              hold_load;
 
+  logic                              listening;
+  logic                              byte_valid;
+
+  // after a ring reset the input is ignored until valid has been low for a cycle,
+  // so a packet cut by the reset is never decoded from its middle
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      listening <= 1'b0;
+    end else if (!ring_in_valid) begin
+      listening <= 1'b1;
+    end
+  end
+
+  assign byte_valid = ring_in_valid && listening;
+
   // packet framing
   // a cycle without valid ends a packet, so a truncated packet never shifts the next one
   assign head_for_us = (byte_count == 3'd0) && (ring_in_data == '0);
-  assign packet_done = ring_in_valid && (byte_count == 3'd3) && consume;
+  assign packet_done = byte_valid && (byte_count == 3'd3) && consume;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       byte_count <= 3'd0;
       consume <= 1'b0;
-    end else if (!ring_in_valid) begin
+    end else if (!byte_valid) begin
       byte_count <= 3'd0;
       consume <= 1'b0;
     end else begin
@@ -53,22 +68,25 @@ module tdp_ring
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_in_valid && consume && byte_count == 3'd1) begin
+    if (byte_valid && consume && byte_count == 3'd1) begin
       packet_address <= ring_in_data;
     end
-    if (ring_in_valid && consume && byte_count == 3'd2) begin
+    if (byte_valid && consume && byte_count == 3'd2) begin
       packet_data_high <= ring_in_data;
     end
   end
 
   // forwarding, hop count decremented
+  // the port valid has a synchronous reset, so it changes only on ring clock edges
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid && !head_for_us && !(consume && byte_count != 3'd0);
+      ring_out_valid <= byte_valid && !head_for_us && !(consume && byte_count != 3'd0);
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge ring_clk) begin
     if (byte_count == 3'd0) begin
