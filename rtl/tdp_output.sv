@@ -20,14 +20,19 @@ module tdp_output
 );
 
   localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int VECTOR_WIDTH = 24;
+  localparam int UNITS = 4;
+  localparam int X_WIDTH = 23;
+  localparam int Y_WIDTH = 23;
   localparam int ANGLE_WIDTH = 20;
   localparam int PRODUCT_WIDTH = 21;
   localparam int SUM_WIDTH = 25;
   localparam int FIELD = RESULT_FIELD_WIDTH;
 
-  typedef logic signed [VECTOR_WIDTH-1:0] vector_t;
-  typedef logic [ANGLE_WIDTH-1:0]         angle_t;
+  typedef logic [ANGLE_WIDTH-1:0] angle_t;
+
+  // y shrinks as the vector turns towards the axis: entering iteration i it is below 2^(22.3 - i + 1),
+  // so each unit keeps about 0.8 bit of margin above that bound
+  localparam int UNIT_Y_WIDTH [UNITS] = '{23, 21, 17, 13};
 
   // arctangent table, 2^20 * atan(2^-i) / (2 pi)
   localparam angle_t ARCTANGENT [16] = '{
@@ -35,57 +40,18 @@ module tdp_output
     20'd652,    20'd326,   20'd163,   20'd81,    20'd41,    20'd20,   20'd10,   20'd5
   };
 
-  // angle step of two iterations, indexed by {second half, step, first direction, second direction}
-  function automatic angle_t angle_step(input logic [4:0] index);
-    angle_t first;
-    angle_t second;
-    first = ARCTANGENT[{index[4:2], 1'b0}];
-    second = ARCTANGENT[{index[4:2], 1'b1}];
-    first = index[1] ? -first : first;
-    second = index[0] ? -second : second;
-    return first + second;
-  endfunction
-
-  localparam angle_t [31:0] ANGLE_STEP = '{
-    angle_step(5'd31), angle_step(5'd30), angle_step(5'd29), angle_step(5'd28),
-    angle_step(5'd27), angle_step(5'd26), angle_step(5'd25), angle_step(5'd24),
-    angle_step(5'd23), angle_step(5'd22), angle_step(5'd21), angle_step(5'd20),
-    angle_step(5'd19), angle_step(5'd18), angle_step(5'd17), angle_step(5'd16),
-    angle_step(5'd15), angle_step(5'd14), angle_step(5'd13), angle_step(5'd12),
-    angle_step(5'd11), angle_step(5'd10), angle_step(5'd9),  angle_step(5'd8),
-    angle_step(5'd7),  angle_step(5'd6),  angle_step(5'd5),  angle_step(5'd4),
-    angle_step(5'd3),  angle_step(5'd2),  angle_step(5'd1),  angle_step(5'd0)
-  };
-
-  // round(v, shift) is the floor shift plus a carry, ties away from zero
-  function automatic logic round_carry(input vector_t value, input logic [3:0] shift);
-    logic carry;
-    carry = 1'b0;
-    for (int position = 1; position < 16; position++) begin
-      if (shift == 4'(position)) begin
-        carry = value[position-1] && (!value[VECTOR_WIDTH-1] || ((value & ((vector_t'(1) <<< (position - 1)) - 1)) != '0));
+  // angle of four iterations, indexed by {group, four directions}, a direction set for a negative y
+  function automatic angle_t angle_group(input logic [5:0] index);
+    angle_t total;
+    total = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (index[j]) begin
+        total = total - ARCTANGENT[{index[5:4], 2'(j)}];
+      end else begin
+        total = total + ARCTANGENT[{index[5:4], 2'(j)}];
       end
     end
-    return carry;
-  endfunction
-
-  // one vectoring iteration, the direction taken from the sign of y
-  function automatic logic [2*VECTOR_WIDTH-1:0] rotate(input vector_t x, input vector_t y, input logic [3:0] shift);
-    vector_t x_shifted;
-    vector_t y_shifted;
-    vector_t x_next;
-    vector_t y_next;
-    logic    negative;
-    logic    x_carry;
-    logic    y_carry;
-    negative = y[VECTOR_WIDTH-1];
-    x_carry = round_carry(y, shift) ^ negative;
-    y_carry = round_carry(x, shift) ^ !negative;
-    x_shifted = x >>> shift;
-    y_shifted = y >>> shift;
-    x_next = x + (y_shifted ^ {VECTOR_WIDTH{negative}}) + {{(VECTOR_WIDTH-1){1'b0}}, x_carry};
-    y_next = y + (x_shifted ^ {VECTOR_WIDTH{!negative}}) + {{(VECTOR_WIDTH-1){1'b0}}, y_carry};
-    return {x_next, y_next};
+    return total;
   endfunction
 
   logic [1:0]            step;
@@ -94,37 +60,12 @@ module tdp_output
   logic                  transfer;
   logic [LANE_WIDTH-1:0] lane_select;
   logic                  capture;
-
-  logic                  first_valid;
-  vector_t               first_x;
-  vector_t               first_y;
-  angle_t                first_z;
-  logic [SOLVER_WIDTH-1:0] first_velocity;
-  logic [3:0]            first_exponent;
-  logic [7:0]            first_flags;
-  logic                  first_bank;
-
-  logic                  second_valid;
-  vector_t               second_x;
-  vector_t               second_y;
-  angle_t                second_z;
-  logic [FIELD-1:0]      second_velocity;
-  logic [7:0]            second_flags;
-  logic                  second_bank;
-
-  logic                  final_valid;
-  logic [19:0]           final_x;
-  logic                  final_x_large;
-  angle_t                final_z;
-  logic signed [PRODUCT_WIDTH-1:0] final_product;
-  logic [FIELD-1:0]      final_velocity;
-  logic [7:0]            final_flags;
-  logic                  final_bank;
+  logic [UNITS:0]        stage_valid;
 
   // step counter and lane order
-  // the stages move together every fourth cycle, and the port register frees a slot one cycle after the hand-over
-  assign stall = (step == 2'd3) && final_valid && result_valid;
-  assign transfer = (step == 2'd3) && final_valid && !result_valid;
+  // all stages move together every fourth cycle, and the port register frees a slot one cycle after the hand-over
+  assign stall = (step == 2'd3) && stage_valid[UNITS] && result_valid;
+  assign transfer = (step == 2'd3) && stage_valid[UNITS] && !result_valid;
   assign advance = (step == 2'd3) && !stall;
 
   always_comb begin
@@ -139,9 +80,7 @@ module tdp_output
     if (!rst_n) begin
       step <= 2'd0;
       lane_select <= '0;
-      first_valid <= 1'b0;
-      second_valid <= 1'b0;
-      final_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
       if (!stall) begin
         step <= step + 2'd1;
@@ -150,57 +89,119 @@ module tdp_output
         lane_select <= (lane_select == LANE_WIDTH'(LANES - 1)) ? '0 : lane_select + 1'b1;
       end
       if (advance) begin
-        first_valid <= capture;
-        second_valid <= first_valid;
-        final_valid <= second_valid;
+        stage_valid <= {stage_valid[UNITS-1:0], capture};
       end
     end
   end
 
   // lane capture
-  vector_t                 load_x;
-  vector_t                 load_y;
   logic [SOLVER_WIDTH-1:0] selected_i;
   logic [SOLVER_WIDTH-1:0] selected_q;
+  logic [X_WIDTH-1:0]      load_x;
+  logic [Y_WIDTH-1:0]      load_y;
+  logic                    load_negative;
 
   assign selected_i = lane_i[lane_select];
   assign selected_q = lane_q[lane_select];
+  assign load_negative = selected_i[SOLVER_WIDTH-1];
 
   always_comb begin
-    load_x = vector_t'(signed'(selected_i)) <<< 2;
-    load_y = vector_t'(signed'(selected_q)) <<< 2;
-    if (selected_i[SOLVER_WIDTH-1]) begin
+    load_x = X_WIDTH'(signed'({selected_i, 2'b0}));
+    load_y = Y_WIDTH'(signed'({selected_q, 2'b0}));
+    if (load_negative) begin
       load_x = -load_x;
       load_y = -load_y;
     end
   end
 
-  // iterations 0 to 7, two a cycle
-  logic [3:0] first_shift;
-  vector_t    first_x_middle;
-  vector_t    first_y_middle;
-  vector_t    first_x_next;
-  vector_t    first_y_next;
-  angle_t     first_z_next;
+  // rotation units, one iteration a cycle, unit k doing iterations 4k to 4k+3
+  logic [UNITS:0][X_WIDTH-1:0] unit_x_out;
+  logic [UNITS-1:0][Y_WIDTH-1:0] unit_y_out;
+  logic [UNITS:0][15:0]        unit_directions_out;
 
-  assign first_shift = {1'b0, step, 1'b0};
-  assign {first_x_middle, first_y_middle} = rotate(first_x, first_y, first_shift);
-  assign {first_x_next, first_y_next} = rotate(first_x_middle, first_y_middle, first_shift | 4'd1);
-  assign first_z_next = first_z + ANGLE_STEP[{1'b0, step, first_y[VECTOR_WIDTH-1], first_y_middle[VECTOR_WIDTH-1]}];
+  assign unit_x_out[0] = load_x;
+  assign unit_y_out[0] = load_y;
+  assign unit_directions_out[0] = '0;
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (step == 2'd3) begin
-        first_x <= load_x;
-        first_y <= load_y;
-        first_z <= selected_i[SOLVER_WIDTH-1] ? angle_t'(1 << 19) : '0;
-      end else begin
-        first_x <= first_x_next;
-        first_y <= first_y_next;
-        first_z <= first_z_next;
+  for (genvar unit = 0; unit < UNITS; unit++) begin : rotation
+    localparam int W = UNIT_Y_WIDTH[unit];
+
+    logic [X_WIDTH-1:0]   x;
+    logic signed [W-1:0]  y;
+    logic [15:0]          directions;
+    logic                 negative;
+    logic [W-1:0]         x_shifted;
+    logic signed [W-1:0]  y_shifted;
+    logic                 x_round;
+    logic                 y_round;
+    logic [X_WIDTH-1:0]   x_next;
+    logic signed [W-1:0]  y_next;
+
+    assign negative = y[W-1];
+
+    // round(v, i) is the floor shift plus a carry, ties away from zero, and x is never negative
+    always_comb begin
+      x_shifted = W'(x);
+      y_shifted = y;
+      x_round = 1'b0;
+      y_round = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (step == 2'(s)) begin
+          x_shifted = W'(x >> (4 * unit + s));
+          y_shifted = y >>> (4 * unit + s);
+          if (4 * unit + s > 0) begin
+            x_round = x[4 * unit + s - 1];
+            y_round = y[((4 * unit + s - 1) < W) ? (4 * unit + s - 1) : W - 1] && (!negative
+                      || ((y & W'((64'd1 << ((4 * unit + s + 63) % 64)) - 64'd1)) != '0));
+          end
+        end
       end
     end
+
+    assign x_next = x + (X_WIDTH'(y_shifted) ^ {X_WIDTH{negative}}) + X_WIDTH'(y_round ^ negative);
+    assign y_next = y + (x_shifted ^ {W{!negative}}) + W'(x_round ^ !negative);
+
+    always_ff @(posedge clk) begin
+      if (!stall) begin
+        if (step == 2'd3) begin
+          x <= unit_x_out[unit];
+          y <= W'(unit_y_out[unit]);
+          directions <= unit_directions_out[unit];
+        end else begin
+          x <= x_next;
+          y <= y_next;
+          directions[4 * unit + step] <= negative;
+        end
+      end
+    end
+
+    assign unit_x_out[unit+1] = x_next;
+    if (unit + 1 < UNITS) begin : pass
+      localparam int NEXT_W = UNIT_Y_WIDTH[unit+1];
+
+      assign unit_y_out[unit+1] = Y_WIDTH'(y_next);
+
+      y_fits_next_unit: assert property (@(posedge clk)
+        !advance || &y_next[W-1:NEXT_W-1] || !(|y_next[W-1:NEXT_W-1]));
+    end
+    always_comb begin
+      unit_directions_out[unit+1] = directions;
+      unit_directions_out[unit+1][4 * unit + 3] = negative;
+    end
   end
+
+  logic first_negative;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      first_negative <= load_negative;
+    end
+  end
+
+  logic [SOLVER_WIDTH-1:0] first_velocity;
+  logic [3:0]              first_exponent;
+  logic [7:0]              first_flags;
+  logic                    first_bank;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -247,38 +248,63 @@ module tdp_output
     end
   end
 
-  // iterations 8 to 15
-  logic [3:0] second_shift;
-  vector_t    second_x_middle;
-  vector_t    second_y_middle;
-  vector_t    second_x_next;
-  vector_t    second_y_next;
-  angle_t     second_z_next;
-
-  assign second_shift = {1'b1, step, 1'b0};
-  assign {second_x_middle, second_y_middle} = rotate(second_x, second_y, second_shift);
-  assign {second_x_next, second_y_next} = rotate(second_x_middle, second_y_middle, second_shift | 4'd1);
-  assign second_z_next = second_z + ANGLE_STEP[{1'b1, step, second_y[VECTOR_WIDTH-1], second_y_middle[VECTOR_WIDTH-1]}];
+  // result fields travel beside the rotation units
+  logic [UNITS-1:1][FIELD-1:0] side_velocity;
+  logic [UNITS-1:1][7:0]       side_flags;
+  logic [UNITS-1:1]            side_bank;
+  logic [UNITS-1:1]            side_negative;
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (step == 2'd3) begin
-        second_x <= first_x_next;
-        second_y <= first_y_next;
-        second_z <= first_z_next;
-      end else begin
-        second_x <= second_x_next;
-        second_y <= second_y_next;
-        second_z <= second_z_next;
+    if (advance) begin
+      side_velocity[1] <= velocity;
+      side_flags[1] <= first_flags | {2'b0, velocity_saturated, 5'b0};
+      side_bank[1] <= first_bank;
+      side_negative[1] <= first_negative;
+      for (int unit = 2; unit < UNITS; unit++) begin
+        side_velocity[unit] <= side_velocity[unit-1];
+        side_flags[unit] <= side_flags[unit-1];
+        side_bank[unit] <= side_bank[unit-1];
+        side_negative[unit] <= side_negative[unit-1];
       end
     end
   end
 
+  // final stage: angle sum, gain correction and result word
+  logic [19:0]      final_x;
+  logic             final_x_large;
+  logic [15:0]      final_directions;
+  angle_t           final_z;
+  logic signed [PRODUCT_WIDTH-1:0] final_product;
+  logic [FIELD-1:0] final_velocity;
+  logic [7:0]       final_flags;
+  logic             final_bank;
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      second_velocity <= velocity;
-      second_flags <= first_flags | {2'b0, velocity_saturated, 5'b0};
-      second_bank <= first_bank;
+      final_x <= unit_x_out[UNITS][19:0];
+      final_x_large <= unit_x_out[UNITS][X_WIDTH-1:20] != '0;
+      final_directions <= unit_directions_out[UNITS];
+      final_velocity <= side_velocity[UNITS-1];
+      final_flags <= side_flags[UNITS-1];
+      final_bank <= side_bank[UNITS-1];
+    end
+  end
+
+  // phase angle, the rounding half of the phase held in the first group's table
+  angle_t angle_start;
+  angle_t angle_next;
+
+  assign angle_start = (angle_group({2'd0, unit_directions_out[UNITS][3:0]}) + angle_t'(8))
+                       ^ {side_negative[UNITS-1], 19'b0};
+  assign angle_next = final_z + angle_group({step + 2'd1, final_directions[4 * (step + 2'd1) +: 4]});
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (step == 2'd3) begin
+        final_z <= angle_start;
+      end else begin
+        final_z <= angle_next;
+      end
     end
   end
 
@@ -320,21 +346,10 @@ module tdp_output
   always_ff @(posedge clk) begin
     if (!stall) begin
       if (step == 2'd3) begin
-        final_x <= second_x_next[19:0];
-        final_x_large <= second_x_next[VECTOR_WIDTH-1:20] != '0;
-        final_z <= second_z_next;
         final_product <= PRODUCT_WIDTH'(PRODUCT_START);
       end else begin
         final_product <= PRODUCT_WIDTH'(product_sum >>> 4);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      final_velocity <= second_velocity;
-      final_flags <= second_flags;
-      final_bank <= second_bank;
     end
   end
 
@@ -349,7 +364,7 @@ module tdp_output
   assign product_rounded = product_sum[SUM_WIDTH-1:7];
   assign amplitude_saturated = final_x_large || (product_rounded[SUM_WIDTH-8:FIELD] != '0);
   assign amplitude = amplitude_saturated ? '1 : product_rounded[FIELD-1:0];
-  assign phase = FIELD'((final_z + angle_t'(8)) >> 4);
+  assign phase = final_z[ANGLE_WIDTH-1:4];
   assign below_threshold = amplitude < threshold[final_bank];
   assign flags = final_flags | {2'b0, amplitude_saturated, 5'b0};
 
