@@ -57,6 +57,7 @@ module tdp_window (
   state_t      state;
   logic        take;
   logic        reread;
+  logic [1:0]  reread_flight;
   logic        parity;
   logic [2:0]  in_flight;
   logic [7:0]  column;
@@ -74,6 +75,8 @@ module tdp_window (
   logic [95:0] column_middle;
   logic [95:0] column_bottom;
 
+  logic        east_emit;
+  logic        west_emit;
   logic        west_take;
   logic        east_take;
   logic        west_available;
@@ -116,6 +119,7 @@ module tdp_window (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
+      reread_flight <= '0;
       column <= '0;
       write <= 1'b0;
       parity <= 1'b0;
@@ -129,6 +133,7 @@ module tdp_window (
       east_send <= 1'b0;
     end else begin
       in_flight <= {in_flight[1:0], take};
+      reread_flight <= {reread_flight[0], reread};
       west_send <= take && step_write && (step_column == 8'd0);
       east_send <= take && step_write && (step_column == LAST_COLUMN);
       if (take) begin
@@ -255,6 +260,10 @@ module tdp_window (
   assign east_take = (state == EAST_TAKE) && east_available;
   assign west_take = (state == WEST_TAKE) && west_available;
 
+  // column 0's centre pixel is reread into previous_centre as column 159's window leaves it
+  assign east_emit = (state == EAST_EMIT) && window_free && (reread_flight == 2'd0);
+  assign west_emit = (state == WEST_EMIT) && window_free;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -273,7 +282,7 @@ module tdp_window (
           end
         end
         EAST_EMIT: begin
-          if (window_free) begin
+          if (east_emit) begin
             state <= WEST_TAKE;
           end
         end
@@ -301,10 +310,8 @@ module tdp_window (
       window_valid <= 1'b0;
     end else if (difference_move) begin
       window_valid <= output_row && (column >= 8'd2);
-    end else if ((state == EAST_EMIT) || (state == WEST_EMIT)) begin
-      if (window_free) begin
-        window_valid <= output_row;
-      end
+    end else if (east_emit || west_emit) begin
+      window_valid <= output_row;
     end else if (window_ready) begin
       window_valid <= 1'b0;
     end
@@ -325,17 +332,18 @@ module tdp_window (
       if (column == 8'd1) begin
         kept_sum1 <= column_sum;
       end
-    end else if ((state == EAST_EMIT) && window_free) begin
+    end else if (east_emit) begin
       window_west <= previous_west;
       if (east_use) begin
         window_east <= column_sum;
       end
+      previous_centre <= column_middle;
       window_centre <= previous_centre;
       window_flags <= {last, first, 1'b0, east_mismatch, !east_use, 3'd0};
-    end else if ((state == WEST_EMIT) && window_free) begin
+    end else if (west_emit) begin
       window_west <= west_use ? column_sum : kept_sum0;
       window_east <= kept_sum1;
-      window_centre <= column_middle;
+      window_centre <= previous_centre;
       window_flags <= {last, first, 1'b0, west_mismatch, 1'b0, !west_use, 1'b0, 1'b1};
     end
   end
