@@ -35,6 +35,12 @@ package tdp_pkg;
   localparam int DIFFERENCE_WIDTH = TAP_WIDTH + 1;
   localparam int SOLVER_WIDTH = 20;
 
+  // record from the gradient unit to the lanes: tag, then nine sums
+  localparam int SUMS = 9;
+  localparam int SUMS_WIDTH = SUMS * SOLVER_WIDTH;
+  localparam int TAG_WIDTH = 13;
+  localparam int RECORD_WIDTH = TAG_WIDTH + SUMS_WIDTH;
+
   // configuration
   localparam int WEIGHT_WIDTH = 8;
   localparam int WEIGHT_LEVELS = 16;
