@@ -174,10 +174,11 @@ class Case:
         elif address == COMMIT:
             self.commit = True
 
-    def packet(self, trigger, address, data, hop=0, gap=0, applied=True):
-        # gap: idle ring cycles ahead of the packet; applied=False for a packet that the block must ignore
-        self.events.append((PACKET, trigger, gap, hop, address, data, 0))
-        if hop == 0 and applied:
+    def packet(self, trigger, address, data, hop=0, gap=0, applied=True, length=8):
+        # gap: idle ring cycles ahead of the packet; applied=False for a packet that the block must ignore;
+        # a packet shorter than 8 bytes is cut by a cycle without valid, so the next one needs a gap
+        self.events.append((PACKET, trigger, gap, hop, address, data, length % 8))
+        if hop == 0 and applied and length > 3:
             self.apply(address, data)
 
     def initial(self, writes):
@@ -421,9 +422,17 @@ def generate(directory):
     case.initial(registers(weights=table(case.rng), rows=4, prior=1024, threshold=500))
     case.frame(levels=True, neighbours=False)
     group = registers(weights=table(case.rng), rows=3, prior=4000, threshold=1500)
+    group = [(address, data | (case.rng.randrange(256) << 8)) if address < 16 else (address, data)
+             for address, data in group]
     case.writes(1, 0, group[:10])
     case.forward(1, 0, 2, WEIGHT, 0x00)
-    case.writes(1, 0, group[10:] + [(COMMIT, 0)])
+    trigger = case.writes(1, 0, group[10:])
+    case.packet(trigger, THRESHOLD, 0xFFFF, length=2)
+    case.packet(trigger, PRIOR, 1234, length=5, gap=1)
+    case.packet(trigger, COMMIT, 0, gap=1)
+    for address in (0x16, 0x3F, 0xFF):
+        case.packet(trigger, address, 0x0001)
+    case.check_margin(trigger, 22)
     case.frame(levels=True, neighbours=False)
     case.writes(2, 130, registers(weights=table(case.rng), prior=60, threshold=0), straddle=True)
     case.frame(levels=True, neighbours=False)
@@ -468,6 +477,8 @@ def generate(directory):
     case.writes(0, 50, [(FLUSH, 0), (ROWS, 5), (COMMIT, 0), (ROWS, 0), (ROWS, 481)])
     case.frame(neighbours=False)
     case.flush(check_idle=True)
+    case.idle_check(len(case.pixels), len(case.results))
+    case.packet(len(case.pixels), FLUSH, 0)
     cases.append(case)
 
     generate_pair(directory)

@@ -165,8 +165,15 @@ module tdp_tb;
   int pixel_spacing = 0;
   bit pixel_taken = 1'b0;
 
+  int pixel_quiet = 0;
+
   always @(posedge clk) begin
+    if (pixel_in_ready && pixel_quiet > 0 && rst_n) begin
+      fail("pixel_in_ready high within three cycles of a transfer");
+    end
+    pixel_quiet = (pixel_quiet > 0) ? pixel_quiet - 1 : 0;
     if (pixel_in_valid && pixel_in_ready && rst_n) begin
+      pixel_quiet = 3;
       pixel_index = pixel_index + 1;
       pixel_taken = 1'b1;
       pixel_spacing = 3;
@@ -233,6 +240,7 @@ module tdp_tb;
     logic [15:0] data;
     logic [31:0] pad;
     int          gap;
+    int          length;
     int          number;
     longint      start;
   } packet_t;
@@ -247,6 +255,8 @@ module tdp_tb;
   int          ring_reset_hold = 0;
   int          ring_reset_drop = 0;
   bit          ring_reset_done = 1'b1;
+  bit          ring_reset_active = 1'b0;
+  int          ring_garbage = 0;
 
   longint      ring_cycle = 0;
   int          ring_gap = 0;
@@ -262,11 +272,13 @@ module tdp_tb;
   endfunction
 
   // A ring reset aborts the packet on the wire and the packets queued before it, as an upstream instance in
-  // the same reset would. Bytes of a packet that would write rows per frame = 0 are sent while the reset is low,
-  // so that input taken in reset shows in the results.
+  // the same reset would. While it is low, bytes of a packet that would set T to 0xFFFF are sent, so that input
+  // taken in reset shows in flag bit 8 of every result.
   always @(negedge ring_clk) begin
     if (ring_reset_delay == 0) begin
       ring_rst_n = 1'b0;
+      ring_reset_active = 1'b1;
+      ring_garbage = 0;
       ring_reset_delay = -1;
       if (ring_byte != 0 && ring_current.hop != 0) begin
         void'(forwarded.pop_back());
@@ -279,18 +291,22 @@ module tdp_tb;
       ring_reset_delay--;
     end
 
-    if (!ring_rst_n) begin
+    if (ring_reset_active) begin
       if (ring_reset_hold == 0) begin
         ring_rst_n = 1'b1;
+        ring_reset_active = 1'b0;
         ring_reset_done = 1'b1;
       end else begin
         ring_reset_hold--;
       end
     end
 
-    if (!ring_rst_n) begin
+    if (ring_reset_active) begin
       ring_in_valid <= 1'b1;
-      ring_in_data <= (ring_reset_hold % 8 == 1) ? 8'h10 : 8'h00;
+      ring_in_data <= (ring_garbage % 8 == 1) ? 8'h13 : (ring_garbage % 8 == 2 || ring_garbage % 8 == 3) ? 8'hFF : 8'h00;
+      ring_garbage++;
+    end else if (!ring_rst_n) begin
+      ring_in_valid <= 1'b0;
     end else if (ring_byte == 0 && ring_queue.size() > 0 && ring_gap < ring_queue[0].gap) begin
       ring_in_valid <= 1'b0;
       ring_gap++;
@@ -306,6 +322,9 @@ module tdp_tb;
       ring_in_valid <= 1'b1;
       ring_in_data <= packet_byte(ring_current, ring_byte);
       ring_byte = (ring_byte + 1) % 8;
+      if (ring_byte == ring_current.length) begin
+        ring_byte = 0;
+      end
       if (ring_byte == 0) begin
         ring_sent++;
       end
@@ -504,6 +523,7 @@ module tdp_tb;
     packet.data = event_word[39:24];
     packet.pad = random_below(32'hFFFF_FFFF);
     packet.gap = int'(event_word[63:56]);
+    packet.length = (event_word[23:0] == 0) ? 8 : int'(event_word[23:0]);
     packet.number = ring_numbered++;
     packet.start = 0;
     ring_queue.push_back(packet);
@@ -655,6 +675,7 @@ module tdp_tb;
     repeat (4) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
     run_events(1'b1);
     wait_ring_idle();
     repeat (40) @(posedge ring_clk);
