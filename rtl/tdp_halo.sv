@@ -90,16 +90,15 @@ module tdp_halo (
 
   for (genvar side = 0; side < 2; side++) begin : gen_side
     logic        accept;
-    logic        word_valid;
     logic [27:0] word;
-    logic        word_take;
-    logic        word_valid_next;
     logic        collecting;
     logic [1:0]  word_index;
     logic        data_word;
     logic [25:0] pair;
     logic [3:0][12:0] record;
     logic        record_full;
+    logic        record_done;
+    logic        record_full_next;
     logic [8:0]  record_row;
     logic        record_parity;
     logic        dummy;
@@ -107,31 +106,25 @@ module tdp_halo (
     logic [2:0]  send_index;
     logic        out_transfer;
 
-    // receive one word every other cycle at most
+    // every word is taken in the cycle it arrives, so ready falls as a record completes
     assign accept = in_valid[side] && in_ready[side];
-    assign word_take = word_valid && (edge_mode[side] || !record_full);
-    assign word_valid_next = accept || (word_valid && !word_take);
+    assign word = in_data[side];
     assign data_word = collecting && (word[27:24] == {DATA, word_index});
+    assign record_done = accept && !edge_mode[side] && data_word && (word_index == 2'd3);
+    assign record_full_next = record_done || (record_full && !(take[side] && !dummy));
 
     always_ff @(posedge clk) begin
-      in_ready[side] <= running && halo_enable && !word_valid_next;
-    end
-
-    always_ff @(posedge clk) begin
-      if (accept) begin
-        word <= in_data[side];
-      end
+      in_ready[side] <= running && halo_enable && (edge_mode[side] || !record_full_next);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        word_valid <= 1'b0;
         collecting <= 1'b0;
         word_index <= '0;
         record_full <= 1'b0;
       end else begin
-        word_valid <= word_valid_next;
-        if (word_take) begin
+        record_full <= record_full_next;
+        if (accept) begin
           if (edge_mode[side]) begin
             collecting <= 1'b0;
           end else if (word[27:24] == HEADER) begin
@@ -141,28 +134,24 @@ module tdp_halo (
             word_index <= word_index + 2'd1;
             if (word_index == 2'd3) begin
               collecting <= 1'b0;
-              record_full <= 1'b1;
             end
           end else begin
             collecting <= 1'b0;
           end
-        end
-        if (take[side] && !dummy) begin
-          record_full <= 1'b0;
         end
       end
     end
 
     // subtract tap pairs as the data words arrive
     always_ff @(posedge clk) begin
-      if (word_take && !edge_mode[side] && (word[27:24] == HEADER)) begin
+      if (accept && !edge_mode[side] && (word[27:24] == HEADER)) begin
         record_row <= word[8:0];
         record_parity <= word[9];
       end
-      if (word_take && data_word && !word_index[0]) begin
+      if (accept && data_word && !word_index[0]) begin
         pair <= {1'b0, word[23:12], 1'b0, word[11:0]};
       end
-      if (word_take && data_word && word_index[0]) begin
+      if (accept && data_word && word_index[0]) begin
         record[3] <= pair[25:13] - {1'b0, word[23:12]};
         record[2] <= pair[12:0] - {1'b0, word[11:0]};
         record[1:0] <= record[3:2];
