@@ -93,36 +93,36 @@ module tdp_lane
     return 7'(1) << index;
   endfunction
 
-  // Each entry is issued at the step shown; its result is written two steps later. Results overwrite inputs
-  // whose last use has passed, so every register below changes meaning along the solve.
+  // each entry issues at its step and writes its result two steps later. results overwrite inputs whose last use
+  // has passed, so the registers change meaning along the solve (the label gives the result and its register).
   function automatic operation_t schedule(input logic [5:0] step);
     operation_t op;
     op = '0;
     case (step)
-      6'd2, 6'd12, 6'd22: begin
+      6'd2, 6'd12, 6'd22: begin  // newton error, reciprocal
         op = operation(bit5(P_SEED), bit5(Q_MANTISSA), bit7(C_UNIT), 1'b1, 5'd18, 1'b0, R_RECIPROCAL);
         op.newton = 1'b1;
       end
-      6'd4, 6'd14, 6'd24: begin
+      6'd4, 6'd14, 6'd24: begin  // reciprocal
         op = operation(bit5(P_SEED), bit5(Q_RECIPROCAL), bit7(C_SEED), 1'b0, 5'd18, 1'b0, R_RECIPROCAL);
         op.newton = 1'b1;
       end
-      6'd6: op = operation(bit5(P_A12), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd0, 1'b1, R_L21);
-      6'd7: op = operation(bit5(P_A13), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd0, 1'b1, R_A22);
-      6'd8: op = operation(bit5(P_A12), bit5(Q_L21), bit7(C_A22), 1'b1, 5'd18, 1'b0, R_PIVOT);
-      6'd9: op = operation(bit5(P_B1), bit5(Q_L21), bit7(C_B2), 1'b1, 5'd18, 1'b0, R_B2);
-      6'd10: op = operation(bit5(P_A13), bit5(Q_L21), bit7(C_A23), 1'b1, 5'd18, 1'b0, R_A12);
-      6'd11: op = operation(bit5(P_B1), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd2, 1'b1, R_A23);
-      6'd13: op = operation(bit5(P_A13), bit5(Q_A22), bit7(C_A33), 1'b1, 5'd19, 1'b0, R_A33);
-      6'd15: op = operation(bit5(P_B1), bit5(Q_A22), bit7(C_B3), 1'b1, 5'd18, 1'b0, R_B3);
-      6'd16: op = operation(bit5(P_A12), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd0, 1'b1, R_B1);
-      6'd17: op = operation(bit5(P_B2), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd2, 1'b1, R_A33);
-      6'd18: op = operation(bit5(P_A12), bit5(Q_B1), bit7(C_A33), 1'b1, 5'd19, 1'b0, R_PIVOT);
-      6'd19: op = operation(bit5(P_B2), bit5(Q_B1), bit7(C_B3), 1'b1, 5'd18, 1'b0, R_B2);
-      6'd26: op = operation(bit5(P_B2), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd5, 1'b1, R_A12);
-      6'd28: op = operation(bit5(P_A12), bit5(Q_B1), bit7(C_A33), 1'b1, 5'd16, 1'b0, R_B2);
-      6'd30: op = operation(bit5(P_B2), bit5(Q_L21), bit7(C_A23), 1'b1, 5'd18, 1'b0, R_A23);
-      6'd32: begin
+      6'd6: op = operation(bit5(P_A12), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd0, 1'b1, R_L21);  // l21, l21
+      6'd7: op = operation(bit5(P_A13), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd0, 1'b1, R_A22);  // l31, a22
+      6'd8: op = operation(bit5(P_A12), bit5(Q_L21), bit7(C_A22), 1'b1, 5'd18, 1'b0, R_PIVOT);  // d2, pivot
+      6'd9: op = operation(bit5(P_B1), bit5(Q_L21), bit7(C_B2), 1'b1, 5'd18, 1'b0, R_B2);  // z2, b2
+      6'd10: op = operation(bit5(P_A13), bit5(Q_L21), bit7(C_A23), 1'b1, 5'd18, 1'b0, R_A12);  // u32, a12
+      6'd11: op = operation(bit5(P_B1), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd2, 1'b1, R_A23);  // y1, a23
+      6'd13: op = operation(bit5(P_A13), bit5(Q_A22), bit7(C_A33), 1'b1, 5'd19, 1'b0, R_A33);  // d3p, a33
+      6'd15: op = operation(bit5(P_B1), bit5(Q_A22), bit7(C_B3), 1'b1, 5'd18, 1'b0, R_B3);  // z3p, b3
+      6'd16: op = operation(bit5(P_A12), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd0, 1'b1, R_B1);  // l32, b1
+      6'd17: op = operation(bit5(P_B2), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd2, 1'b1, R_A33);  // y2, a33
+      6'd18: op = operation(bit5(P_A12), bit5(Q_B1), bit7(C_A33), 1'b1, 5'd19, 1'b0, R_PIVOT);  // d3, pivot
+      6'd19: op = operation(bit5(P_B2), bit5(Q_B1), bit7(C_B3), 1'b1, 5'd18, 1'b0, R_B2);  // z3, b2
+      6'd26: op = operation(bit5(P_B2), bit5(Q_RECIPROCAL), '0, 1'b0, 5'd5, 1'b1, R_A12);  // x3, a12
+      6'd28: op = operation(bit5(P_A12), bit5(Q_B1), bit7(C_A33), 1'b1, 5'd16, 1'b0, R_B2);  // x2, b2
+      6'd30: op = operation(bit5(P_B2), bit5(Q_L21), bit7(C_A23), 1'b1, 5'd18, 1'b0, R_A23);  // x1p, a23
+      6'd32: begin  // x1, a23
         op = operation(bit5(P_A12), bit5(Q_A22), bit7(C_A23), 1'b1, 5'd16, 1'b0, R_A23);
         op.last = 1'b1;
       end

@@ -44,9 +44,9 @@ module tdp_mac (
   end
 
   // partial product rows
-  // Every row carries its inverted sign bit, and the constant that completes the sign extension of all rows is spread
-  // over the free bits above them (row 0 takes 2^20 + 2^21 as the pattern s, s, ~s). Each row also holds the
-  // negation carry of the row below it, and the carry of the top row needs a row of its own.
+  // every row carries its inverted sign bit, and the constant that completes the sign extension of all rows sits in
+  // the free bits above them (row 0 takes 2^20 + 2^21 as the pattern s, s, ~s). each row also holds the negation
+  // carry of the row below it, and the carry of the top row needs a row of its own.
   logic [W-1:0] rows [DIGITS];
   logic [W-1:0] top_carry;
 
@@ -69,7 +69,7 @@ module tdp_mac (
 
   assign top_carry = W'(digit_negative[DIGITS-1]) << (2 * (DIGITS - 1));
 
-  // The total is 41 bits wide, which holds every product and an accumulate operand shifted by up to 19. Larger
+  // the total is 41 bits wide, enough for every product plus an accumulate operand shifted by up to 19. larger
   // shifts are used only for plain products, so a nonzero accumulate operand there is an error.
   accumulate_in_range: assert property (@(posedge clk) shift <= 5'd19 || addend == '0);
 
@@ -141,9 +141,9 @@ module tdp_mac (
   assign total = propagate ^ {group_generate[LOG_W][W-2:0], 1'b0};
   assign total_plus_one = propagate ^ {group_generate[LOG_W][W-2:0] | group_propagate[LOG_W][W-2:0], 1'b1};
 
-  // Stage one added the half less one, so the carry in completes the rounding of a non-negative total and is left
-  // out for a negative one, which rounds ties away from zero. A shift of zero adds nothing. Both totals are shifted
-  // because the sign that chooses between them comes last out of the adder.
+  // stage one added the half less one, so the carry in completes the rounding of a non-negative total and is left
+  // out for a negative one, which rounds ties away from zero. a shift of zero adds nothing. both totals are shifted
+  // because the sign that chooses between them is the last bit out of the adder.
   logic         carry_in;
   logic [N-1:0] quotient;
   logic [N-1:0] quotient_plus_one;
@@ -152,8 +152,8 @@ module tdp_mac (
   assign quotient = N'($signed(total) >>> stage_shift);
   assign quotient_plus_one = N'($signed(total_plus_one) >>> stage_shift);
 
-  // The range is tested on the total before the carry in. The carry in can only push a total of all ones below
-  // the range over its top, and that pattern shows on sum ^ carry without the adder.
+  // the range is tested on the total before the carry in. the carry in can only push a total of all ones below the
+  // range over its top, and that pattern shows on sum ^ carry without the adder.
   logic [W-N:0] range_mask;
   logic [W-1:0] high_mask;
   logic         high_zero;
