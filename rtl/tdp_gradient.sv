@@ -19,10 +19,11 @@ module tdp_gradient
 
   localparam logic signed [17:0] K = 18'sd46341;
 
-  function automatic logic signed [39:0] round_shift(input logic signed [39:0] value, input int amount);
-    logic signed [39:0] biased;
-    biased = value + (40'sd1 <<< (amount - 1)) - ((value < 0) ? 40'sd1 : 40'sd0);
-    return biased >>> amount;
+  // rounding to nearest, ties away from zero, is a carry into the kept bits
+  function automatic logic round_up(input logic signed [39:0] value, input int amount);
+    logic [39:0] below;
+    below = value & ((40'd1 << (amount - 1)) - 40'd1);
+    return value[amount - 1] && (!value[39] || below != '0);
   endfunction
 
   // four-cycle slot; every register loads in one phase and holds for the slot
@@ -139,139 +140,133 @@ module tdp_gradient
     end
   end
 
-  // channel pipeline, channel k = 2s + j enters in phase k
-  logic              [7:0]  select_weight;
-  logic signed      [12:0]  select_difference;
-  logic                     select_negative;
+  // channel pipeline, subframe 1 first so that its K products finish with the other sums
+  // stage A in phase k takes channel 2 ^ k: (1,0), (1,1), (0,0), (0,1)
+  logic              [1:0] channel_a;
+  logic              [7:0] select_weight;
+  logic signed      [12:0] select_difference;
+  logic                    select_negative;
+
+  assign channel_a = phase ^ 2'd2;
 
   always_ff @(posedge clk) begin
     if (run) begin
-      select_weight <= weight[phase];
-      select_difference <= $signed(difference[phase]);
-      select_negative <= gradient_negative[phase] ^ !phase[1];
+      select_weight <= weight[channel_a];
+      select_difference <= $signed(difference[channel_a]);
+      select_negative <= gradient_negative[channel_a] ^ !channel_a[1];
     end
   end
 
-  // PG = w*|G|, PD = w*D
-  logic        [1:0] channel_b;
-  logic       [15:0] product_g;
+  // PG = w*G, PD = w*D
+  logic        [1:0]  channel_b;
+  logic signed [8:0]  coefficient_signed;
+  logic signed [16:0] product_g;
   logic signed [20:0] product_d;
-  logic        [7:0] coefficient_b;
+  logic signed [8:0]  coefficient_b;
   logic signed [12:0] difference_b;
-  logic              negative_b;
-  logic        [7:0] weight_b;
 
-  assign channel_b = phase - 2'd1;
+  assign channel_b = (phase - 2'd1) ^ 2'd2;
+  assign coefficient_signed = select_negative ? -$signed({1'b0, coefficient[channel_b]})
+                                              : $signed({1'b0, coefficient[channel_b]});
 
   always_ff @(posedge clk) begin
     if (run) begin
-      product_g <= select_weight * coefficient[channel_b];
-      product_d <= $signed({1'b0, select_weight}) * select_difference;
-      coefficient_b <= coefficient[channel_b];
+      product_g <= 17'($signed({1'b0, select_weight}) * coefficient_signed);
+      product_d <= 21'($signed({1'b0, select_weight}) * select_difference);
+      coefficient_b <= coefficient_signed;
       difference_b <= select_difference;
-      negative_b <= select_negative;
-      weight_b <= select_weight;
     end
   end
 
-  // PGG = PG*|G|, PGD = PG*D in two halves, K products for subframe 1
-  logic              [23:0] product_gg;
-  logic signed       [20:0] product_gd_low;
-  logic signed       [20:0] product_gd_high;
-  logic signed       [37:0] term_d;
-  logic              [31:0] term_g;
-  logic                     negative_c;
-  logic               [7:0] weight_c;
-  logic                     subframe_c;
+  // PGG = PG*G, PGD = PG*D; the K multiplier takes PD10, PD11 in phases 2 and 3, then PG10, PG11
+  logic signed [16:0] held_g [2];
+  logic signed [20:0] rotation_input;
+  logic        [23:0] product_gg;
+  logic signed [29:0] product_gd;
+  logic signed [37:0] product_k;
+  logic signed [20:0] passed_d;
+  logic signed [16:0] passed_g;
 
-  assign subframe_c = !phase[1];
+  always_ff @(posedge clk) begin
+    if (load[2]) begin
+      held_g[0] <= product_g;
+    end
+    if (load[3]) begin
+      held_g[1] <= product_g;
+    end
+  end
+
+  always_comb begin
+    case (phase)
+      2'd0: rotation_input = 21'(held_g[0]);
+      2'd1: rotation_input = 21'(held_g[1]);
+      default: rotation_input = product_d;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (run) begin
-      product_gg <= product_g * coefficient_b;
-      product_gd_low <= $signed({1'b0, product_g[7:0]}) * difference_b;
-      product_gd_high <= $signed({1'b0, product_g[15:8]}) * difference_b;
-      term_d <= subframe_c ? 38'(product_d) * 38'(K) : 38'(product_d) <<< 16;
-      term_g <= subframe_c ? 32'(product_g) * 32'(K) : 32'(product_g);
-      negative_c <= negative_b;
-      weight_c <= weight_b;
+      product_gg <= 24'(product_g * coefficient_b);
+      product_gd <= product_g * difference_b;
+      product_k <= rotation_input * K;
+      passed_d <= product_d;
+      passed_g <= product_g;
     end
   end
 
-  // accumulate the sums over the four channels
-  logic        [1:0]  channel_d;
-  logic        [31:0] sign_mask;
-  logic signed [31:0] gd_high;
-  logic signed [31:0] gd_low;
-  logic signed [34:0] g_signed;
-
-  assign channel_d = phase + 2'd1;
-  assign sign_mask = {32{negative_c}};
-  assign gd_high = (32'(product_gd_high) <<< 8) ^ sign_mask;
-  assign gd_low = 32'(product_gd_low) ^ sign_mask;
-  assign g_signed = negative_c ? -35'(term_g) : 35'(term_g);
-
-  logic        [9:0]  sum_a11;
-  logic        [9:0]  sum_a22;
-  logic signed [8:0]  sum_a12;
-  logic signed [17:0] sum_a13_centre;
-  logic signed [17:0] sum_a23_centre;
-  logic signed [34:0] sum_a13_rotated;
-  logic signed [34:0] sum_a23_rotated;
+  // sums; phase 3 starts a pixel, phase 2 completes it
   logic        [25:0] sum_a33;
+  logic signed [30:0] sum_b3;
   logic signed [38:0] sum_b1;
   logic signed [38:0] sum_b2;
-  logic signed [31:0] sum_b3;
+  logic signed [33:0] sum_a13_rotated;
+  logic signed [33:0] sum_a23_rotated;
+  logic signed [17:0] sum_a13_centre;
+  logic signed [17:0] sum_a23_centre;
 
   always_ff @(posedge clk) begin
-    if (run) begin
-      if (channel_d == 2'd0) begin
-        sum_a33 <= 26'(product_gg);
-        sum_b3 <= gd_high + gd_low + 32'({negative_c, 1'b0});
-      end else begin
-        sum_a33 <= sum_a33 + 26'(product_gg);
-        sum_b3 <= sum_b3 + gd_high + gd_low + 32'({negative_c, 1'b0});
-      end
-      case (channel_d)
-        2'd0: begin
-          sum_a11 <= {1'b0, weight_c, 1'b0};
-          sum_a13_centre <= 18'(g_signed <<< 1);
-          sum_b1 <= 39'(term_d);
-        end
-        2'd1: begin
-          sum_a22 <= {1'b0, weight_c, 1'b0};
-          sum_a23_centre <= 18'(g_signed <<< 1);
-          sum_b2 <= 39'(term_d);
-        end
-        2'd2: begin
-          sum_a11 <= sum_a11 + 10'(weight_c);
-          sum_a22 <= sum_a22 + 10'(weight_c);
-          sum_a12 <= $signed({1'b0, weight_c});
-          sum_a13_rotated <= g_signed;
-          sum_a23_rotated <= g_signed;
-          sum_b1 <= sum_b1 + 39'(term_d);
-          sum_b2 <= sum_b2 + 39'(term_d);
-        end
-        default: begin
-          sum_a11 <= sum_a11 + 10'(weight_c);
-          sum_a22 <= sum_a22 + 10'(weight_c);
-          sum_a12 <= sum_a12 - $signed({1'b0, weight_c});
-          sum_a13_rotated <= sum_a13_rotated - g_signed;
-          sum_a23_rotated <= sum_a23_rotated + g_signed;
-          sum_b1 <= sum_b1 - 39'(term_d);
-          sum_b2 <= sum_b2 + 39'(term_d);
-        end
-      endcase
+    if (load[3]) begin
+      sum_a33 <= 26'(product_gg);
+      sum_b3 <= 31'(product_gd);
+    end else if (run) begin
+      sum_a33 <= sum_a33 + 26'(product_gg);
+      sum_b3 <= sum_b3 + 31'(product_gd);
+    end
+    if (load[3]) begin
+      sum_b1 <= 39'(product_k);
+      sum_b2 <= 39'(product_k);
+    end
+    if (load[0]) begin
+      sum_b1 <= sum_b1 - 39'(product_k);
+      sum_b2 <= sum_b2 + 39'(product_k);
+    end
+    if (load[1]) begin
+      sum_a13_rotated <= 34'(product_k);
+      sum_a23_rotated <= 34'(product_k);
+      sum_a13_centre <= 18'(passed_g) <<< 1;
+      sum_b1 <= sum_b1 + (39'(passed_d) <<< 16);
+    end
+    if (load[2]) begin
+      sum_a13_rotated <= sum_a13_rotated - 34'(product_k);
+      sum_a23_rotated <= sum_a23_rotated + 34'(product_k);
+      sum_a23_centre <= 18'(passed_g) <<< 1;
+      sum_b2 <= sum_b2 + (39'(passed_d) <<< 16);
     end
   end
 
-  // tag
+  // tag and weight sums
   logic [12:0] tag;
+  logic  [9:0] sum_a11;
+  logic  [9:0] sum_a22;
+  logic signed [8:0] sum_a12;
 
   always_ff @(posedge clk) begin
     if (load[3]) begin
       tag <= {bank_in, exponent, flags_in[7:2], flags_in[1] | (weight[0] == '0) | (weight[1] == '0)
               | (weight[2] == '0) | (weight[3] == '0), flags_in[0]};
+      sum_a11 <= {1'b0, weight[0], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
+      sum_a22 <= {1'b0, weight[1], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
+      sum_a12 <= $signed({1'b0, weight[2]}) - $signed({1'b0, weight[3]});
     end
   end
 
@@ -280,6 +275,7 @@ module tdp_gradient
   logic signed [23:0] prior_b;
   logic               motion_saturated;
   logic        [3:0]  weight_zero;
+  logic        [15:0] prior_weight;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -287,15 +283,19 @@ module tdp_gradient
     end
   end
 
+  // the motion estimator reads L at t7, before the record tag holds the bank, and at t8
+  assign prior_weight = prior[(phase == 2'd3) ? tag[12] : record_tag[12]];
+
   tdp_motion motion (
     .clk                (clk),
+    .phase              (phase),
     .load               (load),
     .gradient_magnitude (gradient_magnitude[1:0]),
     .gradient_negative  (gradient_negative[1:0]),
     .difference         (difference),
     .weight_zero        (weight_zero),
     .exponent           (exponent),
-    .prior_weight       (prior[record_tag[12]]),
+    .prior_weight       (prior_weight),
     .prior_b            (prior_b),
     .saturated          (motion_saturated)
   );
@@ -313,12 +313,12 @@ module tdp_gradient
       sums[0] <= {2'b0, sum_a11, 8'b0};
       sums[1] <= {2'b0, sum_a22, 8'b0};
       sums[2] <= 20'(sum_a12 <<< 8);
-      sums[3] <= 20'(40'(sum_a13_centre) + round_shift(40'(sum_a13_rotated), 15));
-      sums[4] <= 20'(40'(sum_a23_centre) + round_shift(40'(sum_a23_rotated), 15));
-      sums[5] <= 20'((sum_a33 + 26'd128) >> 8) + 20'(prior[tag[12]]);
-      sums[6] <= 20'(round_shift(40'(sum_b1), 19));
-      sums[7] <= 20'(round_shift(40'(sum_b2), 19));
-      sums[8] <= 20'(round_shift(40'(sum_b3), 11));
+      sums[3] <= 20'(sum_a13_centre) + 20'(sum_a13_rotated >>> 15) + 20'(round_up(40'(sum_a13_rotated), 15));
+      sums[4] <= 20'(sum_a23_centre) + 20'(sum_a23_rotated >>> 15) + 20'(round_up(40'(sum_a23_rotated), 15));
+      sums[5] <= 20'(sum_a33 >> 8) + 20'(prior[tag[12]]) + 20'(sum_a33[7]);
+      sums[6] <= 20'(sum_b1 >>> 19) + 20'(round_up(40'(sum_b1), 19));
+      sums[7] <= 20'(sum_b2 >>> 19) + 20'(round_up(40'(sum_b2), 19));
+      sums[8] <= 20'(sum_b3 >>> 11) + 20'(round_up(40'(sum_b3), 11));
     end else if (load[2]) begin
       record_tag[5] <= record_tag[5] | motion_saturated | b3_high | b3_low;
       if (b3_high) begin

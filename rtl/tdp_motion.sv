@@ -1,5 +1,6 @@
 module tdp_motion (
   input  logic                    clk,
+  input  logic             [1:0]  phase,
   input  logic             [3:0]  load,
   input  logic        [1:0][11:0] gradient_magnitude,
   input  logic             [1:0]  gradient_negative,
@@ -55,7 +56,10 @@ module tdp_motion (
   // subtraction of D0j merge into one floor; the sign of gx is folded in with a floor of the negation
   logic signed [14:0] rotated_input [2];
   logic signed [13:0] centre_input [2];
+  logic signed [29:0] rotated_product [2];
   logic signed [31:0] temporal_sum [2];
+  logic signed [13:0] centre_held [2];
+  logic               negative_held [2];
   logic signed [14:0] temporal [2];
   logic signed [24:0] denominator;
 
@@ -65,25 +69,45 @@ module tdp_motion (
     centre_input[0] = gradient_negative[0] ? -d00 : d00;
     centre_input[1] = gradient_negative[1] ? -d01 : d01;
     for (int j = 0; j < 2; j++) begin
-      temporal_sum[j] = 32'(rotated_input[j]) * 32'(K) - (32'(centre_input[j]) <<< 16)
-                        + 32'sd32768 - 32'(gradient_negative[j]);
+      temporal_sum[j] = 32'(rotated_product[j]) - (32'(centre_held[j]) <<< 16) + 32'sd32768
+                        - (negative_held[j] ? 32'sd1 : 32'sd0);
     end
   end
 
+  // two multipliers form the squares at t0 and the numerator products at t2
+  logic signed [14:0] factor [2];
+  logic signed [27:0] part [2];
+  logic signed [27:0] part_sum;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      factor[j] = (phase == 2'd0) ? $signed({3'b0, masked[j]}) : temporal[j];
+      part[j] = $signed({1'b0, masked[j]}) * factor[j];
+    end
+  end
+
+  assign part_sum = part[0] + part[1];
+
   always_ff @(posedge clk) begin
     if (load[0]) begin
-      denominator <= 25'(masked[0] * masked[0]) + 25'(masked[1] * masked[1]);
+      denominator <= part_sum[24:0];
+      for (int j = 0; j < 2; j++) begin
+        rotated_product[j] <= 30'(rotated_input[j] * K);
+        centre_held[j] <= centre_input[j];
+        negative_held[j] <= gradient_negative[j];
+      end
+    end
+    if (load[1]) begin
       temporal[0] <= temporal_sum[0][30:16];
       temporal[1] <= temporal_sum[1][30:16];
     end
   end
 
-  // numerator
   logic signed [27:0] numerator;
 
   always_ff @(posedge clk) begin
-    if (load[1]) begin
-      numerator <= $signed({1'b0, masked[0]}) * temporal[0] + $signed({1'b0, masked[1]}) * temporal[1];
+    if (load[2]) begin
+      numerator <= part_sum;
     end
   end
 
@@ -91,7 +115,7 @@ module tdp_motion (
   logic        numerator_negative;
 
   always_ff @(posedge clk) begin
-    if (load[2]) begin
+    if (load[3]) begin
       numerator_magnitude <= 27'(numerator[27] ? -numerator : numerator);
       numerator_negative <= numerator[27];
     end
@@ -131,45 +155,55 @@ module tdp_motion (
   end
 
   // newton step, error term plus half, taken modulo 2^23 because |2^28 - M*T| < 2^21
+  logic        [22:0] error_product;
   logic signed [22:0] error_sum;
+
+  assign error_product = 23'(mantissa * seed);
 
   always_ff @(posedge clk) begin
     if (load[3]) begin
-      error_sum <= 23'sd512 - 23'({seed[4:0], 18'b0}) - 23'({5'b0, mantissa} * {13'b0, seed});
+      error_sum <= 23'sd512 - $signed({seed[4:0], 18'b0}) - $signed(error_product);
     end
   end
 
-  // reciprocal r = T*2^8 + floor((T*ne + 512) / 2^10), always in [2^17, 2^18)
+  // r = T*2^8 + c with c = floor((T*ne + 512) / 2^10), so num*r = (num*T << 8) + num*c
   logic signed [12:0] error_floor;
   logic               error_tie;
-  logic signed [29:0] reciprocal_sum;
-  logic        [17:0] reciprocal;
+  logic signed [23:0] correction_product;
+  logic signed [23:0] correction_sum;
+  logic signed [11:0] correction;
   logic        [5:0]  shift;
   logic               zero_late;
 
   assign error_floor = error_sum[22:10];
   assign error_tie = (error_sum[9:0] == '0) && (error_sum[22] || error_sum == '0);
-
-  assign reciprocal_sum = 30'($signed({1'b0, seed}) * error_floor) - (error_tie ? 30'(seed) : 30'd0)
-                          + 30'sd512 + 30'({seed, 18'b0});
+  assign correction_product = $signed({1'b0, seed}) * error_floor;
+  assign correction_sum = correction_product - (error_tie ? $signed({14'b0, seed}) : 24'sd0) + 24'sd512;
 
   always_ff @(posedge clk) begin
     if (load[0]) begin
-      reciprocal <= 18'(reciprocal_sum >>> 10);
+      correction <= 12'(correction_sum >>> 10);
       shift <= power + 6'd8 - 6'($signed(exponent));
       zero_late <= zero;
     end
   end
 
-  // motion term, magnitude times reciprocal in two halves
-  logic [35:0] product_low;
-  logic [35:0] product_high;
-  logic        term_negative;
+  // one multiplier forms num*T at t4 and num*c at t5
+  logic signed [11:0] scale;
+  logic signed [38:0] scaled;
+  logic        [36:0] product_seed;
+  logic signed [38:0] product_correction;
+  logic               term_negative;
+
+  assign scale = (phase == 2'd0) ? $signed({2'b0, seed}) : correction;
+  assign scaled = 39'($signed({1'b0, numerator_magnitude}) * scale);
 
   always_ff @(posedge clk) begin
+    if (load[0]) begin
+      product_seed <= 37'(scaled);
+    end
     if (load[1]) begin
-      product_low <= numerator_magnitude * reciprocal[8:0];
-      product_high <= numerator_magnitude * reciprocal[17:9];
+      product_correction <= 39'(scaled);
       term_negative <= numerator_negative;
     end
   end
@@ -180,8 +214,8 @@ module tdp_motion (
   logic [20:0] truncated;
   logic        overflow;
 
-  assign product = {9'b0, product_high} << 9;
-  assign product_shifted = (product + 45'(product_low)) >> shift;
+  assign product = 45'({product_seed, 8'b0} + 45'(product_correction));
+  assign product_shifted = product >> shift;
 
   always_ff @(posedge clk) begin
     if (load[2]) begin
@@ -190,48 +224,49 @@ module tdp_motion (
     end
   end
 
-  logic [20:0] term_rounded;
-  logic [19:0] term_magnitude;
+  // mn = (q >> 1) + q[0]; -2^19 is in range, so a negative term saturates only above it
+  logic        high_positive;
+  logic        high_negative;
   logic        term_saturated;
-  logic        term_sign;
+  logic [19:0] half;
+  logic        odd;
 
-  assign term_rounded = 21'(({1'b0, truncated} + 22'd1) >> 1);
+  assign high_positive = overflow || truncated[20] || (truncated[19:0] == 20'hfffff);
+  assign high_negative = overflow || (truncated[20] && (truncated[19:0] != '0));
+  assign term_saturated = !zero_late && (term_negative ? high_negative : high_positive);
 
-  // -2^19 is in range, so a negative term saturates only above it
   always_comb begin
-    term_saturated = 1'b0;
-    term_magnitude = term_rounded[19:0];
+    half = truncated[20:1];
+    odd = truncated[0];
     if (zero_late) begin
-      term_magnitude = '0;
-    end else if (term_negative) begin
-      if (overflow || term_rounded > 21'h80000) begin
-        term_saturated = 1'b1;
-        term_magnitude = 20'h80000;
-      end
-    end else if (overflow || term_rounded >= 21'h80000) begin
-      term_saturated = 1'b1;
-      term_magnitude = 20'h7ffff;
+      half = '0;
+      odd = 1'b0;
+    end else if (term_saturated) begin
+      half = term_negative ? 20'h80000 : 20'h7ffff;
+      odd = 1'b0;
     end
   end
 
-  logic [19:0] motion_magnitude;
+  // PB = round(L * mn, 13), one multiplier over the low half at t7 and the high half at t8
+  logic  [9:0] half_high;
+  logic  [9:0] prior_factor;
+  logic [25:0] prior_product;
+  logic [26:0] prior_low;
+  logic [25:0] prior_high;
+  logic        term_sign;
+
+  assign prior_factor = (phase == 2'd3) ? half[9:0] : half_high;
+  assign prior_product = prior_weight * prior_factor;
 
   always_ff @(posedge clk) begin
     if (load[3]) begin
-      motion_magnitude <= term_magnitude;
+      prior_low <= 27'(prior_product) + (odd ? 27'(prior_weight) : 27'd0);
+      half_high <= half[19:10];
       term_sign <= term_negative;
       saturated <= term_saturated;
     end
-  end
-
-  // prior term PB = round(L * mn, 13), magnitude in two halves
-  logic [25:0] prior_low;
-  logic [25:0] prior_high;
-
-  always_ff @(posedge clk) begin
     if (load[0]) begin
-      prior_low <= prior_weight * motion_magnitude[9:0];
-      prior_high <= prior_weight * motion_magnitude[19:10];
+      prior_high <= prior_product;
     end
   end
 
