@@ -165,9 +165,8 @@ module tdp_lane_tb;
       if (handover_cycle >= 0 && cycle == handover_cycle + 1 && !in_ready) begin
         fail("in_ready low after the hand-over");
       end
-      if (!out_valid && pending_case >= 0 && cycle - 1 - take_cycle > PERIOD_LIMIT) begin
-        fail($sformatf("no solution %0d cycles after the equations", cycle - 1 - take_cycle));
-        take_cycle = cycle;
+      if (!out_valid && pending_case >= 0 && cycle - 1 - take_cycle == PERIOD_LIMIT + 1) begin
+        fail($sformatf("no solution %0d cycles after the equations", PERIOD_LIMIT + 1));
       end
 
       // hold under back-pressure
