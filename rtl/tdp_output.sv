@@ -16,7 +16,9 @@ module tdp_output
 
   output logic                                       result_valid,
   output logic [RESULT_WIDTH-1:0]                    result_data,
-  input  logic                                       result_ready
+  input  logic                                       result_ready,
+
+  input  logic                                       scan_en
 );
 
   localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
@@ -75,6 +77,32 @@ module tdp_output
   end
 
   assign capture = advance && lane_valid[lane_select];
+
+  // clocks of the rotation registers (held in a stall), of the fields loaded every fourth cycle and of the port
+  logic rotate_clock;
+  logic advance_clock;
+  logic result_clock;
+
+  tdp_clock_gate rotate_gate (
+    .clk       (clk),
+    .enable    (!stall),
+    .scan_en   (scan_en),
+    .gated_clk (rotate_clock)
+  );
+
+  tdp_clock_gate advance_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (advance_clock)
+  );
+
+  tdp_clock_gate result_gate (
+    .clk       (clk),
+    .enable    (transfer),
+    .scan_en   (scan_en),
+    .gated_clk (result_clock)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,17 +189,15 @@ module tdp_output
     assign x_next = x + (X_WIDTH'(y_shifted) ^ {X_WIDTH{negative}}) + X_WIDTH'(y_round ^ negative);
     assign y_next = y + (x_shifted ^ {W{!negative}}) + W'(x_round ^ !negative);
 
-    always_ff @(posedge clk) begin
-      if (!stall) begin
-        if (step == 2'd3) begin
-          x <= unit_x_out[unit];
-          y <= W'(unit_y_out[unit]);
-          directions <= unit_directions_out[unit];
-        end else begin
-          x <= x_next;
-          y <= y_next;
-          directions[4 * unit + step] <= negative;
-        end
+    always_ff @(posedge rotate_clock) begin
+      if (step == 2'd3) begin
+        x <= unit_x_out[unit];
+        y <= W'(unit_y_out[unit]);
+        directions <= unit_directions_out[unit];
+      end else begin
+        x <= x_next;
+        y <= y_next;
+        directions[4 * unit + step] <= negative;
       end
     end
 
@@ -192,10 +218,8 @@ module tdp_output
 
   logic first_negative;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      first_negative <= load_negative;
-    end
+  always_ff @(posedge advance_clock) begin
+    first_negative <= load_negative;
   end
 
   logic [SOLVER_WIDTH-1:0] first_velocity;
@@ -203,13 +227,11 @@ module tdp_output
   logic [7:0]              first_flags;
   logic                    first_bank;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      first_velocity <= lane_v[lane_select];
-      first_exponent <= lane_tag[lane_select][11:8];
-      first_flags <= lane_tag[lane_select][7:0] | {2'b0, lane_saturated[lane_select], 5'b0};
-      first_bank <= lane_tag[lane_select][12];
-    end
+  always_ff @(posedge advance_clock) begin
+    first_velocity <= lane_v[lane_select];
+    first_exponent <= lane_tag[lane_select][11:8];
+    first_flags <= lane_tag[lane_select][7:0] | {2'b0, lane_saturated[lane_select], 5'b0};
+    first_bank <= lane_tag[lane_select][12];
   end
 
   // velocity, rnd(V, 1 + e) saturated to 16 bits
@@ -254,18 +276,16 @@ module tdp_output
   logic [UNITS-1:1]            side_bank;
   logic [UNITS-1:1]            side_negative;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      side_velocity[1] <= velocity;
-      side_flags[1] <= first_flags | {2'b0, velocity_saturated, 5'b0};
-      side_bank[1] <= first_bank;
-      side_negative[1] <= first_negative;
-      for (int unit = 2; unit < UNITS; unit++) begin
-        side_velocity[unit] <= side_velocity[unit-1];
-        side_flags[unit] <= side_flags[unit-1];
-        side_bank[unit] <= side_bank[unit-1];
-        side_negative[unit] <= side_negative[unit-1];
-      end
+  always_ff @(posedge advance_clock) begin
+    side_velocity[1] <= velocity;
+    side_flags[1] <= first_flags | {2'b0, velocity_saturated, 5'b0};
+    side_bank[1] <= first_bank;
+    side_negative[1] <= first_negative;
+    for (int unit = 2; unit < UNITS; unit++) begin
+      side_velocity[unit] <= side_velocity[unit-1];
+      side_flags[unit] <= side_flags[unit-1];
+      side_bank[unit] <= side_bank[unit-1];
+      side_negative[unit] <= side_negative[unit-1];
     end
   end
 
@@ -279,15 +299,13 @@ module tdp_output
   logic [7:0]       final_flags;
   logic             final_bank;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      final_x <= unit_x_out[UNITS][19:0];
-      final_x_large <= unit_x_out[UNITS][X_WIDTH-1:20] != '0;
-      final_directions <= unit_directions_out[UNITS];
-      final_velocity <= side_velocity[UNITS-1];
-      final_flags <= side_flags[UNITS-1];
-      final_bank <= side_bank[UNITS-1];
-    end
+  always_ff @(posedge advance_clock) begin
+    final_x <= unit_x_out[UNITS][19:0];
+    final_x_large <= unit_x_out[UNITS][X_WIDTH-1:20] != '0;
+    final_directions <= unit_directions_out[UNITS];
+    final_velocity <= side_velocity[UNITS-1];
+    final_flags <= side_flags[UNITS-1];
+    final_bank <= side_bank[UNITS-1];
   end
 
   // phase angle, the rounding half of the phase held in the first group's table
@@ -298,13 +316,11 @@ module tdp_output
                        ^ {side_negative[UNITS-1], 19'b0};
   assign angle_next = final_z + angle_group({step + 2'd1, final_directions[4 * (step + 2'd1) +: 4]});
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (step == 2'd3) begin
-        final_z <= angle_start;
-      end else begin
-        final_z <= angle_next;
-      end
+  always_ff @(posedge rotate_clock) begin
+    if (step == 2'd3) begin
+      final_z <= angle_start;
+    end else begin
+      final_z <= angle_next;
     end
   end
 
@@ -343,13 +359,11 @@ module tdp_output
 
   assign product_sum = SUM_WIDTH'(final_product) + term_first + term_second;
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (step == 2'd3) begin
-        final_product <= PRODUCT_WIDTH'(PRODUCT_START);
-      end else begin
-        final_product <= PRODUCT_WIDTH'(product_sum >>> 4);
-      end
+  always_ff @(posedge rotate_clock) begin
+    if (step == 2'd3) begin
+      final_product <= PRODUCT_WIDTH'(PRODUCT_START);
+    end else begin
+      final_product <= PRODUCT_WIDTH'(product_sum >>> 4);
     end
   end
 
@@ -368,10 +382,8 @@ module tdp_output
   assign below_threshold = amplitude < threshold[final_bank];
   assign flags = final_flags | {2'b0, amplitude_saturated, 5'b0};
 
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      result_data <= {7'b0, below_threshold, flags, final_velocity, amplitude, phase};
-    end
+  always_ff @(posedge result_clock) begin
+    result_data <= {7'b0, below_threshold, flags, final_velocity, amplitude, phase};
   end
 
   // port valid has a synchronous reset, so it changes only on clock edges

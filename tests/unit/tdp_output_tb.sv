@@ -34,7 +34,8 @@ module tdp_output_tb;
     .threshold      (threshold),
     .result_valid   (result_valid),
     .result_data    (result_data),
-    .result_ready   (result_ready)
+    .result_ready   (result_ready),
+    .scan_en        (1'b0)
   );
 
   always #(period_ns / 2.0) clk = ~clk;
