@@ -68,6 +68,7 @@ module tdp_gradient
   logic        [3:0]       gradient_negative_next;
   logic        [3:0][12:0] difference_next;
   logic        [3:0][7:0]  weight_next;
+  logic signed [1:0][13:0] rotation_next;
   logic       [15:0][7:0]  table_selected;
 
   assign table_selected = weights[window_bank];
@@ -93,12 +94,15 @@ module tdp_gradient
       weight_far = table_selected[tap_far[11:8]];
       weight_next[c] = (weight_near < weight_far) ? weight_near : weight_far;
     end
+    rotation_next[0] = 14'($signed(difference_next[2])) - 14'($signed(difference_next[3]));
+    rotation_next[1] = 14'($signed(difference_next[2])) + 14'($signed(difference_next[3]));
   end
 
   logic [3:0][11:0] gradient_magnitude;
   logic [3:0]       gradient_negative;
   logic [3:0][12:0] difference;
   logic [3:0][7:0]  weight;
+  logic signed [1:0][13:0] rotation;
   logic      [7:0]  flags_in;
   logic             bank_in;
 
@@ -108,6 +112,7 @@ module tdp_gradient
       gradient_negative <= gradient_negative_next;
       difference <= difference_next;
       weight <= weight_next;
+      rotation <= rotation_next;
       flags_in <= window_flags;
       bank_in <= window_bank;
     end
@@ -292,7 +297,8 @@ module tdp_gradient
     .load               (load),
     .gradient_magnitude (gradient_magnitude[1:0]),
     .gradient_negative  (gradient_negative[1:0]),
-    .difference         (difference),
+    .difference         (difference[1:0]),
+    .rotation           (rotation),
     .weight_zero        (weight_zero),
     .exponent           (exponent),
     .prior_weight       (prior_weight),

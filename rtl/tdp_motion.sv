@@ -4,7 +4,8 @@ module tdp_motion (
   input  logic             [3:0]  load,
   input  logic        [1:0][11:0] gradient_magnitude,
   input  logic             [1:0]  gradient_negative,
-  input  logic        [3:0][12:0] difference,
+  input  logic        [1:0][12:0] difference,
+  input  logic signed [1:0][13:0] rotation,
   input  logic             [3:0]  weight_zero,
   input  logic signed      [3:0]  exponent,
   input  logic             [15:0] prior_weight,
@@ -36,13 +37,9 @@ module tdp_motion (
   logic       [1:0][11:0] masked;
   logic signed      [13:0] d00;
   logic signed      [13:0] d01;
-  logic signed      [13:0] d10;
-  logic signed      [13:0] d11;
 
   assign d00 = 14'($signed(difference[0]));
   assign d01 = 14'($signed(difference[1]));
-  assign d10 = 14'($signed(difference[2]));
-  assign d11 = 14'($signed(difference[3]));
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -53,8 +50,8 @@ module tdp_motion (
 
   // temporal differences, signed by the gradient
   // R has no rounding ties because K is odd and |D10 -+ D11| < 2^15, so the rounding and the
-  // subtraction of D0j merge into one floor; the sign of gx is folded in with a floor of the negation
-  logic signed [14:0] rotated_input [2];
+  // subtraction of D0j merge into one floor; the sign of gx is folded in with a floor of the negation,
+  // where -K*x - 1 is the complement of K*x
   logic signed [13:0] centre_input [2];
   logic signed [29:0] rotated_product [2];
   logic signed [31:0] temporal_sum [2];
@@ -64,13 +61,11 @@ module tdp_motion (
   logic signed [24:0] denominator;
 
   always_comb begin
-    rotated_input[0] = gradient_negative[0] ? 15'(d11 - d10) : 15'(d10 - d11);
-    rotated_input[1] = gradient_negative[1] ? 15'(-d10 - d11) : 15'(d10 + d11);
     centre_input[0] = gradient_negative[0] ? -d00 : d00;
     centre_input[1] = gradient_negative[1] ? -d01 : d01;
     for (int j = 0; j < 2; j++) begin
-      temporal_sum[j] = 32'(rotated_product[j]) - (32'(centre_held[j]) <<< 16) + 32'sd32768
-                        - (negative_held[j] ? 32'sd1 : 32'sd0);
+      temporal_sum[j] = (32'(rotated_product[j]) ^ {32{negative_held[j]}}) - (32'(centre_held[j]) <<< 16)
+                        + 32'sd32768;
     end
   end
 
@@ -92,7 +87,7 @@ module tdp_motion (
     if (load[0]) begin
       denominator <= part_sum[24:0];
       for (int j = 0; j < 2; j++) begin
-        rotated_product[j] <= 30'(rotated_input[j] * K);
+        rotated_product[j] <= 30'($signed(rotation[j]) * K);
         centre_held[j] <= centre_input[j];
         negative_held[j] <= gradient_negative[j];
       end
@@ -225,44 +220,32 @@ module tdp_motion (
   end
 
   // mn = (q >> 1) + q[0]; -2^19 is in range, so a negative term saturates only above it
-  logic        high_positive;
-  logic        high_negative;
-  logic        term_saturated;
-  logic [19:0] half;
-  logic        odd;
+  logic high_positive;
+  logic high_negative;
+  logic term_saturated;
 
   assign high_positive = overflow || truncated[20] || (truncated[19:0] == 20'hfffff);
   assign high_negative = overflow || (truncated[20] && (truncated[19:0] != '0));
   assign term_saturated = !zero_late && (term_negative ? high_negative : high_positive);
 
-  always_comb begin
-    half = truncated[20:1];
-    odd = truncated[0];
-    if (zero_late) begin
-      half = '0;
-      odd = 1'b0;
-    end else if (term_saturated) begin
-      half = term_negative ? 20'h80000 : 20'h7ffff;
-      odd = 1'b0;
-    end
-  end
-
-  // PB = round(L * mn, 13), one multiplier over the low half at t7 and the high half at t8
-  logic  [9:0] half_high;
+  // PB = round(L * mn, 13); one multiplier takes the halves of q >> 1 at t7 and t8, and the
+  // odd bit, the saturated term and the zero term are applied in the sum so that no select
+  // sits in front of the multiplier
   logic  [9:0] prior_factor;
   logic [25:0] prior_product;
-  logic [26:0] prior_low;
+  logic [25:0] prior_low;
   logic [25:0] prior_high;
   logic        term_sign;
+  logic        term_zero;
 
-  assign prior_factor = (phase == 2'd3) ? half[9:0] : half_high;
+  assign prior_factor = (phase == 2'd3) ? truncated[10:1] : truncated[20:11];
   assign prior_product = prior_weight * prior_factor;
 
   always_ff @(posedge clk) begin
     if (load[3]) begin
-      prior_low <= 27'(prior_product) + (odd ? 27'(prior_weight) : 27'd0);
-      half_high <= half[19:10];
+      prior_low <= prior_product;
       term_sign <= term_negative;
+      term_zero <= zero_late;
       saturated <= term_saturated;
     end
     if (load[0]) begin
@@ -271,10 +254,22 @@ module tdp_motion (
   end
 
   logic [35:0] prior_sum;
+  logic [35:0] saturated_sum;
   logic [22:0] prior_magnitude;
 
-  assign prior_sum = ({10'b0, prior_high} << 10) + 36'(prior_low) + 36'd4096;
-  assign prior_magnitude = 23'(prior_sum >> 13);
+  assign prior_sum = ({10'b0, prior_high} << 10) + 36'(prior_low) + (truncated[0] ? 36'(prior_weight) : 36'd0)
+                     + 36'd4096;
+  assign saturated_sum = ({1'b0, prior_weight, 19'b0}) - (term_sign ? 36'd0 : 36'(prior_weight)) + 36'd4096;
+
+  always_comb begin
+    if (term_zero) begin
+      prior_magnitude = '0;
+    end else if (saturated) begin
+      prior_magnitude = 23'(saturated_sum >> 13);
+    end else begin
+      prior_magnitude = 23'(prior_sum >> 13);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load[1]) begin
