@@ -26,6 +26,7 @@ PACKET = 1
 CORE_RESET = 2
 RING_RESET = 3
 IDLE_CHECK = 4
+RESUME = 5
 END = 0xFF
 
 # halo words
@@ -276,13 +277,28 @@ class Case:
         self.events.append((RING_RESET, trigger, delay, 0, 0, hold, 0))
 
     def idle_check(self, trigger, count):
+        # the pixel source stops at the trigger until the next resume
         self.events.append((IDLE_CHECK, trigger, 0, 0, 0, 0, count))
+
+    def resume(self, trigger, delay=0):
+        # the source goes on once the ring is idle and delay more ring cycles have passed
+        self.events.append((RESUME, trigger, delay, 0, 0, 0, 0))
 
     def flush(self, check_idle=False):
         total = len(self.pixels)
         if check_idle:
             self.idle_check(total, len(self.results) - COLUMNS)
         self.packet(total, FLUSH, 0)
+        if check_idle:
+            self.resume(total)
+
+    def stopped_writes(self, writes):
+        # written at the end of the frame with the pixel stream stopped, as an edge mode change must be
+        total = len(self.pixels)
+        self.idle_check(total, len(self.results) - COLUMNS)
+        for address, data in writes:
+            self.packet(total, address, data)
+        self.resume(total, 10)
 
     def write(self, directory):
         def dump(suffix, words, digits):
@@ -459,7 +475,7 @@ def generate(directory):
     case.initial(registers(rows=3, edge=1, prior=1500))
     for mode in (2, 0, 3):
         case.frame(speed=2)
-        case.writes(0, 40, [(EDGE, mode), (COMMIT, 0)])
+        case.stopped_writes([(EDGE, mode), (COMMIT, 0)])
     case.frame(speed=2)
     case.flush()
     cases.append(case)
@@ -479,6 +495,7 @@ def generate(directory):
     case.flush(check_idle=True)
     case.idle_check(len(case.pixels), len(case.results))
     case.packet(len(case.pixels), FLUSH, 0)
+    case.resume(len(case.pixels))
     cases.append(case)
 
     generate_pair(directory)

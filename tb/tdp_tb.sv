@@ -11,6 +11,7 @@ module tdp_tb;
   localparam logic [7:0] CORE_RESET = 8'd2;
   localparam logic [7:0] RING_RESET = 8'd3;
   localparam logic [7:0] IDLE_CHECK = 8'd4;
+  localparam logic [7:0] RESUME = 8'd5;
   localparam logic [7:0] END = 8'hFF;
 
   // clocks and resets
@@ -600,8 +601,10 @@ module tdp_tb;
         PACKET: queue_packet(event_word);
         CORE_RESET: core_reset(int'(event_word[63:56]), int'(event_word[39:24]), int'(event_word[23:0]));
         RING_RESET: ring_reset(int'(event_word[63:56]), int'(event_word[39:24]));
-        IDLE_CHECK: begin
-          idle_check(int'(event_word[23:0]));
+        IDLE_CHECK: idle_check(int'(event_word[23:0]));
+        RESUME: begin
+          wait_ring_idle();
+          repeat (int'(event_word[63:56])) @(posedge ring_clk);
           pixel_limit = next_pause(next);
         end
         default: fail($sformatf("unknown event %h", event_word));
