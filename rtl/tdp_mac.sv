@@ -115,8 +115,8 @@ module tdp_mac (
   // final add, with and without a carry in
   logic [W-1:0] propagate;
   logic [W-1:0] generate_bit;
-  logic [W-1:0] group_generate [LOG_W+1];
-  logic [W-1:0] group_propagate [LOG_W+1];
+  logic [W-1:0] group_generate [LOG_W+2];
+  logic [W-1:0] group_propagate [LOG_W+2];
   logic [W-1:0] total;
   logic [W-1:0] total_plus_one;
 
@@ -125,12 +125,16 @@ module tdp_mac (
   assign group_generate[0] = generate_bit;
   assign group_propagate[0] = propagate;
 
-  for (genvar level = 0; level < LOG_W; level++) begin : prefix
+  // han-carlson prefix tree, with the odd bits as a kogge-stone tree and the even bits one step behind
+  for (genvar level = 0; level <= LOG_W; level++) begin : prefix
     for (genvar i = 0; i < W; i++) begin : node
-      localparam int J = ((i >> level) << level) - 1;
-      if (((i >> level) & 1) == 1) begin : combine
-        assign group_generate[level+1][i] = group_generate[level][i] | (group_propagate[level][i] & group_generate[level][J]);
-        assign group_propagate[level+1][i] = group_propagate[level][i] & group_propagate[level][J];
+      localparam int DISTANCE = (level == 0 || level == LOG_W) ? 1 : (1 << level);
+      localparam bit ODD = (i % 2) == 1;
+      localparam bit ACTIVE = (level == LOG_W) ? (!ODD && i > 0) : (ODD && i >= DISTANCE);
+      if (ACTIVE) begin : combine
+        assign group_generate[level+1][i] = group_generate[level][i]
+                                          | (group_propagate[level][i] & group_generate[level][i-DISTANCE]);
+        assign group_propagate[level+1][i] = group_propagate[level][i] & group_propagate[level][i-DISTANCE];
       end else begin : pass
         assign group_generate[level+1][i] = group_generate[level][i];
         assign group_propagate[level+1][i] = group_propagate[level][i];
@@ -138,8 +142,8 @@ module tdp_mac (
     end
   end
 
-  assign total = propagate ^ {group_generate[LOG_W][W-2:0], 1'b0};
-  assign total_plus_one = propagate ^ {group_generate[LOG_W][W-2:0] | group_propagate[LOG_W][W-2:0], 1'b1};
+  assign total = propagate ^ {group_generate[LOG_W+1][W-2:0], 1'b0};
+  assign total_plus_one = propagate ^ {group_generate[LOG_W+1][W-2:0] | group_propagate[LOG_W+1][W-2:0], 1'b1};
 
   // stage one added the half less one, so the carry in completes the rounding of a non-negative total and is left
   // out for a negative one, which rounds ties away from zero. a shift of zero adds nothing. both totals are shifted
