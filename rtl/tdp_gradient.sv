@@ -103,6 +103,7 @@ module tdp_gradient
   logic [3:0][12:0] difference;
   logic [3:0][7:0]  weight;
   logic signed [1:0][13:0] rotation;
+  logic      [3:0]  weight_zero;
   logic      [7:0]  flags_in;
   logic             bank_in;
 
@@ -113,6 +114,9 @@ module tdp_gradient
       difference <= difference_next;
       weight <= weight_next;
       rotation <= rotation_next;
+      for (int c = 0; c < 4; c++) begin
+        weight_zero[c] <= (weight_next[c] == '0);
+      end
       flags_in <= window_flags;
       bank_in <= window_bank;
     end
@@ -267,8 +271,7 @@ module tdp_gradient
 
   always_ff @(posedge clk) begin
     if (load[3]) begin
-      tag <= {bank_in, exponent, flags_in[7:2], flags_in[1] | (weight[0] == '0) | (weight[1] == '0)
-              | (weight[2] == '0) | (weight[3] == '0), flags_in[0]};
+      tag <= {bank_in, exponent, flags_in[7:2], flags_in[1] | (|weight_zero), flags_in[0]};
       sum_a11 <= {1'b0, weight[0], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
       sum_a22 <= {1'b0, weight[1], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
       sum_a12 <= $signed({1'b0, weight[2]}) - $signed({1'b0, weight[3]});
@@ -279,14 +282,7 @@ module tdp_gradient
   logic        [12:0] record_tag;
   logic signed [23:0] prior_b;
   logic               motion_saturated;
-  logic        [3:0]  weight_zero;
   logic        [15:0] prior_weight;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      weight_zero[c] = (weight[c] == '0);
-    end
-  end
 
   // the motion estimator reads L at t7, before the record tag holds the bank, and at t8
   assign prior_weight = prior[(phase == 2'd3) ? tag[12] : record_tag[12]];

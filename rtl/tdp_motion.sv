@@ -166,7 +166,7 @@ module tdp_motion (
   logic               error_tie;
   logic signed [23:0] correction_product;
   logic signed [23:0] correction_sum;
-  logic signed [11:0] correction;
+  logic signed [11:0] correction_next;
   logic        [5:0]  shift;
   logic               zero_late;
 
@@ -174,24 +174,31 @@ module tdp_motion (
   assign error_tie = (error_sum[9:0] == '0) && (error_sum[22] || error_sum == '0);
   assign correction_product = $signed({1'b0, seed}) * error_floor;
   assign correction_sum = correction_product - (error_tie ? $signed({14'b0, seed}) : 24'sd0) + 24'sd512;
+  assign correction_next = 12'(correction_sum >>> 10);
 
   always_ff @(posedge clk) begin
     if (load[0]) begin
-      correction <= 12'(correction_sum >>> 10);
       shift <= power + 6'd8 - 6'($signed(exponent));
       zero_late <= zero;
     end
   end
 
-  // one multiplier forms num*T at t4 and num*c at t5
+  // one multiplier forms num*T at t4 and num*c at t5; its factor is registered, T from t3, c from t4
   logic signed [11:0] scale;
   logic signed [38:0] scaled;
   logic        [36:0] product_seed;
   logic signed [38:0] product_correction;
   logic               term_negative;
 
-  assign scale = (phase == 2'd0) ? $signed({2'b0, seed}) : correction;
   assign scaled = 39'($signed({1'b0, numerator_magnitude}) * scale);
+
+  always_ff @(posedge clk) begin
+    if (load[3]) begin
+      scale <= $signed({2'b0, seed});
+    end else if (load[0]) begin
+      scale <= correction_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load[0]) begin
