@@ -10,7 +10,7 @@ module tdp_output
   input  logic [LANES-1:0][SOLVER_WIDTH-1:0]         lane_q,
   input  logic [LANES-1:0][SOLVER_WIDTH-1:0]         lane_v,
   input  logic [LANES-1:0]                           lane_saturated,
-  input  logic [LANES-1:0][12:0]                    lane_tag,
+  input  logic [LANES-1:0][12:0]                     lane_tag,
 
   input  logic [1:0][THRESHOLD_WIDTH-1:0]            threshold,
 
@@ -32,8 +32,8 @@ module tdp_output
 
   typedef logic [ANGLE_WIDTH-1:0] angle_t;
 
-  // y shrinks as the vector turns towards the axis: entering iteration i it is below 2^(22.3 - i + 1),
-  // so each unit keeps about 0.8 bit of margin above that bound
+  // y shrinks as the vector turns towards the axis. Entering iteration i it stays below x * 2^(1 - i) with x below
+  // 2^22.3, and each unit keeps about 0.8 bit above that bound.
   localparam int UNIT_Y_WIDTH [UNITS] = '{23, 21, 17, 13};
 
   // arctangent table, 2^20 * atan(2^-i) / (2 pi)
@@ -42,32 +42,39 @@ module tdp_output
     20'd652,    20'd326,   20'd163,   20'd81,    20'd41,    20'd20,   20'd10,   20'd5
   };
 
-  // angle of four iterations, indexed by {group, four directions}, a direction set for a negative y
-  function automatic angle_t angle_group(input logic [5:0] index);
-    angle_t total;
-    total = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (index[j]) begin
-        total = total - ARCTANGENT[{index[5:4], 2'(j)}];
-      end else begin
-        total = total + ARCTANGENT[{index[5:4], 2'(j)}];
+  // angle of four iterations, indexed by {group, directions}, a direction bit set for a negative y
+  typedef angle_t angle_table_t [64];
+
+  function automatic angle_table_t angle_groups();
+    angle_table_t table_out;
+    for (int index = 0; index < 64; index++) begin
+      table_out[index] = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (index[j]) begin
+          table_out[index] = table_out[index] - ARCTANGENT[4 * (index / 16) + j];
+        end else begin
+          table_out[index] = table_out[index] + ARCTANGENT[4 * (index / 16) + j];
+        end
       end
     end
-    return total;
+    return table_out;
   endfunction
+
+  localparam angle_table_t ANGLE_GROUP = angle_groups();
 
   logic [1:0]            step;
   logic                  advance;
   logic                  stall;
   logic                  transfer;
+  logic                  result_pending;
   logic [LANE_WIDTH-1:0] lane_select;
   logic                  capture;
   logic [UNITS:0]        stage_valid;
 
   // step counter and lane order
-  // all stages move together every fourth cycle, and the port register frees a slot one cycle after the hand-over
-  assign stall = (step == 2'd3) && stage_valid[UNITS] && result_valid;
-  assign transfer = (step == 2'd3) && stage_valid[UNITS] && !result_valid;
+  // all stages move together every fourth cycle, and a result waiting for the port holds them all
+  assign stall = (step == 2'd3) && stage_valid[UNITS] && (result_valid || result_pending);
+  assign transfer = (step == 2'd3) && stage_valid[UNITS] && !result_valid && !result_pending;
   assign advance = (step == 2'd3) && !stall;
 
   always_comb begin
@@ -210,6 +217,7 @@ module tdp_output
       y_fits_next_unit: assert property (@(posedge clk)
         !advance || &y_next[W-1:NEXT_W-1] || !(|y_next[W-1:NEXT_W-1]));
     end
+
     always_comb begin
       unit_directions_out[unit+1] = directions;
       unit_directions_out[unit+1][4 * unit + 3] = negative;
@@ -289,7 +297,7 @@ module tdp_output
     end
   end
 
-  // final stage: angle sum, gain correction and result word
+  // final stage, angle sum and gain correction
   logic [19:0]      final_x;
   logic             final_x_large;
   logic [15:0]      final_directions;
@@ -308,13 +316,15 @@ module tdp_output
     final_bank <= side_bank[UNITS-1];
   end
 
-  // phase angle, the rounding half of the phase held in the first group's table
-  angle_t angle_start;
-  angle_t angle_next;
+  // phase angle, with the rounding half of the phase added to the first group
+  angle_t     angle_start;
+  angle_t     angle_next;
+  logic [1:0] angle_step;
 
-  assign angle_start = (angle_group({2'd0, unit_directions_out[UNITS][3:0]}) + angle_t'(8))
+  assign angle_start = (ANGLE_GROUP[{2'd0, unit_directions_out[UNITS][3:0]}] + angle_t'(8))
                        ^ {side_negative[UNITS-1], 19'b0};
-  assign angle_next = final_z + angle_group({step + 2'd1, final_directions[4 * (step + 2'd1) +: 4]});
+  assign angle_step = step + 2'd1;
+  assign angle_next = final_z + ANGLE_GROUP[{angle_step, final_directions[4 * angle_step +: 4]}];
 
   always_ff @(posedge rotate_clock) begin
     if (step == 2'd3) begin
@@ -325,8 +335,8 @@ module tdp_output
   end
 
   // gain correction, x * 39797 one signed-digit nibble a cycle from the least significant end
-  // 39797 = 5 - 9*16 - 4*256 + 10*4096. Negative terms are inverted x with their +1 corrections
-  // moved into the start value, which also holds 2^18 to round at bit 19.
+  // 39797 = 5 - 9*16 - 4*256 + 10*4096. Negative terms use inverted x, and their +1 corrections are moved into the
+  // start value together with the 2^18 that rounds at bit 19.
   localparam int PRODUCT_START = (1 << 18) + 9 * 16 + 4 * 256;
 
   logic signed [SUM_WIDTH-1:0] term_first;
@@ -372,18 +382,37 @@ module tdp_output
   logic                 amplitude_saturated;
   logic [FIELD-1:0]     amplitude;
   logic [FIELD-1:0]     phase;
-  logic                 below_threshold;
   logic [7:0]           flags;
+  logic [55:0]          result_word;
+  logic                 result_bank;
+  logic                 below_threshold;
 
   assign product_rounded = product_sum[SUM_WIDTH-1:7];
   assign amplitude_saturated = final_x_large || (product_rounded[SUM_WIDTH-8:FIELD] != '0);
   assign amplitude = amplitude_saturated ? '1 : product_rounded[FIELD-1:0];
   assign phase = final_z[ANGLE_WIDTH-1:4];
-  assign below_threshold = amplitude < threshold[final_bank];
   assign flags = final_flags | {2'b0, amplitude_saturated, 5'b0};
 
   always_ff @(posedge result_clock) begin
-    result_data <= {7'b0, below_threshold, flags, final_velocity, amplitude, phase};
+    result_word <= {flags, final_velocity, amplitude, phase};
+    result_bank <= final_bank;
+  end
+
+  // the threshold flag is formed from the registered amplitude one cycle later, and result_valid waits for it
+  always_ff @(posedge clk) begin
+    if (result_pending) begin
+      below_threshold <= result_word[2*FIELD-1:FIELD] < threshold[result_bank];
+    end
+  end
+
+  assign result_data = {7'b0, below_threshold, result_word};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_pending <= 1'b0;
+    end else begin
+      result_pending <= transfer;
+    end
   end
 
   // port valid has a synchronous reset, so it changes only on clock edges
@@ -391,7 +420,7 @@ module tdp_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-    end else if (transfer) begin
+    end else if (result_pending) begin
       result_valid <= 1'b1;
     end else if (result_ready) begin
       result_valid <= 1'b0;
