@@ -36,7 +36,8 @@ module tdp_config
   localparam logic [LAMBDA_WIDTH-1:0] PRIOR_RESET = 16'd1024;
 
   // handshake, core side
-  // address and data come from the ring side's hold registers, which are stable while the request is high
+  // Only the configuration reset acts here, so a write in flight during a core reset alone is still applied.
+  // Address and data come from the ring side's hold registers, which are stable while the request is high.
   logic request_synced;
   logic write_strobe;
 
@@ -66,7 +67,8 @@ module tdp_config
   logic write_shadow;
   logic rows_valid;
 
-  assign rows_valid = (write_data[ROW_WIDTH-1:0] >= ROW_WIDTH'(2)) && (write_data[ROW_WIDTH-1:0] <= ROW_WIDTH'(ROWS_RESET));
+  assign rows_valid = (write_data[ROW_WIDTH-1:0] >= ROW_WIDTH'(2))
+                      && (write_data[ROW_WIDTH-1:0] <= ROW_WIDTH'(ROWS_RESET));
   assign write_weight = write_strobe && (write_address[7:4] == 4'h0);
   assign write_rows = write_strobe && (write_address == ADDRESS_ROWS) && rows_valid;
   assign write_edge = write_strobe && (write_address == ADDRESS_EDGE);

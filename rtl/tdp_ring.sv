@@ -115,6 +115,8 @@ module tdp_ring
   end
 
   // four-phase handshake to the core
+  // The acknowledge synchroniser is kept through a ring reset, so that a new request waits until the core has
+  // dropped the acknowledge of a write that was in flight.
   tdp_sync acknowledge_sync (
     .clk   (ring_clk),
     .rst_n (config_rst_n),
