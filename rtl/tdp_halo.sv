@@ -1,6 +1,7 @@
 module tdp_halo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        halo_enable,
   input  logic [1:0]  edge_west,
@@ -105,6 +106,13 @@ module tdp_halo (
     logic        match;
     logic [2:0]  send_index;
     logic        out_transfer;
+    logic        header_clock;
+    logic        pair_clock;
+    logic        record_clock;
+    logic        rows_clock;
+    logic        out_clock;
+    logic [2:0][3:0][12:0] kept_rows;
+    logic [27:0] sent_word;
 
     // every word is taken in the cycle it arrives, so ready falls as a record completes
     assign accept = in_valid[side] && in_ready[side];
@@ -143,19 +151,40 @@ module tdp_halo (
     end
 
     // subtract tap pairs as the data words arrive
-    always_ff @(posedge clk) begin
-      if (accept && !edge_mode[side] && (word[27:24] == HEADER)) begin
-        record_row <= word[8:0];
-        record_parity <= word[9];
-      end
-      if (accept && data_word && !word_index[0]) begin
-        pair <= {1'b0, word[23:12], 1'b0, word[11:0]};
-      end
-      if (accept && data_word && word_index[0]) begin
-        record[3] <= pair[25:13] - {1'b0, word[23:12]};
-        record[2] <= pair[12:0] - {1'b0, word[11:0]};
-        record[1:0] <= record[3:2];
-      end
+    tdp_clock_gate header_gate (
+      .clk       (clk),
+      .enable    (accept && !edge_mode[side] && (word[27:24] == HEADER)),
+      .scan_en   (scan_en),
+      .gated_clk (header_clock)
+    );
+
+    tdp_clock_gate pair_gate (
+      .clk       (clk),
+      .enable    (accept && data_word && !word_index[0]),
+      .scan_en   (scan_en),
+      .gated_clk (pair_clock)
+    );
+
+    tdp_clock_gate record_gate (
+      .clk       (clk),
+      .enable    (accept && data_word && word_index[0]),
+      .scan_en   (scan_en),
+      .gated_clk (record_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      record_row <= word[8:0];
+      record_parity <= word[9];
+    end
+
+    always_ff @(posedge pair_clock) begin
+      pair <= {1'b0, word[23:12], 1'b0, word[11:0]};
+    end
+
+    always_ff @(posedge record_clock) begin
+      record[3] <= pair[25:13] - {1'b0, word[23:12]};
+      record[2] <= pair[12:0] - {1'b0, word[11:0]};
+      record[1:0] <= record[3:2];
     end
 
     // three rows, newest first
@@ -163,13 +192,20 @@ module tdp_halo (
     assign available[side] = dummy || record_full;
     assign match = (record_row == take_row) && (record_parity == take_parity);
 
-    always_ff @(posedge clk) begin
-      if (take[side]) begin
-        rows[side][2] <= rows[side][1];
-        rows[side][1] <= rows[side][0];
-        rows[side][0] <= record;
-      end
+    tdp_clock_gate rows_gate (
+      .clk       (clk),
+      .enable    (take[side]),
+      .scan_en   (scan_en),
+      .gated_clk (rows_clock)
+    );
+
+    always_ff @(posedge rows_clock) begin
+      kept_rows[2] <= kept_rows[1];
+      kept_rows[1] <= kept_rows[0];
+      kept_rows[0] <= record;
     end
+
+    assign rows[side] = kept_rows;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -192,6 +228,13 @@ module tdp_halo (
       end
     end
 
+    tdp_clock_gate out_gate (
+      .clk       (clk),
+      .enable    (send[side] || out_transfer),
+      .scan_en   (scan_en),
+      .gated_clk (out_clock)
+    );
+
     always_ff @(posedge clk) begin
       if (!running) begin
         out_valid[side] <= 1'b0;
@@ -200,12 +243,17 @@ module tdp_halo (
       end else if (out_transfer && (send_index == 3'd4)) begin
         out_valid[side] <= 1'b0;
       end
+    end
+
+    always_ff @(posedge out_clock) begin
       if (send[side]) begin
-        out_data[side] <= {HEADER, 14'd0, send_parity, send_row};
-      end else if (out_transfer) begin
-        out_data[side] <= {DATA, send_index[1:0], send_data[24*send_index[1:0] +: 24]};
+        sent_word <= {HEADER, 14'd0, send_parity, send_row};
+      end else begin
+        sent_word <= {DATA, send_index[1:0], send_data[24*send_index[1:0] +: 24]};
       end
     end
+
+    assign out_data[side] = sent_word;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module tdp_line_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request_valid,
   input  logic [7:0]  request_column,
@@ -23,24 +24,38 @@ module tdp_line_store (
   logic        read_enable;
   logic [1:0][1:0][47:0] read_data;
   logic [1:0][95:0] captured;
+  logic        request_clock;
+  logic        data_clock;
 
   // request registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  tdp_clock_gate request_gate (
+    .clk       (clk),
+    .enable    (request_valid),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  tdp_clock_gate data_gate (
+    .clk       (clk),
+    .enable    (request_valid && request_write),
+    .scan_en   (scan_en),
+    .gated_clk (data_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       address <= '0;
       parity <= 1'b0;
       write <= 1'b0;
-    end else if (request_valid) begin
+    end else begin
       address <= request_column;
       parity <= request_parity;
       write <= request_write;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_valid && request_write) begin
-      write_data <= request_data;
-    end
+  always_ff @(posedge data_clock) begin
+    write_data <= request_data;
   end
 
   // read all four, then write the two of the row parity

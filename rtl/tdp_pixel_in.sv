@@ -1,6 +1,7 @@
 module tdp_pixel_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        pixel_in_valid,
   input  logic [95:0] pixel_in_data,
@@ -54,6 +55,8 @@ module tdp_pixel_in (
   logic       step_valid_next;
   logic [1:0] spacing_next;
   logic       ready_next;
+  logic       step_clock;
+  logic       data_clock;
 
   assign accept = pixel_in_valid && pixel_in_ready;
   assign generate_flush = flushing && !step_valid && (spacing == 2'd0);
@@ -159,9 +162,30 @@ module tdp_pixel_in (
   end
 
   // step toward the window
+  tdp_clock_gate step_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (step_clock)
+  );
+
+  tdp_clock_gate data_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (data_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
+    end else begin
+      step_valid <= step_valid_next;
+    end
+  end
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
       step_column <= '0;
       step_write <= 1'b0;
       step_output <= 1'b0;
@@ -172,16 +196,14 @@ module tdp_pixel_in (
       step_row <= '0;
       step_frame <= 1'b0;
     end else begin
-      step_valid <= step_valid_next;
-      if (advance) begin
-        step_column <= column;
-        step_write <= accept;
-        step_output <= (row != 9'd0) || pending;
-        step_first <= (row == 9'd1) && accept;
-        step_last <= (row == 9'd0);
-        step_parity <= line_parity;
-        step_row <= row;
-      end
+      step_column <= column;
+      step_write <= accept;
+      step_output <= (row != 9'd0) || pending;
+      step_first <= (row == 9'd1) && accept;
+      step_last <= (row == 9'd0);
+      step_parity <= line_parity;
+      step_row <= row;
+
       // frame parity of the centre row and of the incoming row
       if (accept && (row == 9'd0) && (column == 8'd0)) begin
         step_bank <= frame_parity;
@@ -189,17 +211,15 @@ module tdp_pixel_in (
       end else if (accept && (row == 9'd0)) begin
         step_bank <= !frame_parity;
         step_frame <= frame_parity;
-      end else if (advance) begin
+      end else begin
         step_bank <= frame_parity;
         step_frame <= frame_parity;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      step_data <= pixel_in_data;
-    end
+  always_ff @(posedge data_clock) begin
+    step_data <= pixel_in_data;
   end
 
 endmodule

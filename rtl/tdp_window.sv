@@ -1,6 +1,7 @@
 module tdp_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [1:0]  edge_west,
   input  logic [1:0]  edge_east,
@@ -105,6 +106,14 @@ module tdp_window (
   logic signed [3:0][14:0] kept_sum1;
   logic [95:0] previous_centre;
 
+  logic        step_clock;
+  logic        move_clock;
+  logic        emit_clock;
+  logic        east_clock;
+  logic        centre_clock;
+  logic        kept0_clock;
+  logic        kept1_clock;
+
   assign take = step_valid && step_ready;
   assign window_free = !window_valid || window_ready;
   assign difference_move = difference_valid && window_free;
@@ -120,6 +129,25 @@ module tdp_window (
     if (!rst_n) begin
       in_flight <= '0;
       reread_flight <= '0;
+      west_send <= 1'b0;
+      east_send <= 1'b0;
+    end else begin
+      in_flight <= {in_flight[1:0], take};
+      reread_flight <= {reread_flight[0], reread};
+      west_send <= take && step_write && (step_column == 8'd0);
+      east_send <= take && step_write && (step_column == LAST_COLUMN);
+    end
+  end
+
+  tdp_clock_gate step_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
       column <= '0;
       write <= 1'b0;
       parity <= 1'b0;
@@ -129,30 +157,23 @@ module tdp_window (
       bank <= 1'b0;
       row <= '0;
       frame <= 1'b0;
-      west_send <= 1'b0;
-      east_send <= 1'b0;
     end else begin
-      in_flight <= {in_flight[1:0], take};
-      reread_flight <= {reread_flight[0], reread};
-      west_send <= take && step_write && (step_column == 8'd0);
-      east_send <= take && step_write && (step_column == LAST_COLUMN);
-      if (take) begin
-        column <= step_column;
-        write <= step_write;
-        parity <= step_parity;
-        output_row <= step_output;
-        first <= step_first;
-        last <= step_last;
-        bank <= step_bank;
-        row <= step_row;
-        frame <= step_frame;
-      end
+      column <= step_column;
+      write <= step_write;
+      parity <= step_parity;
+      output_row <= step_output;
+      first <= step_first;
+      last <= step_last;
+      bank <= step_bank;
+      row <= step_row;
+      frame <= step_frame;
     end
   end
 
   tdp_line_store line_store (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .request_valid  (take || reread),
     .request_column (take ? step_column : 8'd0),
     .request_parity (take ? step_parity : parity),
@@ -166,6 +187,7 @@ module tdp_window (
   tdp_halo halo (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .halo_enable         (halo_enable),
     .edge_west           (edge_west),
     .edge_east           (edge_east),
@@ -317,35 +339,81 @@ module tdp_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (difference_move) begin
-      previous_west <= window_east;
-      window_west <= previous_west;
-      window_east <= column_sum;
-      previous_centre <= column_middle;
-      window_centre <= previous_centre;
-      window_flags <= {last, first, 6'd0};
-      window_bank <= bank;
-      if (column == 8'd0) begin
-        kept_sum0 <= column_sum;
-      end
-      if (column == 8'd1) begin
-        kept_sum1 <= column_sum;
-      end
-    end else if (east_emit) begin
-      window_west <= previous_west;
-      if (east_use) begin
-        window_east <= column_sum;
-      end
-      previous_centre <= column_middle;
-      window_centre <= previous_centre;
+  // column 159 keeps its own column sum as the east column on the strip edge, and the bank
+  // cannot change at the row end because no step is taken before column 0's window leaves
+  tdp_clock_gate move_gate (
+    .clk       (clk),
+    .enable    (difference_move),
+    .scan_en   (scan_en),
+    .gated_clk (move_clock)
+  );
+
+  tdp_clock_gate emit_gate (
+    .clk       (clk),
+    .enable    (difference_move || east_emit || west_emit),
+    .scan_en   (scan_en),
+    .gated_clk (emit_clock)
+  );
+
+  tdp_clock_gate east_gate (
+    .clk       (clk),
+    .enable    (difference_move || (east_emit && east_use) || west_emit),
+    .scan_en   (scan_en),
+    .gated_clk (east_clock)
+  );
+
+  tdp_clock_gate centre_gate (
+    .clk       (clk),
+    .enable    (difference_move || east_emit),
+    .scan_en   (scan_en),
+    .gated_clk (centre_clock)
+  );
+
+  tdp_clock_gate kept0_gate (
+    .clk       (clk),
+    .enable    (difference_move && (column == 8'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (kept0_clock)
+  );
+
+  tdp_clock_gate kept1_gate (
+    .clk       (clk),
+    .enable    (difference_move && (column == 8'd1)),
+    .scan_en   (scan_en),
+    .gated_clk (kept1_clock)
+  );
+
+  always_ff @(posedge move_clock) begin
+    previous_west <= window_east;
+  end
+
+  always_ff @(posedge emit_clock) begin
+    window_west <= west_emit ? (west_use ? column_sum : kept_sum0) : previous_west;
+    window_centre <= previous_centre;
+    window_bank <= bank;
+    if (east_emit) begin
       window_flags <= {last, first, 1'b0, east_mismatch, !east_use, 3'd0};
     end else if (west_emit) begin
-      window_west <= west_use ? column_sum : kept_sum0;
-      window_east <= kept_sum1;
-      window_centre <= previous_centre;
       window_flags <= {last, first, 1'b0, west_mismatch, 1'b0, !west_use, 1'b0, 1'b1};
+    end else begin
+      window_flags <= {last, first, 6'd0};
     end
+  end
+
+  always_ff @(posedge east_clock) begin
+    window_east <= west_emit ? kept_sum1 : column_sum;
+  end
+
+  always_ff @(posedge centre_clock) begin
+    previous_centre <= column_middle;
+  end
+
+  always_ff @(posedge kept0_clock) begin
+    kept_sum0 <= column_sum;
+  end
+
+  always_ff @(posedge kept1_clock) begin
+    kept_sum1 <= column_sum;
   end
 
 endmodule

@@ -61,6 +61,7 @@ module tdp_front_tb;
   tdp_pixel_in pixel_in (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .pixel_in_valid (pixel_in_valid),
     .pixel_in_data  (pixel_in_data),
     .pixel_in_ready (pixel_in_ready),
@@ -88,6 +89,7 @@ module tdp_front_tb;
   tdp_window window (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .edge_west           (edge_west),
     .edge_east           (edge_east),
     .halo_enable         (halo_enable),
