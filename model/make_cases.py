@@ -254,8 +254,12 @@ class Case:
                     spare = self.rng.randrange(1 << 14) if self.halo_noise else 0
                     link = self.west if side == 0 else self.east
                     if self.halo_noise and self.rng.random() < 0.3:
-                        link.append((trigger, [self.rng.choice([0xF000000, 0x3ABCDEF, (HALO_DATA << 26) | (2 << 24)])]))
-                    link.append((trigger, halo_record(pixel, row, parity, spare)))
+                        link.append((trigger, [self.rng.choice([0xF000000, 0x3ABCDEF, (HALO_DATA << 26) | (2 << 24)])],
+                                     False))
+                    # the east record of row 0 comes in the cycle after pixel (0, 0) is taken, as from a neighbour
+                    # that starts the frame in the same cycle
+                    prompt = side == 1 and r == 0 and not edge
+                    link.append((trigger, halo_record(pixel, row, parity, spare), prompt))
         for r in range(rows):
             if not config.west_edge:
                 self.west_out.extend(halo_record(own[r][0], r, self.parity))
@@ -314,8 +318,8 @@ class Case:
 
         def records(link):
             lines = []
-            for trigger, words in link:
-                line = (trigger << 224) | (len(words) << 192)
+            for trigger, words, prompt in link:
+                line = (trigger << 224) | (int(prompt) << 200) | (len(words) << 192)
                 for k, word in enumerate(words):
                     line |= word << (32 * (5 - k))
                 lines.append(line)

@@ -406,7 +406,7 @@ module tdp_tb;
     for (int side = 0; side < 2; side++) begin
       if (source_valid[side] && source_ready[side] && rst_n) begin
         word_index[side]++;
-        if (word_index[side] == int'(record(side, record_index[side])[223:192])) begin
+        if (word_index[side] == int'(record(side, record_index[side])[199:192])) begin
           word_index[side] = 0;
           record_index[side]++;
           record_wait[side] = random_below(halo_delay_max + 1);
@@ -433,8 +433,9 @@ module tdp_tb;
       entry = record(side, record_index[side]);
       if (source_valid[side] && !(source_ready[side] && rst_n) && random_below(16) != 0) begin
         source_valid[side] <= 1'b1;
-      end else if (streaming && record_index[side] < record_total[side] && record_wait[side] == 0
-                   && pixel_index >= int'(entry[255:224]) && random_below(4) != 0) begin
+      end else if (streaming && record_index[side] < record_total[side]
+                   && pixel_index >= int'(entry[255:224])
+                   && ((entry[200] && word_index[side] == 0) || (record_wait[side] == 0 && random_below(4) != 0))) begin
         source_valid[side] <= 1'b1;
         source_data[side] <= entry[32 * (5 - word_index[side]) +: 28];
       end else begin
@@ -622,8 +623,9 @@ module tdp_tb;
       $finish;
     end
     if (streaming && cycle - last_progress > 40000) begin
-      fail($sformatf("watchdog: no pixel or result for 40000 cycles, %0d of %0d pixels taken, %0d of %0d results",
-                     pixel_index, pixel_total, result_index, result_total));
+      fail($sformatf("watchdog: no pixel or result for 40000 cycles, %0d of %0d pixels taken, %0d of %0d results, halo records taken %0d of %0d west and %0d of %0d east",
+                     pixel_index, pixel_total, result_index, result_total, record_index[0], record_total[0],
+                     record_index[1], record_total[1]));
       $finish;
     end
   end
