@@ -215,7 +215,7 @@ module tdp_output
       assign unit_y_out[unit+1] = Y_WIDTH'(y_next);
 
       y_fits_next_unit: assert property (@(posedge clk)
-        !advance || &y_next[W-1:NEXT_W-1] || !(|y_next[W-1:NEXT_W-1]));
+        !advance || !stage_valid[unit] || &y_next[W-1:NEXT_W-1] || !(|y_next[W-1:NEXT_W-1]));
     end
 
     always_comb begin
