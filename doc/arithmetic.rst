@@ -136,7 +136,8 @@ Every lane operation is one pass through the two-stage 20x20 unit::
    result = sat20(round(sigma*x*y + (c << s), s))
 
 with 20-bit signed ``x``, ``y`` and ``c``, ``sigma`` of +1 or -1 and a shift ``s`` from 0 to 23. The accumulate
-operand ``c`` is in the format of the result. Stage one forms the partial products with ``c << s``; stage two adds,
+operand ``c`` is in the format of the result. Every operation of the solve with a nonzero ``c`` has ``s`` of 19 or
+less, so the unit's sum is 41 bits wide. Stage one forms the partial products with ``c << s``; stage two adds,
 shifts, rounds and saturates. A saturation in any operation sets flag bit 5.
 
 Reciprocal
@@ -203,9 +204,9 @@ registered (cycle 0) as follows::
    6      l21                           18     d3
    7      l31                           19     z3
    8      d2                            20     normalise d3
-   9      y1                            22     Newton 1 of r3
+   9      z2                            22     Newton 1 of r3
    10     u32, normalise d2             24     Newton 2 of r3
-   11     z2                            26     x3
+   11     y1                            26     x3
    12     Newton 1 of r2                28     x2
    13     d3p                           30     x1p
    14     Newton 2 of r2                32     x1 (result at 34)
