@@ -17,7 +17,9 @@ module tdp_gradient
   output logic           [192:0]       record_data
 );
 
-  localparam logic signed [17:0] K = 18'sd46341;
+  // K = 46341 = 181 * 2^8 + 5
+  localparam logic signed [8:0] K_HIGH = 9'sd181;
+  localparam logic signed [3:0] K_LOW = 4'sd5;
 
   // rounding to nearest, ties away from zero, is a carry into the kept bits
   function automatic logic round_up(input logic signed [39:0] value, input int amount);
@@ -31,7 +33,7 @@ module tdp_gradient
   logic       run;
   logic [3:0] load;
   logic       accept;
-  logic [2:0] occupied;
+  logic [3:0] occupied;
 
   assign run = !record_valid || record_ready;
   assign window_ready = run && (phase == 2'd3);
@@ -53,9 +55,9 @@ module tdp_gradient
         phase <= phase + 2'd1;
       end
       if (load[3]) begin
-        occupied <= {occupied[1:0], accept};
+        occupied <= {occupied[2:0], accept};
       end
-      if (load[2] && occupied[2]) begin
+      if (load[0] && occupied[3]) begin
         record_valid <= 1'b1;
       end else if (record_ready) begin
         record_valid <= 1'b0;
@@ -187,14 +189,16 @@ module tdp_gradient
     end
   end
 
-  // PGG = PG*G, PGD = PG*D; the K multiplier takes PD10, PD11 in phases 2 and 3, then PG10, PG11
+  // PGD = PG*D in two halves; the K multiplier takes PD10, PD11 in phases 2 and 3, then PG10, PG11
   logic signed [16:0] held_g [2];
   logic signed [20:0] rotation_input;
-  logic        [23:0] product_gg;
-  logic signed [29:0] product_gd;
-  logic signed [37:0] product_k;
-  logic signed [20:0] passed_d;
-  logic signed [16:0] passed_g;
+  logic signed [21:0] product_gd_high;
+  logic signed [20:0] product_gd_low;
+  logic signed [28:0] product_k_high;
+  logic signed [23:0] product_k_low;
+  logic signed [16:0] product_g_c;
+  logic signed [8:0]  coefficient_c;
+  logic signed [20:0] passed_d_c;
 
   always_ff @(posedge clk) begin
     if (load[2]) begin
@@ -215,15 +219,34 @@ module tdp_gradient
 
   always_ff @(posedge clk) begin
     if (run) begin
-      product_gg <= 24'(product_g * coefficient_b);
-      product_gd <= product_g * difference_b;
-      product_k <= rotation_input * K;
-      passed_d <= product_d;
-      passed_g <= product_g;
+      product_gd_high <= 22'($signed(product_g[16:8]) * difference_b);
+      product_gd_low <= 21'($signed({1'b0, product_g[7:0]}) * difference_b);
+      product_k_high <= 29'(rotation_input * K_HIGH);
+      product_k_low <= 24'(rotation_input * K_LOW);
+      product_g_c <= product_g;
+      coefficient_c <= coefficient_b;
+      passed_d_c <= product_d;
     end
   end
 
-  // sums; phase 3 starts a pixel, phase 2 completes it
+  // PGG = PG*G, and the halves joined
+  logic        [23:0] product_gg;
+  logic signed [29:0] product_gd;
+  logic signed [37:0] product_k;
+  logic signed [20:0] passed_d;
+  logic signed [16:0] passed_g;
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      product_gg <= 24'(product_g_c * coefficient_c);
+      product_gd <= (30'(product_gd_high) <<< 8) + 30'(product_gd_low);
+      product_k <= (38'(product_k_high) <<< 8) + 38'(product_k_low);
+      passed_d <= passed_d_c;
+      passed_g <= product_g_c;
+    end
+  end
+
+  // sums; phase 0 starts a pixel, phase 3 completes it
   logic        [25:0] sum_a33;
   logic signed [30:0] sum_b3;
   logic signed [38:0] sum_b1;
@@ -234,28 +257,28 @@ module tdp_gradient
   logic signed [17:0] sum_a23_centre;
 
   always_ff @(posedge clk) begin
-    if (load[3]) begin
+    if (load[0]) begin
       sum_a33 <= 26'(product_gg);
       sum_b3 <= 31'(product_gd);
     end else if (run) begin
       sum_a33 <= sum_a33 + 26'(product_gg);
       sum_b3 <= sum_b3 + 31'(product_gd);
     end
-    if (load[3]) begin
+    if (load[0]) begin
       sum_b1 <= 39'(product_k);
       sum_b2 <= 39'(product_k);
     end
-    if (load[0]) begin
+    if (load[1]) begin
       sum_b1 <= sum_b1 - 39'(product_k);
       sum_b2 <= sum_b2 + 39'(product_k);
     end
-    if (load[1]) begin
+    if (load[2]) begin
       sum_a13_rotated <= 34'(product_k);
       sum_a23_rotated <= 34'(product_k);
       sum_a13_centre <= 18'(passed_g) <<< 1;
       sum_b1 <= sum_b1 + (39'(passed_d) <<< 16);
     end
-    if (load[2]) begin
+    if (load[3]) begin
       sum_a13_rotated <= sum_a13_rotated - 34'(product_k);
       sum_a23_rotated <= sum_a23_rotated + 34'(product_k);
       sum_a23_centre <= 18'(passed_g) <<< 1;
@@ -263,29 +286,33 @@ module tdp_gradient
     end
   end
 
-  // tag and weight sums
-  logic [12:0] tag;
-  logic  [9:0] sum_a11;
-  logic  [9:0] sum_a22;
-  logic signed [8:0] sum_a12;
+  // tag and weight sums, taken at t3 and held again at t7
+  logic        [41:0] tag;
+  logic        [41:0] tag_late;
+  logic         [9:0] tag_a11;
+  logic         [9:0] tag_a22;
+  logic signed  [8:0] tag_a12;
 
   always_ff @(posedge clk) begin
     if (load[3]) begin
-      tag <= {bank_in, exponent, flags_in[7:2], flags_in[1] | (|weight_zero), flags_in[0]};
-      sum_a11 <= {1'b0, weight[0], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
-      sum_a22 <= {1'b0, weight[1], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
-      sum_a12 <= $signed({1'b0, weight[2]}) - $signed({1'b0, weight[3]});
+      tag[12:0] <= {bank_in, exponent, flags_in[7:2], flags_in[1] | (|weight_zero), flags_in[0]};
+      tag[22:13] <= {1'b0, weight[0], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
+      tag[32:23] <= {1'b0, weight[1], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
+      tag[41:33] <= {1'b0, weight[2]} - {1'b0, weight[3]};
+      tag_late <= tag;
     end
   end
 
+  assign tag_a11 = tag_late[22:13];
+  assign tag_a22 = tag_late[32:23];
+  assign tag_a12 = $signed(tag_late[41:33]);
+
   // motion estimator
-  logic        [12:0] record_tag;
   logic signed [23:0] prior_b;
   logic               motion_saturated;
   logic        [15:0] prior_weight;
 
-  // the motion estimator reads L at t7, before the record tag holds the bank, and at t8
-  assign prior_weight = prior[(phase == 2'd3) ? tag[12] : record_tag[12]];
+  assign prior_weight = prior[tag_late[12]];
 
   tdp_motion motion (
     .clk                (clk),
@@ -302,27 +329,41 @@ module tdp_gradient
     .saturated          (motion_saturated)
   );
 
-  // record, written in two steps; a waiting record stops every phase, so neither step can overwrite it
+  // rounded sums wait four cycles for the motion term
   // A33 + L stays below 2^19 and B3 below 520,074, so neither saturates
+  logic        [12:0]      staged_tag;
+  logic        [8:0][19:0] staged;
+
+  always_ff @(posedge clk) begin
+    if (load[0]) begin
+      staged_tag <= tag_late[12:0];
+      staged[0] <= {2'b0, tag_a11, 8'b0};
+      staged[1] <= {2'b0, tag_a22, 8'b0};
+      staged[2] <= 20'(tag_a12 <<< 8);
+      staged[3] <= 20'(sum_a13_centre) + 20'(sum_a13_rotated >>> 15) + 20'(round_up(40'(sum_a13_rotated), 15));
+      staged[4] <= 20'(sum_a23_centre) + 20'(sum_a23_rotated >>> 15) + 20'(round_up(40'(sum_a23_rotated), 15));
+      staged[5] <= 20'(sum_a33 >> 8) + 20'(prior_weight) + 20'(sum_a33[7]);
+      staged[6] <= 20'(sum_b1 >>> 19) + 20'(round_up(40'(sum_b1), 19));
+      staged[7] <= 20'(sum_b2 >>> 19) + 20'(round_up(40'(sum_b2), 19));
+      staged[8] <= 20'(sum_b3 >>> 11) + 20'(round_up(40'(sum_b3), 11));
+    end
+  end
+
+  // record; a waiting record stops every phase, so the next one cannot overwrite it
+  logic             [12:0] record_tag;
   logic        [8:0][19:0] sums;
   logic signed      [24:0] b3_prior;
   logic                    b3_high;
   logic                    b3_low;
 
+  assign b3_prior = 25'($signed(staged[8])) + 25'(prior_b);
+  assign b3_high = (b3_prior > 25'sh7ffff);
+  assign b3_low = (b3_prior < -25'sh80000);
+
   always_ff @(posedge clk) begin
-    if (load[3]) begin
-      record_tag <= tag;
-      sums[0] <= {2'b0, sum_a11, 8'b0};
-      sums[1] <= {2'b0, sum_a22, 8'b0};
-      sums[2] <= 20'(sum_a12 <<< 8);
-      sums[3] <= 20'(sum_a13_centre) + 20'(sum_a13_rotated >>> 15) + 20'(round_up(40'(sum_a13_rotated), 15));
-      sums[4] <= 20'(sum_a23_centre) + 20'(sum_a23_rotated >>> 15) + 20'(round_up(40'(sum_a23_rotated), 15));
-      sums[5] <= 20'(sum_a33 >> 8) + 20'(prior[tag[12]]) + 20'(sum_a33[7]);
-      sums[6] <= 20'(sum_b1 >>> 19) + 20'(round_up(40'(sum_b1), 19));
-      sums[7] <= 20'(sum_b2 >>> 19) + 20'(round_up(40'(sum_b2), 19));
-      sums[8] <= 20'(sum_b3 >>> 11) + 20'(round_up(40'(sum_b3), 11));
-    end else if (load[2]) begin
-      record_tag[5] <= record_tag[5] | motion_saturated | b3_high | b3_low;
+    if (load[0]) begin
+      record_tag <= staged_tag | {7'b0, motion_saturated | b3_high | b3_low, 5'b0};
+      sums[7:0] <= staged[7:0];
       if (b3_high) begin
         sums[8] <= 20'h7ffff;
       end else if (b3_low) begin
@@ -333,9 +374,6 @@ module tdp_gradient
     end
   end
 
-  assign b3_prior = 25'($signed(sums[8])) + 25'(prior_b);
-  assign b3_high = (b3_prior > 25'sh7ffff);
-  assign b3_low = (b3_prior < -25'sh80000);
   assign record_data = {record_tag, sums};
 
 endmodule

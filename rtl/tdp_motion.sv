@@ -69,10 +69,10 @@ module tdp_motion (
     end
   end
 
-  // two multipliers form the squares at t0 and the numerator products at t2
+  // two multipliers form the squares at t0 and the numerator products at t2, summed a cycle later
   logic signed [14:0] factor [2];
   logic signed [27:0] part [2];
-  logic signed [27:0] part_sum;
+  logic signed [27:0] part_held [2];
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -81,11 +81,12 @@ module tdp_motion (
     end
   end
 
-  assign part_sum = part[0] + part[1];
-
   always_ff @(posedge clk) begin
+    if (load[0] || load[2]) begin
+      part_held[0] <= part[0];
+      part_held[1] <= part[1];
+    end
     if (load[0]) begin
-      denominator <= part_sum[24:0];
       for (int j = 0; j < 2; j++) begin
         rotated_product[j] <= 30'($signed(rotation[j]) * K);
         centre_held[j] <= centre_input[j];
@@ -93,25 +94,24 @@ module tdp_motion (
       end
     end
     if (load[1]) begin
+      denominator <= 25'(part_held[0] + part_held[1]);
       temporal[0] <= temporal_sum[0][30:16];
       temporal[1] <= temporal_sum[1][30:16];
     end
   end
 
+  // numerator magnitude, with the sum and its negation formed side by side
   logic signed [27:0] numerator;
+  logic signed [27:0] numerator_negated;
+  logic        [26:0] numerator_magnitude;
+  logic               numerator_negative;
 
-  always_ff @(posedge clk) begin
-    if (load[2]) begin
-      numerator <= part_sum;
-    end
-  end
-
-  logic [26:0] numerator_magnitude;
-  logic        numerator_negative;
+  assign numerator = part_held[0] + part_held[1];
+  assign numerator_negated = (~part_held[0]) + (~part_held[1]) + 28'sd2;
 
   always_ff @(posedge clk) begin
     if (load[3]) begin
-      numerator_magnitude <= 27'(numerator[27] ? -numerator : numerator);
+      numerator_magnitude <= 27'(numerator[27] ? numerator_negated : numerator);
       numerator_negative <= numerator[27];
     end
   end
@@ -133,23 +133,15 @@ module tdp_motion (
   assign carry_out = rounded_sum[20];
 
   always_ff @(posedge clk) begin
-    if (load[1]) begin
+    if (load[2]) begin
       mantissa <= carry_out ? '0 : 18'(rounded_sum >> 1);
       power <= {1'b0, power_raw} + 6'(carry_out);
       zero <= (length == 5'd0);
     end
   end
 
-  // seed
-  logic [9:0] seed;
-
-  always_ff @(posedge clk) begin
-    if (load[2]) begin
-      seed <= SEED[mantissa[17:11]];
-    end
-  end
-
   // newton step, error term plus half, taken modulo 2^23 because |2^28 - M*T| < 2^21
+  logic        [9:0]  seed;
   logic        [22:0] error_product;
   logic signed [22:0] error_sum;
 
@@ -157,6 +149,9 @@ module tdp_motion (
 
   always_ff @(posedge clk) begin
     if (load[3]) begin
+      seed <= SEED[mantissa[17:11]];
+    end
+    if (load[0]) begin
       error_sum <= 23'sd512 - $signed({seed[4:0], 18'b0}) - $signed(error_product);
     end
   end
@@ -179,48 +174,64 @@ module tdp_motion (
   always_ff @(posedge clk) begin
     if (load[0]) begin
       shift <= power + 6'd8 - 6'($signed(exponent));
+    end
+    if (load[1]) begin
       zero_late <= zero;
     end
   end
 
-  // one multiplier forms num*T at t4 and num*c at t5; its factor is registered, T from t3, c from t4
+  // two multipliers take the halves of |num|, by T at t4 and by c at t6; the factor is registered
   logic signed [11:0] scale;
-  logic signed [38:0] scaled;
+  logic signed [25:0] scaled_low;
+  logic signed [24:0] scaled_high;
+  logic signed [25:0] seed_low;
+  logic signed [24:0] seed_high;
   logic        [36:0] product_seed;
-  logic signed [38:0] product_correction;
+  logic signed [25:0] correction_low;
+  logic signed [24:0] correction_high;
   logic               term_negative;
 
-  assign scaled = 39'($signed({1'b0, numerator_magnitude}) * scale);
+  assign scaled_low = $signed({1'b0, numerator_magnitude[13:0]}) * scale;
+  assign scaled_high = $signed({1'b0, numerator_magnitude[26:14]}) * scale;
 
   always_ff @(posedge clk) begin
     if (load[3]) begin
-      scale <= $signed({2'b0, seed});
-    end else if (load[0]) begin
+      scale <= $signed({2'b0, SEED[mantissa[17:11]]});
+    end else if (load[1]) begin
       scale <= correction_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load[0]) begin
-      product_seed <= 37'(scaled);
+      seed_low <= scaled_low;
+      seed_high <= scaled_high;
     end
     if (load[1]) begin
-      product_correction <= 39'(scaled);
+      product_seed <= 37'((38'(seed_high) <<< 14) + 38'(seed_low));
+    end
+    if (load[2]) begin
+      correction_low <= scaled_low;
+      correction_high <= scaled_high;
       term_negative <= numerator_negative;
     end
   end
 
   // keep one bit below the rounding point, shift holds p + 8 - e
-  logic [44:0] product;
-  logic [44:0] product_shifted;
-  logic [20:0] truncated;
-  logic        overflow;
+  logic        [44:0] product_sum;
+  logic        [44:0] product;
+  logic        [44:0] product_shifted;
+  logic        [20:0] truncated;
+  logic               overflow;
 
-  assign product = 45'({product_seed, 8'b0} + 45'(product_correction));
+  assign product_sum = {product_seed, 8'b0} + 45'(correction_high <<< 14) + 45'(correction_low);
   assign product_shifted = product >> shift;
 
   always_ff @(posedge clk) begin
-    if (load[2]) begin
+    if (load[3]) begin
+      product <= product_sum;
+    end
+    if (load[0]) begin
       truncated <= product_shifted[20:0];
       overflow <= |product_shifted[44:21];
     end
@@ -235,7 +246,7 @@ module tdp_motion (
   assign high_negative = overflow || (truncated[20] && (truncated[19:0] != '0));
   assign term_saturated = !zero_late && (term_negative ? high_negative : high_positive);
 
-  // PB = round(L * mn, 13); one multiplier takes the halves of q >> 1 at t7 and t8, and the
+  // PB = round(L * mn, 13); one multiplier takes the halves of q >> 1 at t9 and t10, and the
   // odd bit, the saturated term and the zero term are applied in the sum so that no select
   // sits in front of the multiplier
   logic  [9:0] prior_factor;
@@ -245,17 +256,17 @@ module tdp_motion (
   logic        term_sign;
   logic        term_zero;
 
-  assign prior_factor = (phase == 2'd3) ? truncated[10:1] : truncated[20:11];
+  assign prior_factor = (phase == 2'd1) ? truncated[10:1] : truncated[20:11];
   assign prior_product = prior_weight * prior_factor;
 
   always_ff @(posedge clk) begin
-    if (load[3]) begin
+    if (load[1]) begin
       prior_low <= prior_product;
       term_sign <= term_negative;
       term_zero <= zero_late;
       saturated <= term_saturated;
     end
-    if (load[0]) begin
+    if (load[2]) begin
       prior_high <= prior_product;
     end
   end
@@ -279,7 +290,7 @@ module tdp_motion (
   end
 
   always_ff @(posedge clk) begin
-    if (load[1]) begin
+    if (load[3]) begin
       prior_b <= term_sign ? -24'(prior_magnitude) : 24'(prior_magnitude);
     end
   end
