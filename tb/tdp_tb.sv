@@ -117,7 +117,6 @@ module tdp_tb;
   int     pixel_limit = 0;
   int     result_index = 0;
   bit     streaming = 1'b0;
-  bit     events_done = 1'b0;
 
   function automatic void fail(string message);
     $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
@@ -138,8 +137,7 @@ module tdp_tb;
     return (limit == 0) ? 0 : random_state % limit;
   endfunction
 
-  // clocks
-  // ring_clk starts 3.7 ns late so that its edges drift across the clk cycle
+  // clocks, ring_clk 3.7 ns late so that its edges drift across the clk cycle
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 7.27;
@@ -162,19 +160,15 @@ module tdp_tb;
     cycle <= cycle + 1;
   end
 
-  // pixel source
+  // pixel source, one pixel every four cycles at most as the link allows
   int pixel_spacing = 0;
   bit pixel_taken = 1'b0;
 
-  int pixel_quiet = 0;
-
   always @(posedge clk) begin
-    if (pixel_in_ready && pixel_quiet > 0 && rst_n) begin
+    if (pixel_in_ready && pixel_spacing > 0 && rst_n) begin
       fail("pixel_in_ready high within three cycles of a transfer");
     end
-    pixel_quiet = (pixel_quiet > 0) ? pixel_quiet - 1 : 0;
     if (pixel_in_valid && pixel_in_ready && rst_n) begin
-      pixel_quiet = 3;
       pixel_index = pixel_index + 1;
       pixel_taken = 1'b1;
       pixel_spacing = 3;
@@ -184,9 +178,10 @@ module tdp_tb;
     end
   end
 
-  // one pixel every four cycles at most, as the link allows
+  // an offered pixel is sometimes withdrawn, which the link allows
   always @(negedge clk) begin
-    if (pixel_in_valid && !pixel_taken && pixel_index < pixel_limit && !(short_backpressure && random_below(16) == 0)) begin
+    if (pixel_in_valid && !pixel_taken && pixel_index < pixel_limit) begin
+      pixel_in_valid <= !(short_backpressure && random_below(16) == 0);
       pixel_in_data <= pixels[pixel_index];
     end else if (streaming && pixel_index < pixel_limit && pixel_spacing == 0
                  && !(short_backpressure && random_below(8) == 0)) begin
@@ -690,7 +685,6 @@ module tdp_tb;
     last_progress = cycle;
 
     run_events(1'b0);
-    events_done = 1'b1;
 
     // completion
     while (result_index < result_total) begin
