@@ -60,9 +60,20 @@ module tdp_gradient_tb;
   longint       cycles = 0;
   longint       first_accept = -1;
   longint       last_accept = 0;
+  longint       first_record = -1;
+
+  // a record that is not taken must stay, unchanged
+  logic         held_valid = 1'b0;
+  logic [192:0] held_data;
 
   always @(posedge clk) begin
     cycles <= cycles + 1;
+    if (held_valid && (!record_valid || record_data !== held_data)) begin
+      $display("FAIL: record %h changed while it waited", held_data);
+      errors <= errors + 1;
+    end
+    held_valid <= rst_n && record_valid && !record_ready;
+    held_data <= record_data;
     if (rst_n && record_valid && !record_ready) begin
       stalls <= stalls + 1;
     end
@@ -80,6 +91,9 @@ module tdp_gradient_tb;
         void'(expected.pop_front());
       end
       received <= received + 1;
+    end
+    if (rst_n && record_valid && first_record < 0) begin
+      first_record <= cycles;
     end
   end
 
@@ -192,8 +206,8 @@ module tdp_gradient_tb;
       $display("FAIL: timeout after %0d cycles, %0d windows sent, %0d records received", cycles, sent, received);
       errors++;
     end
-    $display("windows %0d, records %0d, stalled cycles %0d, cycles per accepted window %0.2f",
-             sent, received, stalls, real'(last_accept - first_accept) / real'(sent - 1));
+    $display("windows %0d, records %0d, stalled cycles %0d, cycles per accepted window %0.2f, latency %0d cycles",
+             sent, received, stalls, real'(last_accept - first_accept) / real'(sent - 1), first_record - first_accept);
     if (errors == 0 && received == WINDOWS) begin
       $display("PASS");
     end else begin
