@@ -8,9 +8,9 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 .PHONY: synth floorplan place cts route finish check-floorplan early clean
 
-# stages read by the flow's own rules
-# a stage whose hook or constraints changed is removed, so the flow restarts from it
-# a change of func.sdc reruns synthesis, which reads its clock period
+# restart points
+# the flow's own rules miss these hooks, so the stage that reads one is removed when it changes
+# func.sdc needs no entry, because synthesis reads its clock period and every later stage follows
 $(RESULTS)/2_1_floorplan.odb: flow/scan_replace.tcl
 	rm -f $@
 

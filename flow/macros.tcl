@@ -69,6 +69,10 @@ foreach inst [dict values $memories] {
       error "macro [$inst getName] overlaps [$other getName]"
     }
   }
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    error "macro [$inst getName] is off the manufacturing grid"
+  }
   set core [$block getCoreArea]
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
       [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
