@@ -7,6 +7,7 @@ module tdp_halo (
   input  logic [1:0]  edge_west,
   input  logic [1:0]  edge_east,
   input  logic        row_bank,
+  input  logic        frame_begin,
 
   input  logic        halo_west_in_valid,
   input  logic [27:0] halo_west_in_data,
@@ -43,6 +44,7 @@ module tdp_halo (
 );
 
   localparam logic [3:0] HEADER = 4'b0001;
+  localparam logic [3:0] RESTART = 4'b0010;
   localparam logic [1:0] DATA = 2'b10;
 
   logic       running;
@@ -58,6 +60,7 @@ module tdp_halo (
   logic [1:0] available;
   logic [1:0][2:0][3:0][12:0] rows;
   logic [1:0][2:0] good;
+  logic [1:0] restart_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,8 +83,8 @@ module tdp_halo (
   assign halo_east_out_valid = out_valid[1];
   assign halo_west_out_data = out_data[0];
   assign halo_east_out_data = out_data[1];
-  assign west_busy = out_valid[0];
-  assign east_busy = out_valid[1];
+  assign west_busy = out_valid[0] || restart_pending[0];
+  assign east_busy = out_valid[1] || restart_pending[1];
   assign west_available = available[0];
   assign east_available = available[1];
   assign west_rows = rows[0];
@@ -104,6 +107,17 @@ module tdp_halo (
     logic        record_parity;
     logic        dummy;
     logic        match;
+    logic        restart_word;
+    logic        header_word;
+    logic        header_collect;
+    logic        seeking;
+    logic        awaiting;
+    logic        started;
+    logic        announced;
+    logic        offset;
+    logic        first_row;
+    logic        consume;
+    logic        restart_load;
     logic [2:0]  send_index;
     logic        out_transfer;
     logic        header_clock;
@@ -117,9 +131,12 @@ module tdp_halo (
     // every word is taken in the cycle it arrives, so ready falls as a record completes
     assign accept = in_valid[side] && in_ready[side];
     assign word = in_data[side];
+    assign restart_word = accept && !edge_mode[side] && (word[27:24] == RESTART);
+    assign header_word = accept && !edge_mode[side] && (word[27:24] == HEADER);
+    assign header_collect = !seeking || (!awaiting && (word[8:0] == 9'd0));
     assign data_word = collecting && (word[27:24] == {DATA, word_index});
     assign record_done = accept && !edge_mode[side] && data_word && (word_index == 2'd3);
-    assign record_full_next = record_done || (record_full && !(take[side] && !dummy));
+    assign record_full_next = record_done || (record_full && !consume);
 
     always_ff @(posedge clk) begin
       in_ready[side] <= running && halo_enable && (edge_mode[side] || !record_full_next);
@@ -136,7 +153,7 @@ module tdp_halo (
           if (edge_mode[side]) begin
             collecting <= 1'b0;
           end else if (word[27:24] == HEADER) begin
-            collecting <= 1'b1;
+            collecting <= header_collect;
             word_index <= '0;
           end else if (data_word) begin
             word_index <= word_index + 2'd1;
@@ -150,10 +167,48 @@ module tdp_halo (
       end
     end
 
+    // after a restart word the side takes only the neighbour's first row 0 and learns the
+    // neighbour's parity from it. after an own reset it also waits for the neighbour's restart
+    // word first, so that a word left on the link from before the reset is never taken.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seeking <= 1'b1;
+        awaiting <= 1'b1;
+        started <= 1'b0;
+        announced <= 1'b1;
+        offset <= 1'b0;
+        restart_pending[side] <= 1'b1;
+      end else begin
+        if (restart_word) begin
+          seeking <= 1'b1;
+          awaiting <= 1'b0;
+          started <= started && awaiting;
+        end else begin
+          if (frame_begin) begin
+            started <= 1'b1;
+          end
+          if (consume && seeking) begin
+            seeking <= 1'b0;
+            offset <= record_parity ^ take_parity;
+          end
+        end
+
+        // answer a neighbour's restart unless it answers our own
+        if (restart_word) begin
+          announced <= 1'b0;
+        end
+        if (restart_word && !announced) begin
+          restart_pending[side] <= 1'b1;
+        end else if (restart_load) begin
+          restart_pending[side] <= 1'b0;
+        end
+      end
+    end
+
     // subtract tap pairs as the data words arrive
     tdp_clock_gate header_gate (
       .clk       (clk),
-      .enable    (accept && !edge_mode[side] && (word[27:24] == HEADER)),
+      .enable    (header_word && header_collect),
       .scan_en   (scan_en),
       .gated_clk (header_clock)
     );
@@ -189,8 +244,10 @@ module tdp_halo (
 
     // three rows, newest first
     assign dummy = take_flush || edge_mode[side];
-    assign available[side] = dummy || record_full;
-    assign match = (record_row == take_row) && (record_parity == take_parity);
+    assign first_row = (take_row == 9'd0);
+    assign available[side] = dummy || (seeking ? (record_full || !first_row || !started) : record_full);
+    assign consume = take[side] && !dummy && record_full && (!seeking || first_row);
+    assign match = (record_row == take_row) && ((record_parity ^ offset) == take_parity);
 
     tdp_clock_gate rows_gate (
       .clk       (clk),
@@ -211,18 +268,21 @@ module tdp_halo (
       if (!rst_n) begin
         good[side] <= '1;
       end else if (take[side]) begin
-        good[side] <= {good[side][1:0], dummy || match};
+        good[side] <= {good[side][1:0], dummy || (seeking ? consume : match)};
       end
     end
 
-    // transmit header then four data words
+    // transmit header then four data words, or a restart word alone
     assign out_transfer = out_valid[side] && out_ready[side];
+    assign restart_load = running && restart_pending[side] && !out_valid[side] && !send[side];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         send_index <= '0;
       end else if (send[side]) begin
         send_index <= '0;
+      end else if (restart_load) begin
+        send_index <= 3'd4;
       end else if (out_transfer) begin
         send_index <= send_index + 3'd1;
       end
@@ -230,7 +290,7 @@ module tdp_halo (
 
     tdp_clock_gate out_gate (
       .clk       (clk),
-      .enable    (send[side] || out_transfer),
+      .enable    (send[side] || restart_load || out_transfer),
       .scan_en   (scan_en),
       .gated_clk (out_clock)
     );
@@ -238,7 +298,7 @@ module tdp_halo (
     always_ff @(posedge clk) begin
       if (!running) begin
         out_valid[side] <= 1'b0;
-      end else if (send[side] && !edge_mode[side]) begin
+      end else if ((send[side] && !edge_mode[side]) || restart_load) begin
         out_valid[side] <= 1'b1;
       end else if (out_transfer && (send_index == 3'd4)) begin
         out_valid[side] <= 1'b0;
@@ -248,6 +308,8 @@ module tdp_halo (
     always_ff @(posedge out_clock) begin
       if (send[side]) begin
         sent_word <= {HEADER, 14'd0, send_parity, send_row};
+      end else if (restart_load) begin
+        sent_word <= {RESTART, 24'd0};
       end else begin
         sent_word <= {DATA, send_index[1:0], send_data[24*send_index[1:0] +: 24]};
       end

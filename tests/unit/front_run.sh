@@ -41,6 +41,10 @@ done <<EOF
 +case=short +gaps=30 +stalls=50 +halo_delay=900 +drop=20 +seed=12
 +case=workload +gaps=40 +stalls=20 +drop=30 +seed=13
 +case=smoke +noise=1 +halo_delay=50 +seed=14
++case=restart_west
++case=restart_east +gaps=20 +stalls=30 +halo_delay=100 +seed=15
++case=restart_frame +gaps=20 +stalls=30 +seed=16
++case=restart_west +reset_at=300 +halo_delay=60 +seed=17
 EOF
 
 if [ "$failed" -eq 0 ]; then

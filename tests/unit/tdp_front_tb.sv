@@ -145,6 +145,7 @@ module tdp_front_tb;
   int halo_delay;
   int corrupt;
   int corrupt_halo;
+  int corrupt_bit;
   int reset_at;
   int flush_early;
   int drop;
@@ -153,12 +154,23 @@ module tdp_front_tb;
   int record_count;
   int west_count;
   int east_count;
+  int west_restarts;
+  int east_restarts;
   int errors = 0;
   int received = 0;
   int drain = 0;
   longint cycle = 0;
   longint first_accept = -1;
   longint last_accept = 0;
+
+  // the block announces its own reset once and answers every later restart of the neighbour
+  function automatic int restart_count(logic [27:0] words [MAX_WORDS], int count);
+    int total = 0;
+    for (int i = 0; i < count; i++) begin
+      if (words[i][27:24] == 4'b0010) total++;
+    end
+    return total;
+  endfunction
 
   initial begin
     string prefix;
@@ -169,6 +181,7 @@ module tdp_front_tb;
     if (!$value$plusargs("halo_delay=%d", halo_delay)) halo_delay = 0;
     if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = 0;
     if (!$value$plusargs("corrupt_halo=%d", corrupt_halo)) corrupt_halo = 0;
+    if (!$value$plusargs("corrupt_bit=%d", corrupt_bit)) corrupt_bit = 5;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("flush_early=%d", flush_early)) flush_early = 0;
     if (!$value$plusargs("drop=%d", drop)) drop = 0;
@@ -192,8 +205,12 @@ module tdp_front_tb;
       pixels[corrupt][40] = !pixels[corrupt][40];
     end
     if (corrupt_halo != 0) begin
-      west_words[corrupt_halo][5] = !west_words[corrupt_halo][5];
+      west_words[corrupt_halo][corrupt_bit] = !west_words[corrupt_halo][corrupt_bit];
     end
+    west_restarts = 1;
+    east_restarts = 1;
+    if (!settings[1][0]) west_restarts = restart_count(west_words, west_count);
+    if (!settings[2][0]) east_restarts = restart_count(east_words, east_count);
     $display("case %s: %0d pixels, %0d records, rows per frame %0d, gaps %0d, stalls %0d, halo delay %0d",
              case_name, pixel_count, record_count, settings[0], gaps, stalls, halo_delay);
   end
@@ -335,6 +352,8 @@ module tdp_front_tb;
   int east_pause = 0;
   int west_checked = 0;
   int east_checked = 0;
+  int west_restarts_seen = 0;
+  int east_restarts_seen = 0;
 
   function automatic logic [27:0] own_word(int index, int column);
     int row_index;
@@ -357,6 +376,8 @@ module tdp_front_tb;
       east_pause <= 0;
       west_checked = 0;
       east_checked = 0;
+      west_restarts_seen = 0;
+      east_restarts_seen = 0;
       halo_west_in_valid <= 1'b0;
       halo_east_in_valid <= 1'b0;
       halo_west_out_ready <= 1'b0;
@@ -372,7 +393,7 @@ module tdp_front_tb;
       east_sent <= east_next;
 
       if (!(halo_west_in_valid && !halo_west_in_ready)) begin
-        if ((west_next != west_sent) && (west_next % 5 == 0) && (halo_delay != 0)) begin
+        if ((west_next != west_sent) && (west_words[west_next][27:24] == 4'b0001) && (halo_delay != 0)) begin
           west_pause <= $urandom_range(halo_delay);
           halo_west_in_valid <= 1'b0;
         end else if (west_pause > 0) begin
@@ -384,7 +405,7 @@ module tdp_front_tb;
         end
       end
       if (!(halo_east_in_valid && !halo_east_in_ready)) begin
-        if ((east_next != east_sent) && (east_next % 5 == 0) && (halo_delay != 0)) begin
+        if ((east_next != east_sent) && (east_words[east_next][27:24] == 4'b0001) && (halo_delay != 0)) begin
           east_pause <= $urandom_range(halo_delay);
           halo_east_in_valid <= 1'b0;
         end else if (east_pause > 0) begin
@@ -396,7 +417,9 @@ module tdp_front_tb;
         end
       end
 
-      if (halo_west_out_valid && halo_west_out_ready) begin
+      if (halo_west_out_valid && halo_west_out_ready && (halo_west_out_data === 28'h2000000)) begin
+        west_restarts_seen++;
+      end else if (halo_west_out_valid && halo_west_out_ready) begin
         if (halo_west_out_data !== own_word(west_checked, 0)) begin
           $display("ERROR: west halo word %0d got %h expected %h", west_checked, halo_west_out_data,
                    own_word(west_checked, 0));
@@ -404,7 +427,9 @@ module tdp_front_tb;
         end
         west_checked++;
       end
-      if (halo_east_out_valid && halo_east_out_ready) begin
+      if (halo_east_out_valid && halo_east_out_ready && (halo_east_out_data === 28'h2000000)) begin
+        east_restarts_seen++;
+      end else if (halo_east_out_valid && halo_east_out_ready) begin
         if (halo_east_out_data !== own_word(east_checked, COLUMNS - 1)) begin
           $display("ERROR: east halo word %0d got %h expected %h", east_checked, halo_east_out_data,
                    own_word(east_checked, COLUMNS - 1));
@@ -430,6 +455,11 @@ module tdp_front_tb;
       end
       if ((settings[1][0] && (west_checked != 0)) || (settings[2][0] && (east_checked != 0))) begin
         $display("ERROR: halo words sent on an edge side");
+        errors++;
+      end
+      if ((west_restarts_seen != west_restarts) || (east_restarts_seen != east_restarts)) begin
+        $display("ERROR: %0d west and %0d east restart words sent, expected %0d and %0d", west_restarts_seen,
+                 east_restarts_seen, west_restarts, east_restarts);
         errors++;
       end
       if ((noise != 0) && ((west_sent < pixel_count / 8) || (east_sent < pixel_count / 8))) begin
