@@ -29,6 +29,7 @@ module tdp_gradient
   endfunction
 
   // four-cycle slot; every register loads in one phase and holds for the slot
+  // tN counts cycles from the window's acceptance and falls in phase N mod 4
   logic [1:0] phase;
   logic       run;
   logic [3:0] load;

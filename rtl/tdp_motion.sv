@@ -58,7 +58,7 @@ module tdp_motion (
   logic signed [13:0] centre_held [2];
   logic               negative_held [2];
   logic signed [14:0] temporal [2];
-  logic signed [24:0] denominator;
+  logic        [24:0] denominator;
 
   always_comb begin
     centre_input[0] = gradient_negative[0] ? -d00 : d00;
@@ -69,6 +69,7 @@ module tdp_motion (
     end
   end
 
+  // tN counts cycles from the window's acceptance and falls in phase N mod 4
   // two multipliers form the squares at t0 and the numerator products at t2, summed a cycle later
   logic signed [14:0] factor [2];
   logic signed [27:0] part [2];
@@ -141,6 +142,7 @@ module tdp_motion (
   end
 
   // newton step, error term plus half, taken modulo 2^23 because |2^28 - M*T| < 2^21
+  // for every mantissa ne stays within 1105 and r within [2^17, 2^18), so neither step saturates
   logic        [9:0]  seed;
   logic        [22:0] error_product;
   logic signed [22:0] error_sum;
