@@ -236,29 +236,72 @@ word        bits 27:24      bits 23:0
 ==========  ==============  =====================================================================
 header      ``0001``        row r at 8:0, frame parity of the row at 9, zero at 23:10
 data k      ``10kk``        pixel bits ``24k+23`` down to ``24k``, for k = 0, 1, 2, 3
+restart     ``0010``        zero, sent alone (see Restart of a neighbour)
 ==========  ==============  =====================================================================
 
 The words of one row are sent once the pixel has been taken, and a side whose words have not all been taken holds
 the next pixel for that side (see Pixel link).
 
-A receiver takes one record, a header followed by the data words k = 0 to 3 in order, for every row it needs. The
-rows needed run from row 0 with frame parity 0 after a core reset, in step with the receiver's own frames. A record
-whose row and parity match the row needed gives the neighbour's edge pixel of that row, which the window uses as the
-side column of output rows r-1, r and r+1 (at the frame edges the row above or below is replicated as in the strip).
-A record for any other row marks the row needed as missing. Every result whose window needs a missing row uses the
-strip edge rule on that side and carries flag bit 2 (west) or 3 (east) and flag bit 4. A header always starts a new
-record, and words that do not continue a record, words of any other type and bits 23:10 of a header are ignored. The
-receiver therefore never waits for a row that a restarted neighbour will not send again. Rows match again once both
-instances start their frames at the same input row with the same parity, as they do after a common core reset.
+A receiver takes one record, a header followed by the data words k = 0 to 3 in order, for every row it needs, and
+waits for it at the end of its own row. The rows needed run from row 0 in step with the receiver's own frames. A
+record matches when its row is the row needed and its frame parity, corrected by the link parity (below), is the
+parity of the receiver's row. A matching record gives the neighbour's edge pixel of that row, which the window uses
+as the side column of output rows r-1, r and r+1 (at the frame edges the row above or below is replicated as in the
+strip). A record for any other row marks the row needed as missing. Every result whose window needs a missing row
+uses the strip edge rule on that side and carries flag bit 2 (west) or 3 (east) and flag bit 4. A header always
+starts a new record, and words that do not continue a record, words of unknown type and bits 23:10 of a header are
+ignored.
 
-Each side has an edge mode bit (see Registers). A side in edge mode sends no words, uses its own edge column in place
-of the halo, sets flag bit 2 or 3 on the results of that edge column, and accepts and discards every word offered to
-it, so that a neighbour can never block on it. The two instances on either side of one boundary must use the same
-mode on it and the same rows per frame, so such a change is committed while the pixel stream is stopped or during a
-core reset. The outer sides of the chip must be in edge mode, with ``halo_*_in_valid`` tied low there.
+Each side has an edge mode bit (see Registers). A side in edge mode sends no words other than the restart word after
+a core reset, uses its own edge column in place of the halo, sets flag bit 2 or 3 on the results of that edge column,
+and accepts and discards every word offered to it, restart words included, so that a neighbour can never block on
+it. The two instances on either side of one boundary must use the same mode on it and the same rows per frame, so
+such a change is committed while the pixel stream is stopped or during a core reset. The outer sides of the chip must
+be in edge mode, with ``halo_*_in_valid`` tied low and ``halo_*_out_ready`` tied high there.
 
 The halo inputs are not ready during a core reset. After a configuration reset they stay not ready until the first
 frame start, so that no word is judged by the reset edge mode before the first frame's configuration is in force.
+
+Restart of a neighbour
+~~~~~~~~~~~~~~~~~~~~~~
+
+An instance whose core is reset alone loses its place in the frame. Its neighbours must then stop waiting for its
+rows, and the link must find a common row again, although the restarted instance counts its frame parity from 0 and
+its neighbours do not. The restart word serves both purposes. Its sending follows two rules:
+
+* After every core reset the block sends one restart word on each halo output, before any other word and whatever
+  the edge mode.
+* A side in halo mode that takes a restart word answers it with one restart word on the same output, unless the word
+  is the first one taken on that side since the block's own core reset. That word is the neighbour's answer, or its
+  own announcement crossing ours, and is not answered.
+
+Each reset thus causes at most two restart words on each link, and a restart word never travels beyond the
+neighbour.
+
+A side in halo mode enters the restart state when it takes a restart word, and after a core reset, when it also
+ignores every word until the neighbour's restart word has been taken. A restart word ends any record being
+collected. In the restart state the side keeps only the first record
+whose header has row 0 and ignores every other word, and once it holds that record it is not ready until the record
+is used. At each own row end in the restart state:
+
+* At the end of row 0, a held record is used as the row needed. The link parity is set to the parity of the record
+  plus the parity of the own row, and the side leaves the restart state.
+* At the end of row 0 of a frame that started after the restart word was taken, or of the first frame after an own
+  core reset, the side waits for that record.
+* At every other row end the side does not wait, and the row needed counts as missing.
+
+The link parity is therefore learned separately on every link, so no instance changes its own frame parity and the
+other links of the array are not disturbed. A flush row waits for no record in any state.
+
+After a core reset of instance B during its frame F, with A and C its neighbours, B's next pixel is (0, 0) of a new
+frame with parity 0, and its pixels are expected to resume at the next frame of its neighbours, F+1. A and C take
+B's restart word within about one row, answer it and from then on stop waiting for B. Their results whose windows
+need B's rows of F after the reset carry the edge rule and flag bits 2 or 3 and 4. Both wait for B's row 0 at the
+end of their own row 0 of F+1, take it with its parity 0 against their own, and continue in step with B. B waits for
+their rows 0 of F+1 in the same way. The first record after a restart word is taken for the first frame that starts
+after the word, so a core reset within about one row before a frame start can join the link one frame late, with
+that frame's halo taken from the neighbour's previous frame. Rows match at once after a common core reset, as at
+power-up.
 
 Ring
 ----
@@ -344,7 +387,9 @@ committed set.
 A core reset alone drops every pixel and result inside the block, including a pending last row and a pending flush.
 ``pixel_in_ready``, ``result_valid``, the halo valids and the halo readies are low during it. The next pixel taken is
 (0, 0) of a new frame with frame parity 0, and its halo headers count from row 0 again. That frame uses the committed
-shadow set if the commit flag is set, otherwise the set of the last frame before the reset.
+shadow set if the commit flag is set, otherwise the set of the last frame before the reset. The first word on each
+halo output after the reset is a restart word, and both halo inputs wait for the neighbour's restart word before
+they take a record (see Restart of a neighbour).
 
 A ring reset alone ignores ``ring_in`` and holds ``ring_out_valid`` low. A packet being received or forwarded is
 dropped, and so is a write waiting in the buffer. A write already handed to the core domain is applied once, or not
