@@ -27,6 +27,7 @@ CORE_RESET = 2
 RING_RESET = 3
 IDLE_CHECK = 4
 RESUME = 5
+RESUME_AFTER_BYTE3 = 6
 END = 0xFF
 
 # halo words
@@ -296,13 +297,19 @@ class Case:
         if check_idle:
             self.resume(total)
 
-    def stopped_writes(self, writes):
-        # written at the end of the frame with the pixel stream stopped, as an edge mode change must be
+    def stopped_writes(self, writes, tight=False):
+        # Written at the end of the frame with the pixel stream stopped, as an edge mode change must be. When
+        # tight, the last packet ends after byte 3 and pixel (0, 0) is offered 2 ring cycles and 4 core cycles
+        # after that byte, the shortest wait after which the write must apply to the next frame.
         total = len(self.pixels)
         self.idle_check(total, len(self.results) - COLUMNS)
-        for address, data in writes:
-            self.packet(total, address, data)
-        self.resume(total, 10)
+        for number, (address, data) in enumerate(writes):
+            last = number == len(writes) - 1
+            self.packet(total, address, data, length=4 if tight and last else 8)
+        if tight:
+            self.events.append((RESUME_AFTER_BYTE3, total, 0, 0, 0, 0, 0))
+        else:
+            self.resume(total, 10)
 
     def write(self, directory):
         def dump(suffix, words, digits):
@@ -459,6 +466,9 @@ def generate(directory):
     case.writes(1, 100, [(COMMIT, 0)])
     case.frame(levels=True, neighbours=False)
     case.writes(0, 50, [(PRIOR, 77), (COMMIT, 0), (THRESHOLD, 5)])
+    case.frame(levels=True, neighbours=False)
+    case.writes(1, 0, [(PRIOR, 555)])
+    case.stopped_writes([(COMMIT, 0)], tight=True)
     case.frame(levels=True, neighbours=False)
     case.flush()
     cases.append(case)

@@ -12,6 +12,7 @@ module tdp_tb;
   localparam logic [7:0] RING_RESET = 8'd3;
   localparam logic [7:0] IDLE_CHECK = 8'd4;
   localparam logic [7:0] RESUME = 8'd5;
+  localparam logic [7:0] RESUME_AFTER_BYTE3 = 8'd6;
   localparam logic [7:0] END = 8'hFF;
 
   // clocks and resets
@@ -255,6 +256,7 @@ module tdp_tb;
   int          ring_garbage = 0;
 
   longint      ring_cycle = 0;
+  longint      byte3_edge = 0;
   int          ring_gap = 0;
 
   function automatic logic [7:0] packet_byte(packet_t packet, int index);
@@ -317,6 +319,9 @@ module tdp_tb;
       end
       ring_in_valid <= 1'b1;
       ring_in_data <= packet_byte(ring_current, ring_byte);
+      if (ring_byte == 3) begin
+        byte3_edge = ring_cycle + 1;
+      end
       ring_byte = (ring_byte + 1) % 8;
       if (ring_byte == ring_current.length) begin
         ring_byte = 0;
@@ -601,6 +606,15 @@ module tdp_tb;
         RESUME: begin
           wait_ring_idle();
           repeat (int'(event_word[63:56])) @(posedge ring_clk);
+          pixel_limit = next_pause(next);
+        end
+        RESUME_AFTER_BYTE3: begin
+          // the shortest wait after which a write must be in force: 2 ring cycles and 4 core cycles
+          wait_ring_idle();
+          while (ring_cycle < byte3_edge + 2) begin
+            @(posedge ring_clk);
+          end
+          repeat (4) @(posedge clk);
           pixel_limit = next_pause(next);
         end
         default: fail($sformatf("unknown event %h", event_word));
