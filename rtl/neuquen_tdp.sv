@@ -123,7 +123,8 @@ module neuquen_tdp
     .edge_west         (edge_west),
     .edge_east         (edge_east),
     .halo_enable       (halo_enable),
-    .flush_request     (flush_request)
+    .flush_request     (flush_request),
+    .scan_en           (scan_en)
   );
 
   // pixel input and window
@@ -167,7 +168,8 @@ module neuquen_tdp
     .step_frame     (step_frame),
     .row_done       (row_done),
     .west_busy      (west_busy),
-    .east_busy      (east_busy)
+    .east_busy      (east_busy),
+    .scan_en        (scan_en)
   );
 
   logic                   window_valid;
@@ -217,7 +219,8 @@ module neuquen_tdp
     .window_east         (window_east),
     .window_centre       (window_centre),
     .window_flags        (window_flags),
-    .window_bank         (window_bank)
+    .window_bank         (window_bank),
+    .scan_en             (scan_en)
   );
 
   // gradient unit and motion estimator
@@ -264,7 +267,8 @@ module neuquen_tdp
     .pixel_data  (record_data),
     .lane_valid  (lane_in_valid),
     .lane_ready  (lane_in_ready),
-    .lane_data   (lane_in_data)
+    .lane_data   (lane_in_data),
+    .scan_en     (scan_en)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
@@ -299,7 +303,8 @@ module neuquen_tdp
     .threshold      (threshold),
     .result_valid   (result_valid),
     .result_data    (result_data),
-    .result_ready   (result_ready)
+    .result_ready   (result_ready),
+    .scan_en        (scan_en)
   );
 
 endmodule
