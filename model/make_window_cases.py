@@ -68,13 +68,14 @@ def record(line, column, row, parity):
 
 def halo_words(frames, column, bad_rows, restart=None):
     # the first word answers the restart word that the block sends after its reset. a restart
-    # (frame, row) cuts the neighbour's stream before that row and starts its frames again at
-    # the next frame with parity 0
+    # (frame, row, words) cuts the neighbour's stream after that many words of that row and
+    # starts its frames again at the next frame with parity 0
     words = [RESTART]
     first = 0
     for f, frame in enumerate(frames):
         for r, line in enumerate(frame):
-            if restart is not None and (f, r) == restart:
+            if restart is not None and (f, r) == restart[:2]:
+                words.extend(record(line, column, r, (f - first) % 2)[:restart[2]])
                 words.append(RESTART)
                 break
             row = (r + 3) % len(frame) if (f, r) in bad_rows else r
@@ -128,9 +129,12 @@ def main():
     write_inner(rng, "short", 3, 2, {(1, 1)}, set())
 
     # neighbour restarts in the middle of a row and between frames, on either side
-    write_inner(rng, "restart_west", 3, 5, set(), set(), west_restart=(0, 2))
-    write_inner(rng, "restart_east", 3, 5, set(), set(), east_restart=(1, 3))
-    write_inner(rng, "restart_frame", 3, 5, set(), set(), west_restart=(1, 5), east_restart=(0, 5))
+    write_inner(rng, "restart_west", 3, 5, set(), set(), west_restart=(0, 2, 0))
+    write_inner(rng, "restart_east", 3, 5, set(), set(), east_restart=(1, 3, 0))
+    write_inner(rng, "restart_frame", 3, 5, set(), set(), west_restart=(1, 5, 0), east_restart=(0, 5, 0))
+
+    # a restart word that cuts a record after its header and two data words
+    write_inner(rng, "restart_cut", 3, 5, set(), set(), west_restart=(1, 1, 3), east_restart=(0, 3, 3))
 
 
 def missing(frames, restart, taken):
@@ -139,7 +143,7 @@ def missing(frames, restart, taken):
     # after its column 0 of it
     if restart is None:
         return set()
-    f, r = restart
+    f, r = restart[:2]
     return {(f, row) for row in range(r + taken, len(frames[f]))}
 
 
@@ -157,7 +161,7 @@ def write_inner(rng, name, count, rows, west_bad, east_bad, west_restart=None, e
     config = model.Config(rows=rows, west_edge=False, east_edge=False)
     records = window_records(frames, config, west_frames, east_frames, mismatches)
     west = halo_words(west_frames, model.COLUMNS - 1, west_bad, west_restart)
-    east = halo_words(east_frames, 0, east_bad, east_restart and (east_restart[0], east_restart[1] + 1))
+    east = halo_words(east_frames, 0, east_bad, east_restart and (east_restart[0], east_restart[1] + 1, east_restart[2]))
     write_lines(os.path.join(CASES, "window_%s_pixels.hex" % name),
                 ["%024x" % model.pack_pixel(pixel) for frame in frames for line in frame for pixel in line])
     write_lines(os.path.join(CASES, "window_%s_west.hex" % name), ["%07x" % word for word in west])

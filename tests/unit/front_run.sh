@@ -45,6 +45,7 @@ done <<EOF
 +case=restart_east +gaps=20 +stalls=30 +halo_delay=100 +seed=15
 +case=restart_frame +gaps=20 +stalls=30 +seed=16
 +case=restart_west +reset_at=300 +halo_delay=60 +seed=17
++case=restart_cut +gaps=20 +stalls=30 +halo_delay=40 +seed=18
 EOF
 
 if [ "$failed" -eq 0 ]; then
