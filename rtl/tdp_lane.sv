@@ -13,7 +13,8 @@ module tdp_lane
   output logic signed [SOLVER_WIDTH-1:0]      out_q,
   output logic signed [SOLVER_WIDTH-1:0]      out_v,
   output logic                                out_saturated,
-  output logic [12:0]                         out_tag
+  output logic [12:0]                         out_tag,
+  input  logic                                scan_en
 );
 
   localparam int N = SOLVER_WIDTH;
@@ -238,56 +239,77 @@ module tdp_lane
   logic signed [N-1:0] mac_result;
   logic                mac_saturated;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      pivot <= in_sums[0];
-      a22 <= in_sums[1];
-      a12 <= in_sums[2];
-      a13 <= in_sums[3];
-      a23 <= in_sums[4];
-      a33 <= in_sums[5];
-      b1 <= in_sums[6];
-      b2 <= in_sums[7];
-      b3 <= in_sums[8];
-      out_tag <= in_tag;
-    end else begin
-      if (write_target[R_PIVOT]) begin
-        pivot <= mac_result;
-      end
-      if (write_target[R_A22]) begin
-        a22 <= mac_result;
-      end
-      if (write_target[R_A12]) begin
-        a12 <= mac_result;
-      end
-      if (write_target[R_A23]) begin
-        a23 <= mac_result;
-      end
-      if (write_target[R_A33]) begin
-        a33 <= mac_result;
-      end
-      if (write_target[R_B1]) begin
-        b1 <= mac_result;
-      end
-      if (write_target[R_B2]) begin
-        b2 <= mac_result;
-      end
-      if (write_target[R_B3]) begin
-        b3 <= mac_result;
-      end
-    end
-    if (write_target[R_L21]) begin
-      l21 <= mac_result;
-    end
+  // Every register below loads under one enable, so it is clocked through its own gate instead of a hold
+  // multiplexer. The enables come from registers and the take handshake, well ahead of the gates' latches.
+  localparam int G_TAKE = 10;
+  localparam int G_NORMALISE = 11;
+  localparam int GATES = 12;
+  localparam logic [9:0] TAKEN = ~((10'(1) << R_RECIPROCAL) | (10'(1) << R_L21));
 
-    // a pivot at or below zero gives a zero reciprocal
-    if (write_target[R_RECIPROCAL]) begin
-      reciprocal <= pivot_bad ? '0 : mac_result;
-    end
+  logic               normalise;
+  logic [GATES-1:0]   load;
+  logic [GATES-1:0]   load_clock;
+
+  assign load = {normalise, take, write_target | (TAKEN & {10{take}})};
+
+  for (genvar g = 0; g < GATES; g++) begin : gate
+    tdp_clock_gate clock_gate (
+      .clk       (clk),
+      .enable    (load[g]),
+      .scan_en   (scan_en),
+      .gated_clk (load_clock[g])
+    );
+  end
+
+  // equations, replaced by results along the solve
+  always_ff @(posedge load_clock[R_PIVOT]) begin
+    pivot <= take ? in_sums[0] : mac_result;
+  end
+
+  always_ff @(posedge load_clock[R_A22]) begin
+    a22 <= take ? in_sums[1] : mac_result;
+  end
+
+  always_ff @(posedge load_clock[R_A12]) begin
+    a12 <= take ? in_sums[2] : mac_result;
+  end
+
+  always_ff @(posedge load_clock[R_A23]) begin
+    a23 <= take ? in_sums[4] : mac_result;
+  end
+
+  always_ff @(posedge load_clock[R_A33]) begin
+    a33 <= take ? in_sums[5] : mac_result;
+  end
+
+  always_ff @(posedge load_clock[R_B1]) begin
+    b1 <= take ? in_sums[6] : mac_result;
+  end
+
+  always_ff @(posedge load_clock[R_B2]) begin
+    b2 <= take ? in_sums[7] : mac_result;
+  end
+
+  always_ff @(posedge load_clock[R_B3]) begin
+    b3 <= take ? in_sums[8] : mac_result;
+  end
+
+  always_ff @(posedge load_clock[G_TAKE]) begin
+    a13 <= in_sums[3];
+    out_tag <= in_tag;
+  end
+
+  // results only
+  always_ff @(posedge load_clock[R_L21]) begin
+    l21 <= mac_result;
+  end
+
+  // a pivot at or below zero gives a zero reciprocal
+  always_ff @(posedge load_clock[R_RECIPROCAL]) begin
+    reciprocal <= pivot_bad ? '0 : mac_result;
   end
 
   // pivot normalisation and seed lookup
-  logic               normalise;
   logic        [18:0] shifted;
   logic        [4:0]  leading;
 
@@ -318,12 +340,13 @@ module tdp_lane
     end
   end
 
+  always_ff @(posedge load_clock[G_NORMALISE]) begin
+    mantissa <= shifted;
+    pivot_bad <= pivot[N-1] || pivot == '0;
+    exponent <= (pivot[N-1] || pivot == '0) ? 5'd0 : 5'd18 - leading;
+  end
+
   always_ff @(posedge clk) begin
-    if (normalise) begin
-      mantissa <= shifted;
-      pivot_bad <= pivot[N-1] || pivot == '0;
-      exponent <= (pivot[N-1] || pivot == '0) ? 5'd0 : 5'd18 - leading;
-    end
     seed <= SEED[mantissa[17:11]];
   end
 

@@ -29,6 +29,7 @@ module tdp_lane_tb;
   logic signed [SOLVER_WIDTH-1:0] out_v;
   logic out_saturated;
   logic [12:0] out_tag;
+  logic scan_en = 1'b0;
 
   tdp_lane dut (
     .clk(clk),
@@ -43,7 +44,8 @@ module tdp_lane_tb;
     .out_q(out_q),
     .out_v(out_v),
     .out_saturated(out_saturated),
-    .out_tag(out_tag)
+    .out_tag(out_tag),
+    .scan_en(scan_en)
   );
 
   always #3.635 clk = !clk;
