@@ -317,14 +317,21 @@ module tdp_output
   end
 
   // phase angle, with the rounding half of the phase added to the first group
-  angle_t     angle_start;
-  angle_t     angle_next;
-  logic [1:0] angle_step;
+  angle_t           angle_start;
+  angle_t           angle_next;
+  angle_t [3:0]     angle_term;
 
   assign angle_start = (ANGLE_GROUP[{2'd0, unit_directions_out[UNITS][3:0]}] + angle_t'(8))
                        ^ {side_negative[UNITS-1], 19'b0};
-  assign angle_step = step + 2'd1;
-  assign angle_next = final_z + ANGLE_GROUP[{angle_step, final_directions[4 * angle_step +: 4]}];
+  // the three later groups are looked up at once from the stored directions and then picked by step
+  always_comb begin
+    angle_term[0] = '0;
+    for (int group = 1; group < 4; group++) begin
+      angle_term[group] = ANGLE_GROUP[16 * group + int'(final_directions[4 * group +: 4])];
+    end
+  end
+
+  assign angle_next = final_z + angle_term[2'(step + 2'd1)];
 
   always_ff @(posedge rotate_clock) begin
     if (step == 2'd3) begin
