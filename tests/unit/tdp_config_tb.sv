@@ -103,6 +103,7 @@ module tdp_config_tb;
   int forwarded_bytes = 0;
   int flushes_seen = 0;
   int flushes_expected = 0;
+  longint latest_write_ps = 0;
   bit corrupt = 1'b0;
 
   task automatic fail(input string message);
@@ -147,6 +148,7 @@ module tdp_config_tb;
     logic [7:0]  address;
     logic [15:0] data;
     logic        optional;
+    logic [63:0] sampled_ps;
   } write_t;
 
   write_t expected_writes [$];
@@ -179,6 +181,8 @@ module tdp_config_tb;
   task automatic take_write(input logic [7:0] address, input logic [15:0] data, output bit shadow_write,
                             output bit commit_write);
     write_t wanted;
+    logic [63:0] landed_ps;
+    landed_ps = 64'(int'(($realtime - CLOCK_NS / 2.0) * 1000.0));
     shadow_write = 1'b0;
     commit_write = 1'b0;
     writes_seen++;
@@ -191,6 +195,15 @@ module tdp_config_tb;
       end
       wanted = expected_writes.pop_front();
       if (wanted.address == address && wanted.data == data) begin
+        // applied at most 2 ring cycles and 4 core cycles after the edge that samples byte 3, never before it
+        if (!wanted.optional && longint'(landed_ps - wanted.sampled_ps) > latest_write_ps) begin
+          latest_write_ps = longint'(landed_ps - wanted.sampled_ps);
+        end
+        if (!wanted.optional && (landed_ps < wanted.sampled_ps
+            || landed_ps - wanted.sampled_ps > 64'(int'((2.0 * RING_NS + 4.0 * CLOCK_NS) * 1000.0)))) begin
+          fail($sformatf("write %h <= %h applied %0d ps after its byte 3", address, data,
+                         landed_ps - wanted.sampled_ps));
+        end
         break;
       end
       if (!wanted.optional) begin
@@ -319,18 +332,19 @@ module tdp_config_tb;
     for (int k = 4; k < 8; k++) begin
       bytes[k] = 8'($urandom);
     end
-    if (hop == 8'd0 && cut >= 4) begin
-      entry.address = address;
-      entry.data = data;
-      if (corrupt && writes_sent == 10) begin
-        entry.data[3] = ~entry.data[3];
-      end
-      entry.optional = 1'b0;
-      expected_writes.push_back(entry);
-      writes_sent++;
-    end
     for (int k = 0; k < cut; k++) begin
       ring_byte(1'b1, bytes[k], hop != 8'd0, k == 0);
+      if (k == 3 && hop == 8'd0) begin
+        entry.address = address;
+        entry.data = data;
+        if (corrupt && writes_sent == 10) begin
+          entry.data[3] = ~entry.data[3];
+        end
+        entry.optional = 1'b0;
+        entry.sampled_ps = 64'(int'(($realtime - 1.0 + RING_NS) * 1000.0));
+        expected_writes.push_back(entry);
+        writes_sent++;
+      end
     end
     if (cut < 8 && gap == 0) begin
       gap = 1;
@@ -619,6 +633,7 @@ module tdp_config_tb;
     end
     $display("%0d writes sent, %0d applied, %0d forwarded bytes, %0d frame starts, %0d flushes", writes_sent,
              writes_seen, forwarded_bytes, frames, flushes_seen);
+    $display("FIGURE write_latency_ns %0.2f", real'(latest_write_ps) / 1000.0);
     if (errors == 0 && writes_seen > 500 && forwarded_bytes > 500) begin
       $display("BENCH PASS");
     end else begin
