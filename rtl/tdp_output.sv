@@ -247,7 +247,8 @@ module tdp_output
   logic signed [SOLVER_WIDTH+6:0]     velocity_wide;
   logic signed [SOLVER_WIDTH+6:0]     velocity_floor;
   logic                               velocity_carry;
-  logic signed [SOLVER_WIDTH+7:0]     velocity_rounded;
+  logic                               velocity_fits;
+  logic [FIELD-1:0]                   velocity_rounded;
   logic [FIELD-1:0]                   velocity;
   logic                               velocity_saturated;
 
@@ -264,16 +265,18 @@ module tdp_output
       end
     end
   end
-  assign velocity_rounded = 28'(velocity_floor) + 28'(velocity_carry);
+  // the floor fits 16 bits when its top bits all copy the sign, and the carry can then only overflow at 7FFF
+  assign velocity_fits = (&velocity_floor[SOLVER_WIDTH+6:FIELD-1]) || !(|velocity_floor[SOLVER_WIDTH+6:FIELD-1]);
+  assign velocity_rounded = velocity_floor[FIELD-1:0] + FIELD'(velocity_carry);
 
   always_comb begin
-    velocity = velocity_rounded[FIELD-1:0];
+    velocity = velocity_rounded;
     velocity_saturated = 1'b0;
-    if (velocity_rounded > 28'sd32767) begin
-      velocity = 16'h7FFF;
+    if (!velocity_fits) begin
+      velocity = velocity_floor[SOLVER_WIDTH+6] ? 16'h8000 : 16'h7FFF;
       velocity_saturated = 1'b1;
-    end else if (velocity_rounded < -28'sd32768) begin
-      velocity = 16'h8000;
+    end else if (velocity_carry && velocity_floor[FIELD-1:0] == 16'h7FFF) begin
+      velocity = 16'h7FFF;
       velocity_saturated = 1'b1;
     end
   end
