@@ -233,7 +233,7 @@ module tdp_lane
   logic signed [N-1:0] b3;
   logic signed [N-1:0] l21;
   logic signed [N-1:0] reciprocal;
-  logic        [18:0]  mantissa;
+  logic        [17:0]  mantissa;
   logic        [9:0]   seed;
   logic                pivot_bad;
   logic signed [N-1:0] mac_result;
@@ -341,7 +341,7 @@ module tdp_lane
   end
 
   always_ff @(posedge load_clock[G_NORMALISE]) begin
-    mantissa <= shifted;
+    mantissa <= shifted[17:0];
     pivot_bad <= pivot[N-1] || pivot == '0;
     exponent <= (pivot[N-1] || pivot == '0) ? 5'd0 : 5'd18 - leading;
   end
@@ -375,7 +375,9 @@ module tdp_lane
                       | ({N{issue_multiplicand[P_B1]}} & b1)
                       | ({N{issue_multiplicand[P_B2]}} & b2);
 
-  assign multiplier = ({N{issue_multiplier[Q_MANTISSA]}} & {1'b0, mantissa})
+  // the leading one of a normalised pivot is not stored. a bad pivot has no leading one, but its newton results are
+  // discarded.
+  assign multiplier = ({N{issue_multiplier[Q_MANTISSA]}} & {2'b01, mantissa})
                     | ({N{issue_multiplier[Q_RECIPROCAL]}} & reciprocal)
                     | ({N{issue_multiplier[Q_L21]}} & l21)
                     | ({N{issue_multiplier[Q_A22]}} & a22)
