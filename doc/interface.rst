@@ -254,8 +254,8 @@ ignored.
 
 Each side has an edge mode bit (see Registers). A side in edge mode sends no words other than the restart word after
 a core reset, uses its own edge column in place of the halo, sets flag bit 2 or 3 on the results of that edge column,
-and accepts and discards every word offered to it, restart words included, so that a neighbour can never block on
-it. The two instances on either side of one boundary must use the same mode on it and the same rows per frame, so
+and accepts and discards every word offered to it, so that a neighbour can never block on it. It never answers a
+restart word. The two instances on either side of one boundary must use the same mode on it and the same rows per frame, so
 such a change is committed while the pixel stream is stopped or during a core reset. The outer sides of the chip must
 be in edge mode, with ``halo_*_in_valid`` tied low and ``halo_*_out_ready`` tied high there.
 
@@ -278,11 +278,12 @@ its neighbours do not. The restart word serves both purposes. Its sending follow
 Each reset thus causes at most two restart words on each link, and a restart word never travels beyond the
 neighbour.
 
-A side in halo mode enters the restart state when it takes a restart word, and after a core reset, when it also
-ignores every word until the neighbour's restart word has been taken. A restart word ends any record being
-collected. In the restart state the side keeps only the first record
-whose header has row 0 and ignores every other word, and once it holds that record it is not ready until the record
-is used. At each own row end in the restart state:
+A side enters the restart state when it takes a restart word, and after a core reset, when it also ignores every
+word until the neighbour's restart word has been taken. A side that leaves edge mode at a frame start enters the
+restart state as if the restart word had been taken just after that frame start, unless it still waits for the
+neighbour's restart word. A restart word ends any record being collected. In the restart state a side in halo mode
+keeps only the first record whose header has row 0 and ignores every other word, and once it holds that record it
+is not ready until the record is used. At each own row end in the restart state:
 
 * At the end of row 0, a held record is used as the row needed. The link parity is set to the parity of the record
   plus the parity of the own row, and the side leaves the restart state.

@@ -118,6 +118,7 @@ module tdp_halo (
     logic        first_row;
     logic        consume;
     logic        restart_load;
+    logic        edge_before;
     logic [2:0]  send_index;
     logic        out_transfer;
     logic        header_clock;
@@ -131,7 +132,7 @@ module tdp_halo (
     // every word is taken in the cycle it arrives, so ready falls as a record completes
     assign accept = in_valid[side] && in_ready[side];
     assign word = in_data[side];
-    assign restart_word = accept && !edge_mode[side] && (word[27:24] == RESTART);
+    assign restart_word = accept && (word[27:24] == RESTART);
     assign header_word = accept && !edge_mode[side] && (word[27:24] == HEADER);
     assign header_collect = !seeking || (!awaiting && (word[8:0] == 9'd0));
     assign data_word = collecting && (word[27:24] == {DATA, word_index});
@@ -169,7 +170,8 @@ module tdp_halo (
 
     // after a restart word the side takes only the neighbour's first row 0 and learns the
     // neighbour's parity from it. after an own reset it also waits for the neighbour's restart
-    // word first, so that a word left on the link from before the reset is never taken.
+    // word first, so that a word left on the link from before the reset is never taken. a side
+    // leaving edge mode seeks row 0 again, because its parity was never learned.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         seeking <= 1'b1;
@@ -177,12 +179,17 @@ module tdp_halo (
         started <= 1'b0;
         announced <= 1'b1;
         offset <= 1'b0;
+        edge_before <= 1'b1;
         restart_pending[side] <= 1'b1;
       end else begin
+        edge_before <= edge_mode[side];
         if (restart_word) begin
           seeking <= 1'b1;
           awaiting <= 1'b0;
-          started <= started && awaiting;
+          started <= frame_begin || (started && awaiting);
+        end else if (edge_before && !edge_mode[side] && !awaiting) begin
+          seeking <= 1'b1;
+          started <= 1'b0;
         end else begin
           if (frame_begin) begin
             started <= 1'b1;
@@ -193,11 +200,11 @@ module tdp_halo (
           end
         end
 
-        // answer a neighbour's restart unless it answers our own
+        // answer a neighbour's restart unless it answers our own, and never on an edge side
         if (restart_word) begin
           announced <= 1'b0;
         end
-        if (restart_word && !announced) begin
+        if (restart_word && !announced && !edge_mode[side]) begin
           restart_pending[side] <= 1'b1;
         end else if (restart_load) begin
           restart_pending[side] <= 1'b0;
