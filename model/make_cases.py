@@ -33,6 +33,7 @@ END = 0xFF
 # halo words
 HALO_HEADER = 0x1
 HALO_DATA = 0x2
+HALO_RESTART = 0x2 << 24
 
 # Pixels the link can deliver while one ring packet passes (8 x 40 ns over 4 x 7.27 ns), rounded up.
 PIXELS_PER_PACKET = 12
@@ -143,8 +144,8 @@ class Case:
         self.events = []
         self.west = []
         self.east = []
-        self.west_out = []
-        self.east_out = []
+        self.west_out = [HALO_RESTART]
+        self.east_out = [HALO_RESTART]
         self.frame_ends = []
         self.shadow = model.Config()
         self.working = model.Config()
@@ -154,6 +155,7 @@ class Case:
         self.parity = 0
         self.halo_garbage = False
         self.halo_noise = False
+        self.restart_due = True
 
     # configuration as the block sees it
 
@@ -239,6 +241,10 @@ class Case:
         # emulated neighbours: the west one sends its column 159 late in each row, the east one its column 0
         # just after the row starts
         if neighbours:
+            if self.restart_due:
+                # sent once the new frame has begun, so that its edge mode judges the word
+                self.west.append((self.frame_first + 8, [HALO_RESTART], False))
+                self.east.append((self.frame_first + 8, [HALO_RESTART], False))
             for r in range(rows):
                 for side, edge, column, pixel in ((0, config.west_edge, 150, west[r][COLUMNS - 1]),
                                                   (1, config.east_edge, 1, east[r][0])):
@@ -261,6 +267,7 @@ class Case:
                     # that starts the frame in the same cycle
                     prompt = side == 1 and r == 0 and not edge
                     link.append((trigger, halo_record(pixel, row, parity, spare), prompt))
+        self.restart_due = False
         for r in range(rows):
             if not config.west_edge:
                 self.west_out.extend(halo_record(own[r][0], r, self.parity))
@@ -272,10 +279,29 @@ class Case:
         # the rest of the frame is skipped and the stream restarts with a new frame of parity 0
         assert self.working.west_edge and self.working.east_edge
         trigger = self.position(row, column)
+        self.restart(trigger, delay, packets)
+        return trigger
+
+    def restart(self, trigger, delay, packets):
+        # every core reset sends a restart word on both halo outputs, and the emulated neighbours, reset with the
+        # block, announce themselves with one as well
         hold = reset_hold_cycles(packets)
         self.events.append((CORE_RESET, trigger, delay, 0, 0, hold, len(self.pixels)))
         self.parity = 0
-        return trigger
+        self.west_out.append(HALO_RESTART)
+        self.east_out.append(HALO_RESTART)
+        self.restart_due = True
+
+    def reset_between_frames(self, writes):
+        # the last row is flushed, then the writes land during a core reset, as an edge mode change may
+        total = len(self.pixels)
+        self.idle_check(total, len(self.results) - COLUMNS)
+        self.packet(total, FLUSH, 0)
+        self.idle_check(total, len(self.results))
+        for address, data in writes:
+            self.packet(total, address, data)
+        self.restart(total, 0, len(writes))
+        self.resume(total)
 
     def ring_reset(self, trigger, delay, hold):
         # delay counts ring cycles from the trigger, or from the release of the previous ring reset
@@ -483,13 +509,14 @@ def generate(directory):
     case.flush()
     cases.append(case)
 
-    # every strip edge combination, one per frame, with words offered to the edge sides
+    # every strip edge combination, one per frame, with words offered to the edge sides and the mode changed
+    # during a core reset
     case = Case("edges", 15)
     case.halo_garbage = True
     case.initial(registers(rows=3, edge=1, prior=1500))
     for mode in (2, 0, 3):
         case.frame(speed=2)
-        case.stopped_writes([(EDGE, mode), (COMMIT, 0)])
+        case.reset_between_frames([(EDGE, mode), (COMMIT, 0)])
     case.frame(speed=2)
     case.flush()
     cases.append(case)
