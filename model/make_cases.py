@@ -548,49 +548,40 @@ def generate(directory):
 
 def generate_pair(directory):
     # Two instances joined on one boundary: the west one has its west side in edge mode, the east one its east side.
-    # The east one is reset alone in mid-frame. Its receiver then takes the west's remaining records of that frame
-    # for the rows of its new frame, and the west's receiver takes the east's new records for its own rows, so
-    # every later row on the boundary is missing on both sides until a common core reset brings them in step.
+    # The east one is reset alone at row 2 of frame 2 and its pixels resume with frame 3, as the neighbours' next
+    # frame. The west results of frame 2 whose windows need the east's rows after the reset take the edge rule, and
+    # both are exact again from frame 3, where the link parity is learned (the east counts that frame as parity 0).
+    # A core reset of both at row 3 of frame 4 follows, after which both start again in step.
     rng = random.Random(21)
-    rows = 4
+    rows = 6
+    size = rows * COLUMNS
     west_config = model.Config(rows=rows, west_edge=True, east_edge=False, prior=1024, threshold=400)
     east_config = model.Config(rows=rows, west_edge=False, east_edge=True, prior=2048, threshold=200)
     frame = lambda index, base: make_frame(rng, rows, index, 1, 0.01, False, base)
-    stream_west = [frame(f, 0) for f in range(4)]
-    stream_east = [frame(f, COLUMNS) for f in range(2)]
-    restart_east = [frame(f + 2, COLUMNS) for f in range(2)]
-    common_west = [frame(f + 4, 0) for f in range(2)]
-    common_east = [frame(f + 4, COLUMNS) for f in range(2)]
+    west_frames = [frame(f, 0) for f in range(5)]
+    east_frames = [frame(f, COLUMNS) for f in range(5)]
+    common_west = [frame(f + 5, 0) for f in range(2)]
+    common_east = [frame(f + 5, COLUMNS) for f in range(2)]
 
-    # the east reset at row 2 column 37 of its second frame: the west needs its row 3 and later from the east's
-    # new frame, so its output rows 2 and 3 of that frame and all later rows miss the east column
-    east_reset = rows * COLUMNS + 2 * COLUMNS + 37
-    west_missing = {(1, 2): (False, True), (1, 3): (False, True)}
-    west_missing.update({(f, r): (False, True) for f in (2, 3) for r in range(rows)})
-    west_results = model.block(stream_west, west_config, east_frames=stream_east * 2, mismatches=west_missing)
-    east_results = model.block(stream_east, east_config, west_frames=stream_west[:2])
-    east_missing = {(f, r): (True, False) for f in range(2) for r in range(rows)}
-    east_results += model.block(restart_east, east_config, west_frames=stream_west[:2], mismatches=east_missing)
+    east_reset = 2 * size + 2 * COLUMNS + 100
+    west_missing = {(2, r): (False, True) for r in range(2, rows)}
+    west_results = model.block(west_frames, west_config, east_frames=east_frames, mismatches=west_missing)
+    east_results = model.block(east_frames, east_config, west_frames=west_frames)
 
-    # common reset at row 2 column 60 of the west's third frame, then both start in step
-    common_reset = 2 * rows * COLUMNS + 2 * COLUMNS + 60
+    common_reset = 4 * size + 3 * COLUMNS + 60
     west_results += model.block(common_west, west_config, east_frames=common_east)
     east_results += model.block(common_east, east_config, west_frames=common_west)
 
     pack = lambda frames: [model.pack_pixel(pixel) for f in frames for row in f for pixel in row]
-    west_pixels = pack(stream_west) + pack(common_west)
-    east_pixels = pack(stream_east) + pack(restart_east) + pack(common_east)
-    west_common_start = 4 * rows * COLUMNS
-    east_restart_start = 2 * rows * COLUMNS
-    east_common_start = 4 * rows * COLUMNS
+    west_pixels = pack(west_frames) + pack(common_west)
+    east_pixels = pack(east_frames) + pack(common_east)
     config = []
     for hop, settings in ((0, west_config), (1, east_config)):
         writes = [(WEIGHT + i, w) for i, w in enumerate(settings.weights)]
         writes += [(ROWS, settings.rows), (EDGE, int(settings.west_edge) | 2 * int(settings.east_edge)),
                    (PRIOR, settings.prior), (THRESHOLD, settings.threshold), (COMMIT, 0)]
         config += [(hop << 24) | (address << 16) | data for address, data in writes]
-    info = [len(west_pixels), west_common_start, common_reset, len(east_pixels), east_reset, east_restart_start,
-            east_common_start, len(config)]
+    info = [len(west_pixels), 5 * size, common_reset, len(east_pixels), east_reset, 3 * size, 5 * size, len(config)]
 
     def dump(name, words, digits):
         with open(os.path.join(directory, "pair_%s.hex" % name), "w") as handle:

@@ -63,7 +63,7 @@ module two_instance_tb;
   logic [1:0]       result_ready = '0;
   logic [1:0]       outer_in_ready;
   logic [1:0]       outer_out_valid;
-  logic [1:0]       outer_out_ready = '0;
+  logic [1:0][27:0] outer_out_data;
 
   // the shared boundary, with a stall on each direction that both ends see
   logic        eastward_valid;
@@ -97,8 +97,8 @@ module two_instance_tb;
     .halo_west_in_data   (28'd0),
     .halo_west_in_ready  (outer_in_ready[WEST]),
     .halo_west_out_valid (outer_out_valid[WEST]),
-    .halo_west_out_data  (),
-    .halo_west_out_ready (outer_out_ready[WEST]),
+    .halo_west_out_data  (outer_out_data[WEST]),
+    .halo_west_out_ready (1'b1),
     .halo_east_in_valid  (westward_valid && !westward_stall),
     .halo_east_in_data   (westward_data),
     .halo_east_in_ready  (westward_ready),
@@ -136,8 +136,8 @@ module two_instance_tb;
     .halo_east_in_data   (28'd0),
     .halo_east_in_ready  (outer_in_ready[EAST]),
     .halo_east_out_valid (outer_out_valid[EAST]),
-    .halo_east_out_data  (),
-    .halo_east_out_ready (outer_out_ready[EAST]),
+    .halo_east_out_data  (outer_out_data[EAST]),
+    .halo_east_out_ready (1'b1),
     .ring_in_valid       (ring_middle_valid),
     .ring_in_data        (ring_middle_data),
     .ring_out_valid      (ring_out_valid),
@@ -194,8 +194,10 @@ module two_instance_tb;
         result_index[side]++;
       end
 
-      if (outer_out_valid[side]) begin
-        fail($sformatf("%s instance sends halo words on its edge side", side ? "east" : "west"));
+      // the outer sides are in edge mode and send nothing but the restart word after a core reset
+      if (outer_out_valid[side] && outer_out_data[side] !== 28'h2000000) begin
+        fail($sformatf("%s instance sends halo word %h on its edge side", side ? "east" : "west",
+                       outer_out_data[side]));
       end
     end
   end
@@ -213,7 +215,6 @@ module two_instance_tb;
       end
       taken[side] = 1'b0;
       result_ready[side] <= (random_below(4) != 0);
-      outer_out_ready[side] <= random_below(2);
     end
   end
 
@@ -276,7 +277,7 @@ module two_instance_tb;
     end
   endtask
 
-  // a reset of one or both instances drops their pixels and results, so both streams restart at new indices
+  // a reset drops the pixels and results inside an instance, so its stream restarts at a new index
   task automatic core_reset(logic [1:0] which, int west_restart, int east_restart);
     @(negedge clk);
     rst_n = rst_n & ~which;
@@ -299,7 +300,7 @@ module two_instance_tb;
                      result_index[WEST], result_index[EAST]));
       $finish;
     end
-    if (cycle > 400000) begin
+    if (cycle > 600000) begin
       fail("watchdog");
       $finish;
     end
