@@ -16,11 +16,15 @@ export REMOVE_ABC_BUFFERS = 1
 # memories
 export SRAM_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
 export LOAD_ADDITIONAL_FILES = 0
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
-export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+
+# the views come from the kit, whose Liberty gives the read data pins a 64 fF limit. The platform's copy
+# states it in farads against a picofarad unit, which stops repair at the first resize.
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 
 # corners
 export CORNERS        = slow fast

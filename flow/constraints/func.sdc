@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # test control
 # scan_mode is low in functional operation, so the reset synchronisers and the ring clock mux take their
-# functional inputs; scan_en stays free so that the flow repairs hold on the scan inputs as well
+# functional inputs. scan_en stays free, so that the flow repairs hold on the scan inputs as well.
 set_case_analysis 0 [get_ports scan_mode]
 
 # on-chip variation
@@ -72,8 +72,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clk and ring_clk crossings
 # request and acknowledge pass through two-stage synchronisers, and the address and data hold registers
-# change only while both are low, so these paths need only settle within one core period; hold is not
-# meaningful between unrelated clocks
+# change only while both are low, so these paths need only settle within one core period. Hold is not
+# meaningful between unrelated clocks.
 set_max_delay -ignore_clock_latency 7.27 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 

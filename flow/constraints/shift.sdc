@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # test control
 # scan_mode is high through shift and capture, so the ring registers run on clk and the resets bypass
-# their synchronisers; scan_en is left free so that shift and capture paths are both timed
+# their synchronisers. scan_en is left free, so that shift and capture paths are both timed.
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation
