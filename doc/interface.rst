@@ -252,12 +252,14 @@ uses the strip edge rule on that side and carries flag bit 2 (west) or 3 (east) 
 starts a new record, and words that do not continue a record, words of unknown type and bits 23:10 of a header are
 ignored.
 
-Each side has an edge mode bit (see Registers). A side in edge mode sends no words other than the restart word after
-a core reset, uses its own edge column in place of the halo, sets flag bit 2 or 3 on the results of that edge column,
+Each side has an edge mode bit (see Registers). A side in edge mode sends no words other than the restart word after a
+core reset, uses its own edge column in place of the halo, sets flag bit 2 or 3 on the results of that edge column,
 and accepts and discards every word offered to it, so that a neighbour can never block on it. It never answers a
-restart word. The two instances on either side of one boundary must use the same mode on it and the same rows per frame, so
-such a change is committed while the pixel stream is stopped or during a core reset. The outer sides of the chip must
-be in edge mode, with ``halo_*_in_valid`` tied low and ``halo_*_out_ready`` tied high there.
+restart word. Words arriving on a side are judged by the edge mode of the frame of the last pixel taken, so a word
+from a neighbour that starts the same frame in the same cycle is judged by that frame's mode. The two instances on
+either side of one boundary must use the same mode on it and the same rows per frame, so such a change is committed
+while the pixel stream is stopped or during a core reset. The outer sides of the chip must be in edge mode, with
+``halo_*_in_valid`` tied low and ``halo_*_out_ready`` tied high there.
 
 The halo inputs are not ready during a core reset. After a configuration reset they stay not ready until the first
 frame start, so that no word is judged by the reset edge mode before the first frame's configuration is in force.

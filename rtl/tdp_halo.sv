@@ -179,15 +179,17 @@ module tdp_halo (
         started <= 1'b0;
         announced <= 1'b1;
         offset <= 1'b0;
-        edge_before <= 1'b1;
+        edge_before <= 1'b0;
         restart_pending[side] <= 1'b1;
       end else begin
-        edge_before <= edge_mode[side];
+        if (frame_begin) begin
+          edge_before <= edge_mode[side];
+        end
         if (restart_word) begin
           seeking <= 1'b1;
           awaiting <= 1'b0;
           started <= frame_begin || (started && awaiting);
-        end else if (edge_before && !edge_mode[side] && !awaiting) begin
+        end else if (frame_begin && edge_before && !edge_mode[side] && !awaiting) begin
           seeking <= 1'b1;
           started <= 1'b0;
         end else begin

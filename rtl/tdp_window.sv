@@ -191,7 +191,7 @@ module tdp_window (
     .halo_enable         (halo_enable),
     .edge_west           (edge_west),
     .edge_east           (edge_east),
-    .row_bank            (frame),
+    .row_bank            (step_frame),
     .frame_begin         (take && step_write && (step_row == 9'd0) && (step_column == 8'd0)),
     .halo_west_in_valid  (halo_west_in_valid),
     .halo_west_in_data   (halo_west_in_data),
