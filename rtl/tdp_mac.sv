@@ -69,16 +69,27 @@ module tdp_mac (
 
   assign top_carry = W'(digit_negative[DIGITS-1]) << (2 * (DIGITS - 1));
 
-  // the total is 41 bits wide, enough for every product plus an accumulate operand shifted by up to 19. larger
-  // shifts are used only for plain products, so a nonzero accumulate operand there is an error.
-  accumulate_in_range: assert property (@(posedge clk) shift <= 5'd19 || addend == '0);
+  // The solve accumulates only at shifts of 16, 18 and 19, so the accumulate operand takes one of three positions
+  // instead of passing a barrel shifter. A nonzero accumulate operand at any other shift is an error.
+  accumulate_position: assert property (@(posedge clk) shift == 5'd16 || shift == 5'd18 || shift == 5'd19
+                                                       || addend == '0);
 
   // accumulate operand with the rounding half less one below it
   logic [W-1:0] addend_row;
+  logic [W-1:0] addend_shifted;
   logic [W-1:0] below_half;
 
+  always_comb begin
+    case (shift)
+      5'd16: addend_shifted = W'(addend) << 16;
+      5'd18: addend_shifted = W'(addend) << 18;
+      5'd19: addend_shifted = W'(addend) << 19;
+      default: addend_shifted = '0;
+    endcase
+  end
+
   assign below_half = ~('1 << shift) >> 1;
-  assign addend_row = (W'(addend) << shift) | below_half;
+  assign addend_row = addend_shifted | below_half;
 
   // carry-save tree, the accumulate operand joins at the second level
   logic [2*W-1:0] level_one [3];

@@ -79,8 +79,11 @@ module tdp_mac_tb;
       multiplier = operand($urandom_range(9));
       addend = operand($urandom_range(9));
       negate = 1'($urandom());
-      shift = 5'($urandom_range(23));
-      if (shift > 19) begin
+      // accumulate only at the shifts the solve uses, plain products at any shift
+      if ($urandom_range(1) != 0) begin
+        shift = 5'($urandom_range(2) == 0 ? 16 : 17 + $urandom_range(1, 2));
+      end else begin
+        shift = 5'($urandom_range(23));
         addend = '0;
       end
       exact_value = longint'(multiplicand) * longint'(multiplier);
