@@ -297,14 +297,15 @@ The link parity is therefore learned separately on every link, so no instance ch
 other links of the array are not disturbed. A flush row waits for no record in any state.
 
 After a core reset of instance B during its frame F, with A and C its neighbours, B's next pixel is (0, 0) of a new
-frame with parity 0, and its pixels are expected to resume at the next frame of its neighbours, F+1. A and C take
-B's restart word within about one row, answer it and from then on stop waiting for B. Their results whose windows
-need B's rows of F after the reset carry the edge rule and flag bits 2 or 3 and 4. Both wait for B's row 0 at the
-end of their own row 0 of F+1, take it with its parity 0 against their own, and continue in step with B. B waits for
-their rows 0 of F+1 in the same way. The first record after a restart word is taken for the first frame that starts
-after the word, so a core reset within about one row before a frame start can join the link one frame late, with
-that frame's halo taken from the neighbour's previous frame. Rows match at once after a common core reset, as at
-power-up.
+frame with parity 0, and its pixels are expected to resume at the next frame of its neighbours, F+1. A and C take B's
+restart word within about one row, answer it and from then on stop waiting for B. Their results whose windows need B's
+rows of F after the reset carry the edge rule and flag bits 2 or 3 and 4. Both wait for B's row 0 at the end of their
+own row 0 of F+1, take it with its parity 0 against their own, and continue in step with B. B waits for their rows 0
+of F+1 in the same way. The neighbour's first row 0 after a restart word is paired with the first own frame that
+starts after the word is taken. A restart word is taken once every record sent before it has been used, and otherwise
+within a few cycles, so the pairing is right when the restarted instance resumes at the first frame that its
+neighbours start after its reset. A readout that resumes it one frame later makes its neighbours wait at the end of
+their row 0 for that frame. Rows match at once after a common core reset, as at power-up.
 
 Ring
 ----
