@@ -308,10 +308,22 @@ if {$flops == 0 || $plain > 0} {
 }
 
 # chains, traced from scan_in to scan_out
-proc net_sink {net} {
+# repair buffers and hold delay cells on a chain are followed
+proc net_sink {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_buffer_* [[$iterm getInst] getName]]} {
       return $iterm
+    }
+  }
+  if {$depth < 20} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set sink [net_sink [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+        if {$sink ne "NULL"} {
+          return $sink
+        }
+      }
     }
   }
   return NULL
