@@ -285,7 +285,8 @@ module neuquen_tdp
       .out_q         (lane_q[lane]),
       .out_v         (lane_v[lane]),
       .out_saturated (lane_saturated[lane]),
-      .out_tag       (lane_tag[lane])
+      .out_tag       (lane_tag[lane]),
+      .scan_en       (scan_en)
     );
   end
 
