@@ -156,6 +156,7 @@ class Case:
         self.halo_garbage = False
         self.halo_noise = False
         self.restart_due = True
+        self.neighbour_parity = [0, 0]
 
     # configuration as the block sees it
 
@@ -212,7 +213,9 @@ class Case:
     def forward(self, row, column, hop, address, data):
         self.packet(self.position(row, column), address, data, hop=hop)
 
-    def frame(self, speed=1, saturate=0.0, levels=False, neighbours=True, missing=()):
+    def frame(self, speed=1, saturate=0.0, levels=False, neighbours=True, missing=(), restarts=()):
+        # restarts: (side, row, column) where that neighbour is reset alone and sends its restart word; it sends
+        # no more rows of this frame and counts its next frame, our next one, as parity 0
         if self.commit:
             self.working = copy.deepcopy(self.shadow)
             self.commit = False
@@ -230,7 +233,11 @@ class Case:
 
         # a record for another row marks the row needed as missing for output rows r-1, r and r+1
         mismatches = {}
-        for side, row, _ in missing:
+        lost = list(missing)
+        for side, row, _ in restarts:
+            if not (config.west_edge if side == 0 else config.east_edge):
+                lost += [(side, r, "restart") for r in range(row, rows)]
+        for side, row, _ in lost:
             for r in range(max(row - 1, 0), min(row + 2, rows)):
                 west_missing, east_missing = mismatches.get((0, r), (False, False))
                 mismatches[(0, r)] = (west_missing or side == 0, east_missing or side == 1)
@@ -251,7 +258,15 @@ class Case:
                     if edge and not self.halo_garbage:
                         continue
                     trigger = self.frame_first + r * COLUMNS + (80 if edge else column)
-                    row, parity = r, self.parity
+                    link = self.west if side == 0 else self.east
+                    restart = [(row, column) for restart_side, row, column in restarts if restart_side == side]
+                    if restart and r == restart[0][0]:
+                        link.append((self.position(*restart[0]), [HALO_RESTART], False))
+                        if not edge:
+                            (self.west_out if side == 0 else self.east_out).append(HALO_RESTART)
+                    if restart and r >= restart[0][0]:
+                        continue
+                    row, parity = r, self.parity ^ self.neighbour_parity[side]
                     for missing_side, missing_row, kind in missing:
                         if missing_side == side and missing_row == r:
                             if kind == "row":
@@ -259,7 +274,6 @@ class Case:
                             else:
                                 parity ^= 1
                     spare = self.rng.randrange(1 << 14) if self.halo_noise else 0
-                    link = self.west if side == 0 else self.east
                     if self.halo_noise and self.rng.random() < 0.3:
                         link.append((trigger, [self.rng.choice([0xF000000, 0x3ABCDEF, (HALO_DATA << 26) | (2 << 24)])],
                                      False))
@@ -268,6 +282,8 @@ class Case:
                     prompt = side == 1 and r == 0 and not edge
                     link.append((trigger, halo_record(pixel, row, parity, spare), prompt))
         self.restart_due = False
+        for side, _, _ in restarts:
+            self.neighbour_parity[side] = self.parity ^ 1
         for r in range(rows):
             if not config.west_edge:
                 self.west_out.extend(halo_record(own[r][0], r, self.parity))
@@ -291,6 +307,7 @@ class Case:
         self.west_out.append(HALO_RESTART)
         self.east_out.append(HALO_RESTART)
         self.restart_due = True
+        self.neighbour_parity = [0, 0]
 
     def reset_between_frames(self, writes):
         # the last row is flushed, then the writes land during a core reset, as an edge mode change may
@@ -506,6 +523,8 @@ def generate(directory):
     case.initial(registers(rows=4, edge=0, prior=1024, threshold=300))
     case.frame(speed=1, missing=[(0, 1, "row")])
     case.frame(speed=1, missing=[(1, 2, "parity"), (0, 3, "row")])
+    case.frame(speed=1, restarts=[(0, 1, 100)])
+    case.frame(speed=1)
     case.flush()
     cases.append(case)
 
@@ -515,7 +534,7 @@ def generate(directory):
     case.halo_garbage = True
     case.initial(registers(rows=3, edge=1, prior=1500))
     for mode in (2, 0, 3):
-        case.frame(speed=2)
+        case.frame(speed=2, restarts=[(0, 1, 90)] if mode == 2 else ())
         case.reset_between_frames([(EDGE, mode), (COMMIT, 0)])
     case.frame(speed=2)
     case.flush()

@@ -102,6 +102,14 @@ module tdp_tb;
   int record_total [2];
   int out_total [2];
 
+  // restart words on the halo outputs are counted apart from the records, because an answer to a neighbour's
+  // restart word may fall between any two records
+  localparam logic [27:0] RESTART_WORD = 28'h2000000;
+  logic [27:0] out_records [2][$];
+  int          restart_total [2] = '{0, 0};
+  int          restart_seen [2] = '{0, 0};
+  bit          restart_first [2] = '{1'b1, 1'b1};
+
   // test knobs
   bit  long_backpressure = 1'b0;
   bit  short_backpressure = 1'b0;
@@ -402,6 +410,11 @@ module tdp_tb;
     return (side == 0) ? west_out_words[index] : east_out_words[index];
   endfunction
 
+  // after every core reset the first word on each halo output is a restart word
+  always @(negedge rst_n) begin
+    restart_first = '{1'b1, 1'b1};
+  end
+
   always @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
       if (source_valid[side] && source_ready[side] && rst_n) begin
@@ -416,13 +429,25 @@ module tdp_tb;
       end
 
       if (sink_valid[side] && sink_ready[side] && rst_n) begin
-        if (sink_index[side] >= out_total[side]) begin
-          fail($sformatf("unexpected halo word %h on the %s output", sink_data[side], side ? "east" : "west"));
-        end else if (sink_data[side] !== out_word(side, sink_index[side])) begin
-          fail($sformatf("halo word %0d on the %s output: got %h, expected %h", sink_index[side],
-                         side ? "east" : "west", sink_data[side], out_word(side, sink_index[side])));
+        if (sink_data[side] === RESTART_WORD) begin
+          restart_seen[side]++;
+          if (sink_index[side] % 5 != 0) begin
+            fail($sformatf("restart word inside a record on the %s output", side ? "east" : "west"));
+          end
+        end else begin
+          if (restart_first[side]) begin
+            fail($sformatf("halo word %h before the restart word on the %s output", sink_data[side],
+                           side ? "east" : "west"));
+          end
+          if (sink_index[side] >= out_records[side].size()) begin
+            fail($sformatf("unexpected halo word %h on the %s output", sink_data[side], side ? "east" : "west"));
+          end else if (sink_data[side] !== out_records[side][sink_index[side]]) begin
+            fail($sformatf("halo word %0d on the %s output: got %h, expected %h", sink_index[side],
+                           side ? "east" : "west", sink_data[side], out_records[side][sink_index[side]]));
+          end
+          sink_index[side]++;
         end
-        sink_index[side]++;
+        restart_first[side] = 1'b0;
       end
     end
   end
@@ -679,6 +704,15 @@ module tdp_tb;
     record_total[1] = int'(info[5]);
     out_total[0] = int'(info[6]);
     out_total[1] = int'(info[7]);
+    for (int side = 0; side < 2; side++) begin
+      for (int i = 0; i < out_total[side]; i++) begin
+        if (out_word(side, i) === RESTART_WORD) begin
+          restart_total[side]++;
+        end else begin
+          out_records[side].push_back(out_word(side, i));
+        end
+      end
+    end
     if (pixel_total == 0 || result_total == 0 || pixel_total > MAX_PIXELS) begin
       fail($sformatf("case %s not read", test));
       $finish;
@@ -707,9 +741,10 @@ module tdp_tb;
     wait_ring_idle();
     repeat (3000) @(posedge clk);
     for (int side = 0; side < 2; side++) begin
-      if (sink_index[side] != out_total[side]) begin
-        fail($sformatf("%0d words on the %s halo output, expected %0d", sink_index[side], side ? "east" : "west",
-                       out_total[side]));
+      if (sink_index[side] != out_records[side].size() || restart_seen[side] != restart_total[side]) begin
+        fail($sformatf("%0d record words and %0d restart words on the %s halo output, expected %0d and %0d",
+                       sink_index[side], restart_seen[side], side ? "east" : "west", out_records[side].size(),
+                       restart_total[side]));
       end
       if (record_index[side] != record_total[side]) begin
         fail($sformatf("%0d of %0d records taken on the %s halo input", record_index[side], record_total[side],
