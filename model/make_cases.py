@@ -157,6 +157,7 @@ class Case:
         self.halo_noise = False
         self.restart_due = True
         self.neighbour_parity = [0, 0]
+        self.previous_edges = None
 
     # configuration as the block sees it
 
@@ -249,15 +250,19 @@ class Case:
         # just after the row starts
         if neighbours:
             if self.restart_due:
-                # sent once the new frame has begun, so that its edge mode judges the word
-                self.west.append((self.frame_first + 8, [HALO_RESTART], False))
-                self.east.append((self.frame_first + 8, [HALO_RESTART], False))
+                # sent in the cycle after pixel (0, 0) is taken, which the new frame's edge mode judges
+                self.west.append((self.frame_first + 1, [HALO_RESTART], True))
+                self.east.append((self.frame_first + 1, [HALO_RESTART], True))
             for r in range(rows):
                 for side, edge, column, pixel in ((0, config.west_edge, 150, west[r][COLUMNS - 1]),
                                                   (1, config.east_edge, 1, east[r][0])):
                     if edge and not self.halo_garbage:
                         continue
                     trigger = self.frame_first + r * COLUMNS + (80 if edge else column)
+                    # a side that leaves edge mode uses the neighbour's row 0 of this frame only if it holds it at
+                    # the end of its own row 0, so that record comes early, as from a neighbour ahead of us
+                    if r == 0 and not edge and self.previous_edges is not None and self.previous_edges[side]:
+                        trigger = self.frame_first + 10
                     link = self.west if side == 0 else self.east
                     restart = [(row, column) for restart_side, row, column in restarts if restart_side == side]
                     if restart and r == restart[0][0]:
@@ -282,6 +287,7 @@ class Case:
                     prompt = side == 1 and r == 0 and not edge
                     link.append((trigger, halo_record(pixel, row, parity, spare), prompt))
         self.restart_due = False
+        self.previous_edges = (config.west_edge, config.east_edge)
         for side, _, _ in restarts:
             self.neighbour_parity[side] = self.parity ^ 1
         for r in range(rows):
@@ -308,6 +314,7 @@ class Case:
         self.east_out.append(HALO_RESTART)
         self.restart_due = True
         self.neighbour_parity = [0, 0]
+        self.previous_edges = None
 
     def reset_between_frames(self, writes):
         # the last row is flushed, then the writes land during a core reset, as an edge mode change may
@@ -528,14 +535,17 @@ def generate(directory):
     case.flush()
     cases.append(case)
 
-    # every strip edge combination, one per frame, with words offered to the edge sides and the mode changed
-    # during a core reset
+    # every strip edge combination, one per frame, with words offered to the edge sides; the mode changes with
+    # the pixel stream stopped, then during a core reset, then stopped again
     case = Case("edges", 15)
     case.halo_garbage = True
     case.initial(registers(rows=3, edge=1, prior=1500))
-    for mode in (2, 0, 3):
-        case.frame(speed=2, restarts=[(0, 1, 90)] if mode == 2 else ())
-        case.reset_between_frames([(EDGE, mode), (COMMIT, 0)])
+    case.frame(speed=2, restarts=[(0, 1, 90)])
+    case.stopped_writes([(EDGE, 2), (COMMIT, 0)])
+    case.frame(speed=2)
+    case.reset_between_frames([(EDGE, 0), (COMMIT, 0)])
+    case.frame(speed=2)
+    case.stopped_writes([(EDGE, 3), (COMMIT, 0)])
     case.frame(speed=2)
     case.flush()
     cases.append(case)
