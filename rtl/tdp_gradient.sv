@@ -3,6 +3,7 @@ module tdp_gradient
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         window_valid,
   output logic                         window_ready,
   input  logic signed      [3:0][14:0] window_west,
@@ -17,9 +18,7 @@ module tdp_gradient
   output logic           [192:0]       record_data
 );
 
-  // K = 46341 = 181 * 2^8 + 5
-  localparam logic signed [8:0] K_HIGH = 9'sd181;
-  localparam logic signed [3:0] K_LOW = 4'sd5;
+  localparam int WIDE = 48;
 
   // rounding to nearest, ties away from zero, is a carry into the kept bits
   function automatic logic round_up(input logic signed [39:0] value, input int amount);
@@ -28,16 +27,99 @@ module tdp_gradient
     return value[amount - 1] && (!value[39] || below != '0);
   endfunction
 
+  // han-carlson prefix adder; callers keep only the low bits they need
+  function automatic logic [WIDE-1:0] add(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b, input logic carry);
+    logic [WIDE-1:0] propagate;
+    logic [WIDE-1:0] group_generate;
+    logic [WIDE-1:0] group_propagate;
+
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry);
+    group_propagate = propagate;
+    for (int distance = 1; distance < WIDE; distance = distance * 2) begin
+      for (int i = WIDE - 1; i >= distance; i--) begin
+        if (i % 2 == 1) begin
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - distance]);
+          group_propagate[i] = group_propagate[i] & group_propagate[i - distance];
+        end
+      end
+    end
+    for (int i = 2; i < WIDE; i += 2) begin
+      group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - 1]);
+    end
+    return propagate ^ {group_generate[WIDE-2:0], carry};
+  endfunction
+
+  // carry-save tree from sixteen rows to two; unused rows are zero and fold away
+  function automatic logic [1:0][WIDE-1:0] full_add(input logic [WIDE-1:0] x, input logic [WIDE-1:0] y,
+                                                    input logic [WIDE-1:0] z);
+    full_add[0] = x ^ y ^ z;
+    full_add[1] = {(x[WIDE-2:0] & y[WIDE-2:0]) | (x[WIDE-2:0] & z[WIDE-2:0]) | (y[WIDE-2:0] & z[WIDE-2:0]), 1'b0};
+  endfunction
+
+  function automatic logic [1:0][WIDE-1:0] reduce(input logic [15:0][WIDE-1:0] rows);
+    logic [10:0][WIDE-1:0] first;
+    logic  [7:0][WIDE-1:0] second;
+    logic  [5:0][WIDE-1:0] third;
+    logic  [3:0][WIDE-1:0] fourth;
+    logic  [2:0][WIDE-1:0] fifth;
+    logic  [1:0][WIDE-1:0] pair;
+
+    for (int g = 0; g < 5; g++) begin
+      pair = full_add(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+      first[2 * g] = pair[0];
+      first[2 * g + 1] = pair[1];
+    end
+    first[10] = rows[15];
+    for (int g = 0; g < 3; g++) begin
+      pair = full_add(first[3 * g], first[3 * g + 1], first[3 * g + 2]);
+      second[2 * g] = pair[0];
+      second[2 * g + 1] = pair[1];
+    end
+    second[6] = first[9];
+    second[7] = first[10];
+    for (int g = 0; g < 2; g++) begin
+      pair = full_add(second[3 * g], second[3 * g + 1], second[3 * g + 2]);
+      third[2 * g] = pair[0];
+      third[2 * g + 1] = pair[1];
+    end
+    third[4] = second[6];
+    third[5] = second[7];
+    for (int g = 0; g < 2; g++) begin
+      pair = full_add(third[3 * g], third[3 * g + 1], third[3 * g + 2]);
+      fourth[2 * g] = pair[0];
+      fourth[2 * g + 1] = pair[1];
+    end
+    pair = full_add(fourth[0], fourth[1], fourth[2]);
+    fifth[0] = pair[0];
+    fifth[1] = pair[1];
+    fifth[2] = fourth[3];
+    pair = full_add(fifth[0], fifth[1], fifth[2]);
+    reduce[0] = pair[0];
+    reduce[1] = pair[1];
+  endfunction
+
+  // partial products of x by the bits of an unsigned y
+  function automatic logic [15:0][WIDE-1:0] rows_of(input logic [WIDE-1:0] x, input logic [15:0] y);
+    for (int i = 0; i < 16; i++) begin
+      rows_of[i] = y[i] ? (x << i) : '0;
+    end
+  endfunction
+
   // four-cycle slot; every register loads in one phase and holds for the slot
-  // tN counts cycles from the window's acceptance and falls in phase N mod 4
+  // tN counts cycles from the capture of the window and falls in phase N mod 4
+  // a record that would land on a waiting one stops every phase for a cycle, so the stall and window_ready
+  // come from registered state only
   logic [1:0] phase;
   logic       run;
   logic [3:0] load;
   logic       accept;
-  logic [3:0] occupied;
+  logic       taken;
+  logic [4:0] occupied;
 
-  assign run = !record_valid || record_ready;
-  assign window_ready = run && (phase == 2'd3);
+  assign run = !(record_valid && occupied[4] && phase == 2'd0);
+  assign window_ready = (phase == 2'd2);
   assign accept = window_valid && window_ready;
 
   always_comb begin
@@ -49,16 +131,20 @@ module tdp_gradient
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
+      taken <= 1'b0;
       occupied <= '0;
       record_valid <= 1'b0;
     end else begin
       if (run) begin
         phase <= phase + 2'd1;
       end
-      if (load[3]) begin
-        occupied <= {occupied[2:0], accept};
+      if (load[2]) begin
+        taken <= accept;
       end
-      if (load[0] && occupied[3]) begin
+      if (load[3]) begin
+        occupied <= {occupied[3:0], taken};
+      end
+      if (load[0] && occupied[4]) begin
         record_valid <= 1'b1;
       end else if (record_ready) begin
         record_valid <= 1'b0;
@@ -66,66 +152,141 @@ module tdp_gradient
     end
   end
 
-  // window capture: gradient magnitudes, differential samples, weights
-  logic        [3:0][11:0] gradient_magnitude_next;
-  logic        [3:0]       gradient_negative_next;
-  logic        [3:0][12:0] difference_next;
-  logic        [3:0][7:0]  weight_next;
-  logic signed [1:0][13:0] rotation_next;
-  logic       [15:0][7:0]  table_selected;
+  // clock gates by load phase
+  logic       clock_window;
+  logic       clock_run;
+  logic       clock_phase_0;
+  logic       clock_phase_2;
+  logic       clock_phase_3;
+  logic       clock_b1;
+  logic       clock_b2;
+  logic       clock_rotated;
+  logic       clock_record;
 
-  assign table_selected = weights[window_bank];
+  tdp_clock_gate window_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (clock_window)
+  );
 
-  always_comb begin
+  tdp_clock_gate run_gate (
+    .clk       (clk),
+    .enable    (run),
+    .scan_en   (scan_en),
+    .gated_clk (clock_run)
+  );
+
+  tdp_clock_gate phase_0_gate (
+    .clk       (clk),
+    .enable    (load[0]),
+    .scan_en   (scan_en),
+    .gated_clk (clock_phase_0)
+  );
+
+  tdp_clock_gate phase_2_gate (
+    .clk       (clk),
+    .enable    (load[2]),
+    .scan_en   (scan_en),
+    .gated_clk (clock_phase_2)
+  );
+
+  tdp_clock_gate phase_3_gate (
+    .clk       (clk),
+    .enable    (load[3]),
+    .scan_en   (scan_en),
+    .gated_clk (clock_phase_3)
+  );
+
+  tdp_clock_gate b1_gate (
+    .clk       (clk),
+    .enable    (run && phase != 2'd3),
+    .scan_en   (scan_en),
+    .gated_clk (clock_b1)
+  );
+
+  tdp_clock_gate b2_gate (
+    .clk       (clk),
+    .enable    (run && phase != 2'd2),
+    .scan_en   (scan_en),
+    .gated_clk (clock_b2)
+  );
+
+  tdp_clock_gate rotated_gate (
+    .clk       (clk),
+    .enable    (load[2] || load[3]),
+    .scan_en   (scan_en),
+    .gated_clk (clock_rotated)
+  );
+
+  tdp_clock_gate record_gate (
+    .clk       (clk),
+    .enable    (load[0] && occupied[4]),
+    .scan_en   (scan_en),
+    .gated_clk (clock_record)
+  );
+
+  // window registers
+  logic [3:0][14:0] west_in;
+  logic [3:0][14:0] east_in;
+  logic     [95:0]  centre_in;
+  logic      [7:0]  flags_window;
+  logic             bank_window;
+
+  always_ff @(posedge clock_window) begin
+    west_in <= window_west;
+    east_in <= window_east;
+    centre_in <= window_centre;
+    flags_window <= window_flags;
+    bank_window <= window_bank;
+  end
+
+  // capture at t-1: gradient magnitudes, differential samples, weights
+  logic        [3:0][11:0] gradient_magnitude;
+  logic        [3:0]       gradient_negative;
+  logic        [3:0][12:0] difference;
+  logic        [3:0][7:0]  weight;
+  logic signed [1:0][13:0] rotation;
+  logic        [3:0]       weight_zero;
+  logic        [7:0]       flags_in;
+  logic                    bank_in;
+
+  always_ff @(posedge clock_phase_3) begin
+    logic [15:0][7:0] table_selected;
+    logic [3:0][12:0] difference_next;
+
+    table_selected = weights[bank_window];
     for (int c = 0; c < 4; c++) begin
-      logic signed [15:0] change;
-      logic        [15:0] change_magnitude;
-      logic        [11:0] tap_near;
-      logic        [11:0] tap_far;
-      logic         [7:0] weight_near;
-      logic         [7:0] weight_far;
+      logic [15:0] change;
+      logic [11:0] tap_near;
+      logic [11:0] tap_far;
+      logic  [7:0] weight_near;
+      logic  [7:0] weight_far;
+      logic  [7:0] weight_next;
 
-      change = 16'($signed(window_east[c])) - 16'($signed(window_west[c]));
-      change_magnitude = change[15] ? -change : change;
-      gradient_magnitude_next[c] = 12'((change_magnitude + 16'd4) >> 3);
-      gradient_negative_next[c] = change[15];
+      // |change| + 4 is ~change + 5 for a negative change
+      change = 16'(add(WIDE'($signed(east_in[c])), ~WIDE'($signed(west_in[c])), 1'b1));
+      gradient_magnitude[c] <= 12'(add(WIDE'(change ^ {16{change[15]}}), change[15] ? WIDE'(5) : WIDE'(4), 1'b0)
+                                   >> 3);
+      gradient_negative[c] <= change[15];
 
-      tap_near = window_centre[12 * (4 * (c / 2) + c % 2) +: 12];
-      tap_far = window_centre[12 * (4 * (c / 2) + c % 2 + 2) +: 12];
-      difference_next[c] = {1'b0, tap_near} - {1'b0, tap_far};
+      tap_near = centre_in[12 * (4 * (c / 2) + c % 2) +: 12];
+      tap_far = centre_in[12 * (4 * (c / 2) + c % 2 + 2) +: 12];
+      difference_next[c] = 13'(add(WIDE'(tap_near), ~WIDE'(tap_far), 1'b1));
       weight_near = table_selected[tap_near[11:8]];
       weight_far = table_selected[tap_far[11:8]];
-      weight_next[c] = (weight_near < weight_far) ? weight_near : weight_far;
+      weight_next = (weight_near < weight_far) ? weight_near : weight_far;
+      weight[c] <= weight_next;
+      weight_zero[c] <= (weight_next == '0);
     end
-    rotation_next[0] = 14'($signed(difference_next[2])) - 14'($signed(difference_next[3]));
-    rotation_next[1] = 14'($signed(difference_next[2])) + 14'($signed(difference_next[3]));
+    difference <= difference_next;
+    rotation[0] <= 14'(add(WIDE'($signed(difference_next[2])), ~WIDE'($signed(difference_next[3])), 1'b1));
+    rotation[1] <= 14'(add(WIDE'($signed(difference_next[2])), WIDE'($signed(difference_next[3])), 1'b0));
+    flags_in <= flags_window;
+    bank_in <= bank_window;
   end
 
-  logic [3:0][11:0] gradient_magnitude;
-  logic [3:0]       gradient_negative;
-  logic [3:0][12:0] difference;
-  logic [3:0][7:0]  weight;
-  logic signed [1:0][13:0] rotation;
-  logic      [3:0]  weight_zero;
-  logic      [7:0]  flags_in;
-  logic             bank_in;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      gradient_magnitude <= gradient_magnitude_next;
-      gradient_negative <= gradient_negative_next;
-      difference <= difference_next;
-      weight <= weight_next;
-      rotation <= rotation_next;
-      for (int c = 0; c < 4; c++) begin
-        weight_zero[c] <= (weight_next[c] == '0);
-      end
-      flags_in <= window_flags;
-      bank_in <= window_bank;
-    end
-  end
-
-  // shared exponent and coefficient magnitudes |G|
+  // shared exponent and coefficient magnitudes |G| at t0
   logic       [11:0] gradient_or;
   logic        [3:0] length;
   logic signed [3:0] exponent;
@@ -141,110 +302,144 @@ module tdp_gradient
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load[0]) begin
-      exponent <= $signed(length - 4'd8);
-      for (int c = 0; c < 4; c++) begin
-        logic [8:0] scaled;
-        scaled = 9'({gradient_magnitude[c], 9'b0} >> length);
-        coefficient[c] <= (scaled == 9'h1ff) ? 8'd255 : 8'((scaled + 9'd1) >> 1);
-      end
+  always_ff @(posedge clock_phase_0) begin
+    exponent <= $signed(length - 4'd8);
+    for (int c = 0; c < 4; c++) begin
+      logic [8:0] scaled;
+      logic [8:0] rounded;
+
+      scaled = 9'({gradient_magnitude[c], 9'b0} >> length);
+      rounded = 9'(add(WIDE'(scaled[8:1]), '0, scaled[0]));
+      coefficient[c] <= rounded[8] ? 8'd255 : rounded[7:0];
     end
   end
 
   // channel pipeline, subframe 1 first so that its K products finish with the other sums
   // stage A in phase k takes channel 2 ^ k: (1,0), (1,1), (0,0), (0,1)
-  logic              [1:0] channel_a;
-  logic              [7:0] select_weight;
-  logic signed      [12:0] select_difference;
-  logic                    select_negative;
+  logic        [1:0] channel_a;
+  logic        [7:0] select_weight;
+  logic       [12:0] select_difference;
+  logic              select_negative;
 
   assign channel_a = phase ^ 2'd2;
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      select_weight <= weight[channel_a];
-      select_difference <= $signed(difference[channel_a]);
-      select_negative <= gradient_negative[channel_a] ^ !channel_a[1];
-    end
+  always_ff @(posedge clock_run) begin
+    select_weight <= weight[channel_a];
+    select_difference <= difference[channel_a];
+    select_negative <= gradient_negative[channel_a] ^ !channel_a[1];
   end
 
-  // PG = w*G, PD = w*D
+  // PG = w*G and PD = w*D; G is formed as ~|G| + 1 for a negative coefficient, with the one as a row of w
   logic        [1:0]  channel_b;
-  logic signed [8:0]  coefficient_signed;
   logic signed [16:0] product_g;
   logic signed [20:0] product_d;
-  logic signed [8:0]  coefficient_b;
-  logic signed [12:0] difference_b;
+  logic        [7:0]  coefficient_b;
+  logic               negative_b;
+  logic       [12:0]  difference_b;
 
   assign channel_b = (phase - 2'd1) ^ 2'd2;
-  assign coefficient_signed = select_negative ? -$signed({1'b0, coefficient[channel_b]})
-                                              : $signed({1'b0, coefficient[channel_b]});
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      product_g <= 17'($signed({1'b0, select_weight}) * coefficient_signed);
-      product_d <= 21'($signed({1'b0, select_weight}) * select_difference);
-      coefficient_b <= coefficient_signed;
-      difference_b <= select_difference;
-    end
+  always_ff @(posedge clock_run) begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
+
+    rows = rows_of(WIDE'($signed({1'b0, coefficient[channel_b]} ^ {9{select_negative}})), 16'(select_weight));
+    rows[8] = select_negative ? WIDE'(select_weight) : '0;
+    pair = reduce(rows);
+    product_g <= 17'(add(pair[0], pair[1], 1'b0));
+
+    pair = reduce(rows_of(WIDE'($signed(select_difference)), 16'(select_weight)));
+    product_d <= 21'(add(pair[0], pair[1], 1'b0));
+
+    coefficient_b <= coefficient[channel_b];
+    negative_b <= select_negative;
+    difference_b <= select_difference;
   end
 
-  // PGD = PG*D in two halves; the K multiplier takes PD10, PD11 in phases 2 and 3, then PG10, PG11
-  logic signed [16:0] held_g [2];
+  // carry-save PG*D, PG*G and K products; the K multiplier takes PD10, PD11 in phases 2 and 3, then PG10, PG11
+  logic signed [16:0] held_first;
+  logic signed [16:0] held_second;
   logic signed [20:0] rotation_input;
-  logic signed [21:0] product_gd_high;
-  logic signed [20:0] product_gd_low;
-  logic signed [28:0] product_k_high;
-  logic signed [23:0] product_k_low;
+  logic        [29:0] product_gd_sum;
+  logic        [29:0] product_gd_carry;
+  logic        [23:0] product_gg_sum;
+  logic        [23:0] product_gg_carry;
+  logic        [37:0] product_k_sum;
+  logic        [37:0] product_k_carry;
   logic signed [16:0] product_g_c;
-  logic signed [8:0]  coefficient_c;
   logic signed [20:0] passed_d_c;
 
-  always_ff @(posedge clk) begin
-    if (load[2]) begin
-      held_g[0] <= product_g;
-    end
-    if (load[3]) begin
-      held_g[1] <= product_g;
-    end
+  always_ff @(posedge clock_phase_2) begin
+    held_first <= product_g;
+  end
+
+  always_ff @(posedge clock_phase_3) begin
+    held_second <= product_g;
   end
 
   always_comb begin
     case (phase)
-      2'd0: rotation_input = 21'(held_g[0]);
-      2'd1: rotation_input = 21'(held_g[1]);
+      2'd0: rotation_input = 21'(held_first);
+      2'd1: rotation_input = 21'(held_second);
       default: rotation_input = product_d;
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      product_gd_high <= 22'($signed(product_g[16:8]) * difference_b);
-      product_gd_low <= 21'($signed({1'b0, product_g[7:0]}) * difference_b);
-      product_k_high <= 29'(rotation_input * K_HIGH);
-      product_k_low <= 24'(rotation_input * K_LOW);
-      product_g_c <= product_g;
-      coefficient_c <= coefficient_b;
-      passed_d_c <= product_d;
+  always_ff @(posedge clock_run) begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
+    logic [WIDE-1:0]       value;
+
+    // D is signed, so its top bit adds the complement of PG << 12 and a one
+    value = WIDE'(product_g);
+    rows = rows_of(value, 16'(difference_b[11:0]));
+    rows[12] = difference_b[12] ? ~(value << 12) : '0;
+    rows[13] = WIDE'(difference_b[12]);
+    pair = reduce(rows);
+    product_gd_sum <= pair[0][29:0];
+    product_gd_carry <= pair[1][29:0];
+
+    // PG*G = +-(PG*|G|), negated as complemented rows and a constant of eight
+    rows = rows_of(value, 16'(coefficient_b));
+    for (int i = 0; i < 8; i++) begin
+      rows[i] = rows[i] ^ {WIDE{negative_b}};
     end
+    rows[8] = negative_b ? WIDE'(8) : '0;
+    pair = reduce(rows);
+    product_gg_sum <= pair[0][23:0];
+    product_gg_carry <= pair[1][23:0];
+
+    // K = 46341 has seven ones
+    value = WIDE'(rotation_input);
+    rows = '0;
+    rows[0] = value;
+    rows[1] = value << 2;
+    rows[2] = value << 8;
+    rows[3] = value << 10;
+    rows[4] = value << 12;
+    rows[5] = value << 13;
+    rows[6] = value << 15;
+    pair = reduce(rows);
+    product_k_sum <= pair[0][37:0];
+    product_k_carry <= pair[1][37:0];
+
+    product_g_c <= product_g;
+    passed_d_c <= product_d;
   end
 
-  // PGG = PG*G, and the halves joined
+  // products completed
   logic        [23:0] product_gg;
   logic signed [29:0] product_gd;
   logic signed [37:0] product_k;
   logic signed [20:0] passed_d;
   logic signed [16:0] passed_g;
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      product_gg <= 24'(product_g_c * coefficient_c);
-      product_gd <= (30'(product_gd_high) <<< 8) + 30'(product_gd_low);
-      product_k <= (38'(product_k_high) <<< 8) + 38'(product_k_low);
-      passed_d <= passed_d_c;
-      passed_g <= product_g_c;
-    end
+  always_ff @(posedge clock_run) begin
+    product_gg <= 24'(add(WIDE'(product_gg_sum), WIDE'(product_gg_carry), 1'b0));
+    product_gd <= 30'(add(WIDE'(product_gd_sum), WIDE'(product_gd_carry), 1'b0));
+    product_k <= 38'(add(WIDE'(product_k_sum), WIDE'(product_k_carry), 1'b0));
+    passed_d <= passed_d_c;
+    passed_g <= product_g_c;
   end
 
   // sums; phase 0 starts a pixel, phase 3 completes it
@@ -257,34 +452,40 @@ module tdp_gradient
   logic signed [17:0] sum_a13_centre;
   logic signed [17:0] sum_a23_centre;
 
-  always_ff @(posedge clk) begin
-    if (load[0]) begin
-      sum_a33 <= 26'(product_gg);
-      sum_b3 <= 31'(product_gd);
-    end else if (run) begin
-      sum_a33 <= sum_a33 + 26'(product_gg);
-      sum_b3 <= sum_b3 + 31'(product_gd);
+  always_ff @(posedge clock_run) begin
+    sum_a33 <= 26'(add(load[0] ? '0 : WIDE'(sum_a33), WIDE'(product_gg), 1'b0));
+    sum_b3 <= 31'(add(load[0] ? '0 : WIDE'(sum_b3), WIDE'(product_gd), 1'b0));
+  end
+
+  always_ff @(posedge clock_b1) begin
+    logic [WIDE-1:0] operand;
+
+    if (phase == 2'd1) begin
+      operand = ~WIDE'(product_k);
+    end else if (phase == 2'd2) begin
+      operand = WIDE'(passed_d) << 16;
+    end else begin
+      operand = WIDE'(product_k);
     end
-    if (load[0]) begin
-      sum_b1 <= 39'(product_k);
-      sum_b2 <= 39'(product_k);
-    end
-    if (load[1]) begin
-      sum_b1 <= sum_b1 - 39'(product_k);
-      sum_b2 <= sum_b2 + 39'(product_k);
-    end
-    if (load[2]) begin
-      sum_a13_rotated <= 34'(product_k);
-      sum_a23_rotated <= 34'(product_k);
-      sum_a13_centre <= 18'(passed_g) <<< 1;
-      sum_b1 <= sum_b1 + (39'(passed_d) <<< 16);
-    end
-    if (load[3]) begin
-      sum_a13_rotated <= sum_a13_rotated - 34'(product_k);
-      sum_a23_rotated <= sum_a23_rotated + 34'(product_k);
-      sum_a23_centre <= 18'(passed_g) <<< 1;
-      sum_b2 <= sum_b2 + (39'(passed_d) <<< 16);
-    end
+    sum_b1 <= 39'(add(phase == 2'd0 ? '0 : WIDE'(sum_b1), operand, phase == 2'd1));
+  end
+
+  always_ff @(posedge clock_b2) begin
+    sum_b2 <= 39'(add(phase == 2'd0 ? '0 : WIDE'(sum_b2), phase == 2'd3 ? WIDE'(passed_d) << 16 : WIDE'(product_k), 1'b0));
+  end
+
+  always_ff @(posedge clock_rotated) begin
+    sum_a13_rotated <= 34'(add(phase[0] ? WIDE'(sum_a13_rotated) : '0, phase[0] ? ~WIDE'(product_k) : WIDE'(product_k),
+                               phase[0]));
+    sum_a23_rotated <= 34'(add(phase[0] ? WIDE'(sum_a23_rotated) : '0, WIDE'(product_k), 1'b0));
+  end
+
+  always_ff @(posedge clock_phase_2) begin
+    sum_a13_centre <= 18'(passed_g) <<< 1;
+  end
+
+  always_ff @(posedge clock_phase_3) begin
+    sum_a23_centre <= 18'(passed_g) <<< 1;
   end
 
   // tag and weight sums, taken at t3 and held again at t7
@@ -294,29 +495,31 @@ module tdp_gradient
   logic         [9:0] tag_a22;
   logic signed  [8:0] tag_a12;
 
-  always_ff @(posedge clk) begin
-    if (load[3]) begin
-      tag[12:0] <= {bank_in, exponent, flags_in[7:2], flags_in[1] | (|weight_zero), flags_in[0]};
-      tag[22:13] <= {1'b0, weight[0], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
-      tag[32:23] <= {1'b0, weight[1], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
-      tag[41:33] <= {1'b0, weight[2]} - {1'b0, weight[3]};
-      tag_late <= tag;
-    end
+  always_ff @(posedge clock_phase_3) begin
+    tag[12:0] <= {bank_in, exponent, flags_in[7:2], flags_in[1] | (|weight_zero), flags_in[0]};
+    tag[22:13] <= {1'b0, weight[0], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
+    tag[32:23] <= {1'b0, weight[1], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
+    tag[41:33] <= {1'b0, weight[2]} - {1'b0, weight[3]};
+    tag_late <= tag;
   end
 
   assign tag_a11 = tag_late[22:13];
   assign tag_a22 = tag_late[32:23];
   assign tag_a12 = $signed(tag_late[41:33]);
 
-  // motion estimator
+  // motion estimator; its prior weight is selected by a bank bit held from t12 to t15
   logic signed [23:0] prior_b;
   logic               motion_saturated;
-  logic        [15:0] prior_weight;
+  logic               bank_motion;
+  logic        [12:0] staged_tag;
 
-  assign prior_weight = prior[tag_late[12]];
+  always_ff @(posedge clock_phase_3) begin
+    bank_motion <= staged_tag[12];
+  end
 
   tdp_motion motion (
     .clk                (clk),
+    .scan_en            (scan_en),
     .phase              (phase),
     .load               (load),
     .gradient_magnitude (gradient_magnitude[1:0]),
@@ -324,54 +527,56 @@ module tdp_gradient
     .difference         (difference[1:0]),
     .rotation           (rotation),
     .weight_zero        (weight_zero),
-    .exponent           (exponent),
-    .prior_weight       (prior_weight),
+    .exponent           ($signed(tag[11:8])),
+    .prior_weight       (prior[bank_motion]),
     .prior_b            (prior_b),
     .saturated          (motion_saturated)
   );
 
-  // rounded sums wait four cycles for the motion term
+  // rounded sums at t8, held from t12 until the motion term is ready at t16
   // A33 + L stays below 2^19 and B3 below 520,074, so neither saturates
-  logic        [12:0]      staged_tag;
+  logic        [15:0]      prior_weight;
   logic        [8:0][19:0] staged;
+  logic        [12:0]      held_tag;
+  logic        [8:0][19:0] held;
 
-  always_ff @(posedge clk) begin
-    if (load[0]) begin
-      staged_tag <= tag_late[12:0];
-      staged[0] <= {2'b0, tag_a11, 8'b0};
-      staged[1] <= {2'b0, tag_a22, 8'b0};
-      staged[2] <= 20'(tag_a12 <<< 8);
-      staged[3] <= 20'(sum_a13_centre) + 20'(sum_a13_rotated >>> 15) + 20'(round_up(40'(sum_a13_rotated), 15));
-      staged[4] <= 20'(sum_a23_centre) + 20'(sum_a23_rotated >>> 15) + 20'(round_up(40'(sum_a23_rotated), 15));
-      staged[5] <= 20'(sum_a33 >> 8) + 20'(prior_weight) + 20'(sum_a33[7]);
-      staged[6] <= 20'(sum_b1 >>> 19) + 20'(round_up(40'(sum_b1), 19));
-      staged[7] <= 20'(sum_b2 >>> 19) + 20'(round_up(40'(sum_b2), 19));
-      staged[8] <= 20'(sum_b3 >>> 11) + 20'(round_up(40'(sum_b3), 11));
-    end
+  assign prior_weight = prior[tag_late[12]];
+
+  always_ff @(posedge clock_phase_0) begin
+    staged_tag <= tag_late[12:0];
+    staged[0] <= {2'b0, tag_a11, 8'b0};
+    staged[1] <= {2'b0, tag_a22, 8'b0};
+    staged[2] <= 20'(tag_a12 <<< 8);
+    staged[3] <= 20'(add(WIDE'(sum_a13_centre), WIDE'(sum_a13_rotated >>> 15), round_up(40'(sum_a13_rotated), 15)));
+    staged[4] <= 20'(add(WIDE'(sum_a23_centre), WIDE'(sum_a23_rotated >>> 15), round_up(40'(sum_a23_rotated), 15)));
+    staged[5] <= 20'(add(WIDE'(sum_a33 >> 8), WIDE'(prior_weight), sum_a33[7]));
+    staged[6] <= 20'(add(WIDE'(sum_b1 >>> 19), '0, round_up(40'(sum_b1), 19)));
+    staged[7] <= 20'(add(WIDE'(sum_b2 >>> 19), '0, round_up(40'(sum_b2), 19)));
+    staged[8] <= 20'(add(WIDE'(sum_b3 >>> 11), '0, round_up(40'(sum_b3), 11)));
+    held_tag <= staged_tag;
+    held <= staged;
   end
 
-  // record; a waiting record stops every phase, so the next one cannot overwrite it
+  // record at t16; a waiting record stops every phase, so the next one cannot overwrite it
   logic             [12:0] record_tag;
   logic        [8:0][19:0] sums;
-  logic signed      [24:0] b3_prior;
+  logic             [24:0] b3_prior;
   logic                    b3_high;
   logic                    b3_low;
 
-  assign b3_prior = 25'($signed(staged[8])) + 25'(prior_b);
-  assign b3_high = (b3_prior > 25'sh7ffff);
-  assign b3_low = (b3_prior < -25'sh80000);
+  assign b3_prior = 25'(add(WIDE'($signed(held[8])), WIDE'(prior_b), 1'b0));
+  assign b3_high = !b3_prior[24] && (b3_prior[23:19] != '0);
+  assign b3_low = b3_prior[24] && (b3_prior[23:19] != '1);
 
-  always_ff @(posedge clk) begin
-    if (load[0]) begin
-      record_tag <= staged_tag | {7'b0, motion_saturated | b3_high | b3_low, 5'b0};
-      sums[7:0] <= staged[7:0];
-      if (b3_high) begin
-        sums[8] <= 20'h7ffff;
-      end else if (b3_low) begin
-        sums[8] <= 20'h80000;
-      end else begin
-        sums[8] <= 20'(b3_prior);
-      end
+  always_ff @(posedge clock_record) begin
+    record_tag <= held_tag | {7'b0, motion_saturated | b3_high | b3_low, 5'b0};
+    sums[7:0] <= held[7:0];
+    if (b3_high) begin
+      sums[8] <= 20'h7ffff;
+    end else if (b3_low) begin
+      sums[8] <= 20'h80000;
+    end else begin
+      sums[8] <= 20'(b3_prior);
     end
   end
 

@@ -1,5 +1,6 @@
 module tdp_motion (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic             [1:0]  phase,
   input  logic             [3:0]  load,
   input  logic        [1:0][11:0] gradient_magnitude,
@@ -13,7 +14,7 @@ module tdp_motion (
   output logic                    saturated
 );
 
-  localparam logic signed [17:0] K = 18'sd46341;
+  localparam int WIDE = 48;
 
   function automatic logic [127:0][9:0] seed_table();
     for (int i = 0; i < 128; i++) begin
@@ -32,14 +33,128 @@ module tdp_motion (
     end
   endfunction
 
-  // masked channel gradients
-  logic             [1:0] mask;
-  logic       [1:0][11:0] masked;
-  logic signed      [13:0] d00;
-  logic signed      [13:0] d01;
+  // han-carlson prefix adder; callers keep only the low bits they need
+  function automatic logic [WIDE-1:0] add(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b, input logic carry);
+    logic [WIDE-1:0] propagate;
+    logic [WIDE-1:0] group_generate;
+    logic [WIDE-1:0] group_propagate;
 
-  assign d00 = 14'($signed(difference[0]));
-  assign d01 = 14'($signed(difference[1]));
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry);
+    group_propagate = propagate;
+    for (int distance = 1; distance < WIDE; distance = distance * 2) begin
+      for (int i = WIDE - 1; i >= distance; i--) begin
+        if (i % 2 == 1) begin
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - distance]);
+          group_propagate[i] = group_propagate[i] & group_propagate[i - distance];
+        end
+      end
+    end
+    for (int i = 2; i < WIDE; i += 2) begin
+      group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - 1]);
+    end
+    return propagate ^ {group_generate[WIDE-2:0], carry};
+  endfunction
+
+  // carry-save tree from sixteen rows to two; unused rows are zero and fold away
+  function automatic logic [1:0][WIDE-1:0] full_add(input logic [WIDE-1:0] x, input logic [WIDE-1:0] y,
+                                                    input logic [WIDE-1:0] z);
+    full_add[0] = x ^ y ^ z;
+    full_add[1] = {(x[WIDE-2:0] & y[WIDE-2:0]) | (x[WIDE-2:0] & z[WIDE-2:0]) | (y[WIDE-2:0] & z[WIDE-2:0]), 1'b0};
+  endfunction
+
+  function automatic logic [1:0][WIDE-1:0] reduce(input logic [15:0][WIDE-1:0] rows);
+    logic [10:0][WIDE-1:0] first;
+    logic  [7:0][WIDE-1:0] second;
+    logic  [5:0][WIDE-1:0] third;
+    logic  [3:0][WIDE-1:0] fourth;
+    logic  [2:0][WIDE-1:0] fifth;
+    logic  [1:0][WIDE-1:0] pair;
+
+    for (int g = 0; g < 5; g++) begin
+      pair = full_add(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+      first[2 * g] = pair[0];
+      first[2 * g + 1] = pair[1];
+    end
+    first[10] = rows[15];
+    for (int g = 0; g < 3; g++) begin
+      pair = full_add(first[3 * g], first[3 * g + 1], first[3 * g + 2]);
+      second[2 * g] = pair[0];
+      second[2 * g + 1] = pair[1];
+    end
+    second[6] = first[9];
+    second[7] = first[10];
+    for (int g = 0; g < 2; g++) begin
+      pair = full_add(second[3 * g], second[3 * g + 1], second[3 * g + 2]);
+      third[2 * g] = pair[0];
+      third[2 * g + 1] = pair[1];
+    end
+    third[4] = second[6];
+    third[5] = second[7];
+    for (int g = 0; g < 2; g++) begin
+      pair = full_add(third[3 * g], third[3 * g + 1], third[3 * g + 2]);
+      fourth[2 * g] = pair[0];
+      fourth[2 * g + 1] = pair[1];
+    end
+    pair = full_add(fourth[0], fourth[1], fourth[2]);
+    fifth[0] = pair[0];
+    fifth[1] = pair[1];
+    fifth[2] = fourth[3];
+    pair = full_add(fifth[0], fifth[1], fifth[2]);
+    reduce[0] = pair[0];
+    reduce[1] = pair[1];
+  endfunction
+
+  // partial products of x by the bits of an unsigned y
+  function automatic logic [15:0][WIDE-1:0] rows_of(input logic [WIDE-1:0] x, input logic [15:0] y);
+    for (int i = 0; i < 16; i++) begin
+      rows_of[i] = y[i] ? (x << i) : '0;
+    end
+  endfunction
+
+  // tN counts cycles from the capture of the window and falls in phase N mod 4. every register loads in one
+  // phase and holds for the slot, and a multiplier shared by two steps is used in two different phases.
+
+  // clock gates by load phase
+  logic [3:0] clock_load;
+  logic       clock_even;
+  logic       clock_early;
+  logic       clock_middle;
+
+  for (genvar p = 0; p < 4; p++) begin : gate
+    tdp_clock_gate load_gate (
+      .clk       (clk),
+      .enable    (load[p]),
+      .scan_en   (scan_en),
+      .gated_clk (clock_load[p])
+    );
+  end
+
+  tdp_clock_gate even_gate (
+    .clk       (clk),
+    .enable    (load[0] || load[2]),
+    .scan_en   (scan_en),
+    .gated_clk (clock_even)
+  );
+
+  tdp_clock_gate early_gate (
+    .clk       (clk),
+    .enable    (load[0] || load[1]),
+    .scan_en   (scan_en),
+    .gated_clk (clock_early)
+  );
+
+  tdp_clock_gate middle_gate (
+    .clk       (clk),
+    .enable    (load[1] || load[2]),
+    .scan_en   (scan_en),
+    .gated_clk (clock_middle)
+  );
+
+  // masked channel gradients
+  logic       [1:0] mask;
+  logic [1:0][11:0] masked;
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -48,253 +163,312 @@ module tdp_motion (
     end
   end
 
-  // temporal differences, signed by the gradient
-  // R has no rounding ties because K is odd and |D10 -+ D11| < 2^15, so the rounding and the
-  // subtraction of D0j merge into one floor; the sign of gx is folded in with a floor of the negation,
-  // where -K*x - 1 is the complement of K*x
-  logic signed [13:0] centre_input [2];
-  logic signed [29:0] rotated_product [2];
-  logic signed [31:0] temporal_sum [2];
-  logic signed [13:0] centre_held [2];
-  logic               negative_held [2];
-  logic signed [14:0] temporal [2];
-  logic        [24:0] denominator;
+  // squares at t0 and numerator products at t2 share one carry-save multiplier per channel
+  logic signed [1:0][14:0] temporal;
+  logic        [1:0][27:0] part_sum;
+  logic        [1:0][27:0] part_carry;
+  logic        [1:0][31:0] rotated_sum;
+  logic        [1:0][31:0] rotated_carry;
 
-  always_comb begin
-    centre_input[0] = gradient_negative[0] ? -d00 : d00;
-    centre_input[1] = gradient_negative[1] ? -d01 : d01;
+  always_ff @(posedge clock_even) begin
     for (int j = 0; j < 2; j++) begin
-      temporal_sum[j] = (32'(rotated_product[j]) ^ {32{negative_held[j]}}) - (32'(centre_held[j]) <<< 16)
-                        + 32'sd32768;
+      logic [WIDE-1:0]      factor;
+      logic [1:0][WIDE-1:0] part;
+
+      factor = (phase == 2'd0) ? WIDE'(masked[j]) : WIDE'($signed(temporal[j]));
+      part = reduce(rows_of(factor, 16'(masked[j])));
+      part_sum[j] <= part[0][27:0];
+      part_carry[j] <= part[1][27:0];
     end
   end
 
-  // tN counts cycles from the window's acceptance and falls in phase N mod 4
-  // two multipliers form the squares at t0 and the numerator products at t2, summed a cycle later
-  logic signed [14:0] factor [2];
-  logic signed [27:0] part [2];
-  logic signed [27:0] part_held [2];
-
-  always_comb begin
+  // K = 46341 has seven ones
+  always_ff @(posedge clock_load[0]) begin
     for (int j = 0; j < 2; j++) begin
-      factor[j] = (phase == 2'd0) ? $signed({3'b0, masked[j]}) : temporal[j];
-      part[j] = $signed({1'b0, masked[j]}) * factor[j];
+      logic [15:0][WIDE-1:0] rows;
+      logic [1:0][WIDE-1:0]  pair;
+      logic [WIDE-1:0]       value;
+
+      value = WIDE'($signed(rotation[j]));
+      rows = '0;
+      rows[0] = value;
+      rows[1] = value << 2;
+      rows[2] = value << 8;
+      rows[3] = value << 10;
+      rows[4] = value << 12;
+      rows[5] = value << 13;
+      rows[6] = value << 15;
+      pair = reduce(rows);
+      rotated_sum[j] <= pair[0][31:0];
+      rotated_carry[j] <= pair[1][31:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load[0] || load[2]) begin
-      part_held[0] <= part[0];
-      part_held[1] <= part[1];
-    end
-    if (load[0]) begin
-      for (int j = 0; j < 2; j++) begin
-        rotated_product[j] <= 30'($signed(rotation[j]) * K);
-        centre_held[j] <= centre_input[j];
-        negative_held[j] <= gradient_negative[j];
-      end
-    end
-    if (load[1]) begin
-      denominator <= 25'(part_held[0] + part_held[1]);
-      temporal[0] <= temporal_sum[0][30:16];
-      temporal[1] <= temporal_sum[1][30:16];
-    end
-  end
+  // temporal differences, signed by the gradient, and the denominator at t1
+  // R has no rounding ties because K is odd and |D10 -+ D11| < 2^15, so the rounding and the subtraction of D0j
+  // merge into one floor. the sign of gx is folded in as complements: ~(s + c) = ~s + ~c + 1, and
+  // -(-D << 16) - 1 = ~(D << 16) for a positive gradient. both units meet the constant 32769.
+  logic [24:0] denominator;
 
-  // numerator magnitude, with the sum and its negation formed side by side
-  logic signed [27:0] numerator;
-  logic signed [27:0] numerator_negated;
-  logic        [26:0] numerator_magnitude;
-  logic               numerator_negative;
+  always_ff @(posedge clock_load[1]) begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
 
-  assign numerator = part_held[0] + part_held[1];
-  assign numerator_negated = (~part_held[0]) + (~part_held[1]) + 28'sd2;
+    rows = '0;
+    rows[0] = WIDE'(part_sum[0]);
+    rows[1] = WIDE'(part_carry[0]);
+    rows[2] = WIDE'(part_sum[1]);
+    rows[3] = WIDE'(part_carry[1]);
+    pair = reduce(rows);
+    denominator <= 25'(add(pair[0], pair[1], 1'b0));
 
-  always_ff @(posedge clk) begin
-    if (load[3]) begin
-      numerator_magnitude <= 27'(numerator[27] ? numerator_negated : numerator);
-      numerator_negative <= numerator[27];
+    for (int j = 0; j < 2; j++) begin
+      logic [WIDE-1:0] negative;
+
+      negative = {WIDE{gradient_negative[j]}};
+      rows = '0;
+      rows[0] = WIDE'(rotated_sum[j]) ^ negative;
+      rows[1] = WIDE'(rotated_carry[j]) ^ negative;
+      rows[2] = (WIDE'($signed(difference[j])) << 16) ^ ~negative;
+      rows[3] = WIDE'(32769);
+      pair = reduce(rows);
+      temporal[j] <= 15'(add(pair[0], pair[1], 1'b0) >> 16);
     end
   end
 
-  // normalise the denominator to a mantissa in [2^18, 2^19)
+  // numerator magnitude at t3, with the sum and the sum less one formed side by side
+  logic [26:0] numerator_magnitude;
+  logic        numerator_negative;
+
+  always_ff @(posedge clock_load[3]) begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
+    logic [27:0]           numerator;
+    logic [26:0]           numerator_less;
+
+    rows = '0;
+    rows[0] = WIDE'(part_sum[0]);
+    rows[1] = WIDE'(part_carry[0]);
+    rows[2] = WIDE'(part_sum[1]);
+    rows[3] = WIDE'(part_carry[1]);
+    pair = reduce(rows);
+    numerator = 28'(add(pair[0], pair[1], 1'b0));
+    rows[4] = '1;
+    pair = reduce(rows);
+    numerator_less = 27'(add(pair[0], pair[1], 1'b0));
+    numerator_magnitude <= numerator[27] ? ~numerator_less : numerator[26:0];
+    numerator_negative <= numerator[27];
+  end
+
+  // normalise the denominator to a mantissa in [2^18, 2^19): leading one at t2, shift and round at t3
   logic [4:0]  length;
-  logic [4:0]  power_raw;
-  logic [19:0] shifted;
-  logic [20:0] rounded_sum;
-  logic        carry_out;
   logic [17:0] mantissa;
   logic [5:0]  power;
   logic        zero;
 
-  assign length = bit_length(denominator);
-  assign power_raw = length - 5'd1;
-  assign shifted = 20'({denominator, 19'b0} >> power_raw);
-  assign rounded_sum = {1'b0, shifted} + 21'd1;
-  assign carry_out = rounded_sum[20];
-
-  always_ff @(posedge clk) begin
-    if (load[2]) begin
-      mantissa <= carry_out ? '0 : 18'(rounded_sum >> 1);
-      power <= {1'b0, power_raw} + 6'(carry_out);
-      zero <= (length == 5'd0);
-    end
+  always_ff @(posedge clock_load[2]) begin
+    length <= bit_length(denominator);
   end
 
-  // newton step, error term plus half, taken modulo 2^23 because |2^28 - M*T| < 2^21
+  always_ff @(posedge clock_load[3]) begin
+    logic [4:0]  power_raw;
+    logic [18:0] shifted;
+    logic [18:0] rounded;
+
+    power_raw = length - 5'd1;
+    shifted = 19'({denominator, 19'b0} >> power_raw);
+    rounded = 19'(add(WIDE'(shifted[18:1]), '0, shifted[0]));
+    mantissa <= rounded[18] ? '0 : rounded[17:0];
+    power <= {1'b0, power_raw} + 6'(rounded[18]);
+    zero <= (length == 5'd0);
+  end
+
+  // seed at t4, newton error term at t5 and t6, taken modulo 2^23 because |2^28 - M*T| < 2^21
   // for every mantissa ne stays within 1105 and r within [2^17, 2^18), so neither step saturates
-  logic        [9:0]  seed;
-  logic        [22:0] error_product;
-  logic signed [22:0] error_sum;
+  logic [9:0]  seed;
+  logic [22:0] error_partial_sum;
+  logic [22:0] error_partial_carry;
+  logic [22:0] error_sum;
 
-  assign error_product = 23'(mantissa * seed);
+  always_ff @(posedge clock_load[0]) begin
+    seed <= SEED[mantissa[17:11]];
+  end
 
-  always_ff @(posedge clk) begin
-    if (load[3]) begin
-      seed <= SEED[mantissa[17:11]];
+  // 512 - (T << 18) - m*T, with each subtracted row complemented and its one gathered in the constant
+  always_ff @(posedge clock_load[1]) begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
+
+    rows = rows_of(WIDE'(mantissa), 16'(seed));
+    for (int i = 0; i < 10; i++) begin
+      rows[i] = ~rows[i];
     end
-    if (load[0]) begin
-      error_sum <= 23'sd512 - $signed({seed[4:0], 18'b0}) - $signed(error_product);
-    end
+    rows[10] = ~(WIDE'(seed[4:0]) << 18);
+    rows[11] = WIDE'(512 + 11);
+    pair = reduce(rows);
+    error_partial_sum <= pair[0][22:0];
+    error_partial_carry <= pair[1][22:0];
+  end
+
+  always_ff @(posedge clock_load[2]) begin
+    error_sum <= 23'(add(WIDE'(error_partial_sum), WIDE'(error_partial_carry), 1'b0));
   end
 
   // r = T*2^8 + c with c = floor((T*ne + 512) / 2^10), so num*r = (num*T << 8) + num*c
-  logic signed [12:0] error_floor;
-  logic               error_tie;
-  logic signed [23:0] correction_product;
-  logic signed [23:0] correction_sum;
-  logic signed [11:0] correction_next;
-  logic        [5:0]  shift;
+  logic [23:0] correction_sum;
+  logic [23:0] correction_carry;
+
+  always_ff @(posedge clock_load[3]) begin
+    logic signed [12:0]    error_floor;
+    logic                  error_tie;
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
+
+    error_floor = error_sum[22:10];
+    error_tie = (error_sum[9:0] == '0) && (error_sum[22] || error_sum == '0);
+    rows = rows_of(WIDE'(error_floor), 16'(seed));
+    rows[10] = error_tie ? ~WIDE'(seed) : '0;
+    rows[11] = WIDE'(512) + WIDE'(error_tie);
+    pair = reduce(rows);
+    correction_sum <= pair[0][23:0];
+    correction_carry <= pair[1][23:0];
+  end
+
+  // |num| is kept from t5 to t9 for its two products, by T at t6 and by c at t9, on one multiplier
+  logic [26:0]        numerator_late;
+  logic               negative_late;
   logic               zero_late;
-
-  assign error_floor = error_sum[22:10];
-  assign error_tie = (error_sum[9:0] == '0) && (error_sum[22] || error_sum == '0);
-  assign correction_product = $signed({1'b0, seed}) * error_floor;
-  assign correction_sum = correction_product - (error_tie ? $signed({14'b0, seed}) : 24'sd0) + 24'sd512;
-  assign correction_next = 12'(correction_sum >>> 10);
-
-  always_ff @(posedge clk) begin
-    if (load[0]) begin
-      shift <= power + 6'd8 - 6'($signed(exponent));
-    end
-    if (load[1]) begin
-      zero_late <= zero;
-    end
-  end
-
-  // two multipliers take the halves of |num|, by T at t4 and by c at t6; the factor is registered
   logic signed [11:0] scale;
-  logic signed [25:0] scaled_low;
-  logic signed [24:0] scaled_high;
-  logic signed [25:0] seed_low;
-  logic signed [24:0] seed_high;
-  logic        [36:0] product_seed;
-  logic signed [25:0] correction_low;
-  logic signed [24:0] correction_high;
-  logic               term_negative;
+  logic [44:0]        scaled_sum;
+  logic [44:0]        scaled_carry;
 
-  assign scaled_low = $signed({1'b0, numerator_magnitude[13:0]}) * scale;
-  assign scaled_high = $signed({1'b0, numerator_magnitude[26:14]}) * scale;
+  always_ff @(posedge clock_load[1]) begin
+    numerator_late <= numerator_magnitude;
+    negative_late <= numerator_negative;
+    zero_late <= zero;
+  end
 
-  always_ff @(posedge clk) begin
-    if (load[3]) begin
-      scale <= $signed({2'b0, SEED[mantissa[17:11]]});
-    end else if (load[1]) begin
-      scale <= correction_next;
+  always_ff @(posedge clock_early) begin
+    if (phase == 2'd1) begin
+      scale <= $signed({2'b0, seed});
+    end else begin
+      scale <= 12'(add(WIDE'(correction_sum), WIDE'(correction_carry), 1'b0) >> 10);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load[0]) begin
-      seed_low <= scaled_low;
-      seed_high <= scaled_high;
-    end
-    if (load[1]) begin
-      product_seed <= 37'((38'(seed_high) <<< 14) + 38'(seed_low));
-    end
-    if (load[2]) begin
-      correction_low <= scaled_low;
-      correction_high <= scaled_high;
-      term_negative <= numerator_negative;
-    end
+  always_ff @(posedge clock_middle) begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
+
+    rows = rows_of(WIDE'(numerator_late), 16'(scale[10:0]));
+    rows[11] = scale[11] ? ~(WIDE'(numerator_late) << 11) : '0;
+    rows[12] = WIDE'(scale[11]);
+    pair = reduce(rows);
+    scaled_sum <= pair[0][44:0];
+    scaled_carry <= pair[1][44:0];
   end
 
-  // keep one bit below the rounding point, shift holds p + 8 - e
-  logic        [44:0] product_sum;
-  logic        [44:0] product;
-  logic        [44:0] product_shifted;
-  logic        [20:0] truncated;
-  logic               overflow;
+  // joined product at t10, shifted at t11; shift holds p + 8 - e and one bit is kept below the rounding point
+  logic [36:0] product_seed;
+  logic [5:0]  shift;
+  logic [44:0] product;
+  logic [20:0] truncated;
+  logic        overflow;
 
-  assign product_sum = {product_seed, 8'b0} + 45'(correction_high <<< 14) + 45'(correction_low);
-  assign product_shifted = product >> shift;
+  always_ff @(posedge clock_load[2]) begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
 
-  always_ff @(posedge clk) begin
-    if (load[3]) begin
-      product <= product_sum;
-    end
-    if (load[0]) begin
-      truncated <= product_shifted[20:0];
-      overflow <= |product_shifted[44:21];
-    end
+    rows = '0;
+    rows[0] = WIDE'(product_seed) << 8;
+    rows[1] = WIDE'(scaled_sum);
+    rows[2] = WIDE'(scaled_carry);
+    pair = reduce(rows);
+    product <= 45'(add(pair[0], pair[1], 1'b0));
+  end
+
+  always_ff @(posedge clock_load[3]) begin
+    logic [44:0] product_shifted;
+
+    product_seed <= 37'(add(WIDE'(scaled_sum), WIDE'(scaled_carry), 1'b0));
+    shift <= power + 6'd8 - 6'($signed(exponent));
+    product_shifted = product >> shift;
+    truncated <= product_shifted[20:0];
+    overflow <= |product_shifted[44:21];
   end
 
   // mn = (q >> 1) + q[0]; -2^19 is in range, so a negative term saturates only above it
+  logic term_negative;
+  logic term_zero_early;
   logic high_positive;
   logic high_negative;
   logic term_saturated;
 
+  always_ff @(posedge clock_load[1]) begin
+    term_negative <= negative_late;
+    term_zero_early <= zero_late;
+  end
+
   assign high_positive = overflow || truncated[20] || (truncated[19:0] == 20'hfffff);
   assign high_negative = overflow || (truncated[20] && (truncated[19:0] != '0));
-  assign term_saturated = !zero_late && (term_negative ? high_negative : high_positive);
+  assign term_saturated = !term_zero_early && (term_negative ? high_negative : high_positive);
 
-  // PB = round(L * mn, 13); one multiplier takes the halves of q >> 1 at t9 and t10, and the
-  // odd bit, the saturated term and the zero term are applied in the sum so that no select
-  // sits in front of the multiplier
-  logic  [9:0] prior_factor;
-  logic [25:0] prior_product;
-  logic [25:0] prior_low;
-  logic [25:0] prior_high;
+  // PB = round(L * mn, 13); one multiplier takes the upper half of q >> 1 at t12 and the lower half at t13,
+  // where the odd bit and the rounding half join the tree
+  logic [35:0] prior_sum;
+  logic [35:0] prior_carry;
   logic        term_sign;
   logic        term_zero;
 
-  assign prior_factor = (phase == 2'd1) ? truncated[10:1] : truncated[20:11];
-  assign prior_product = prior_weight * prior_factor;
+  always_ff @(posedge clock_early) begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
+    logic                  second;
 
-  always_ff @(posedge clk) begin
-    if (load[1]) begin
-      prior_low <= prior_product;
-      term_sign <= term_negative;
-      term_zero <= zero_late;
-      saturated <= term_saturated;
-    end
-    if (load[2]) begin
-      prior_high <= prior_product;
-    end
+    second = (phase == 2'd1);
+    rows = rows_of(WIDE'(prior_weight), second ? 16'(truncated[10:1]) : 16'(truncated[20:11]));
+    rows[10] = second ? WIDE'(prior_sum) << 10 : '0;
+    rows[11] = second ? WIDE'(prior_carry) << 10 : '0;
+    rows[12] = (second && truncated[0]) ? WIDE'(prior_weight) : '0;
+    rows[13] = second ? WIDE'(4096) : '0;
+    pair = reduce(rows);
+    prior_sum <= pair[0][35:0];
+    prior_carry <= pair[1][35:0];
   end
 
-  logic [35:0] prior_sum;
-  logic [35:0] saturated_sum;
+  always_ff @(posedge clock_load[0]) begin
+    term_sign <= term_negative;
+    term_zero <= term_zero_early;
+    saturated <= term_saturated;
+  end
+
+  // magnitude at t14, sign at t15
   logic [22:0] prior_magnitude;
 
-  assign prior_sum = ({10'b0, prior_high} << 10) + 36'(prior_low) + (truncated[0] ? 36'(prior_weight) : 36'd0)
-                     + 36'd4096;
-  assign saturated_sum = ({1'b0, prior_weight, 19'b0}) - (term_sign ? 36'd0 : 36'(prior_weight)) + 36'd4096;
+  always_ff @(posedge clock_load[2]) begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
+    logic [22:0]           total;
+    logic [22:0]           limit;
 
-  always_comb begin
+    total = 23'(add(WIDE'(prior_sum), WIDE'(prior_carry), 1'b0) >> 13);
+    rows = '0;
+    rows[0] = WIDE'(prior_weight) << 19;
+    rows[1] = term_sign ? '0 : ~WIDE'(prior_weight);
+    rows[2] = WIDE'(4096) + WIDE'(!term_sign);
+    pair = reduce(rows);
+    limit = 23'(add(pair[0], pair[1], 1'b0) >> 13);
     if (term_zero) begin
-      prior_magnitude = '0;
+      prior_magnitude <= '0;
     end else if (saturated) begin
-      prior_magnitude = 23'(saturated_sum >> 13);
+      prior_magnitude <= limit;
     end else begin
-      prior_magnitude = 23'(prior_sum >> 13);
+      prior_magnitude <= total;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load[3]) begin
-      prior_b <= term_sign ? -24'(prior_magnitude) : 24'(prior_magnitude);
-    end
+  always_ff @(posedge clock_load[3]) begin
+    prior_b <= 24'(add(WIDE'(prior_magnitude) ^ {WIDE{term_sign}}, '0, term_sign));
   end
 
 endmodule

@@ -27,6 +27,7 @@ module tdp_gradient_tb;
   tdp_gradient dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .window_valid  (window_valid),
     .window_ready  (window_ready),
     .window_west   (window_west),
