@@ -1,0 +1,79 @@
+#!/bin/sh
+cd "$(dirname "$0")/../.." || exit 1
+root=build/unit
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+failed=0
+start=$(date +%s)
+
+build() {
+  name=$1
+  shift
+  mkdir -p "$root/$name"
+  if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+      --top-module "tdp_${name}_tb" -Mdir "$root/$name/obj" -o "$name" "$@" "tests/unit/tdp_${name}_tb.sv" \
+      > "$root/$name/build.log" 2>&1; then
+    echo "FAIL  $name build: $(grep -m 1 "%Error" "$root/$name/build.log")"
+    failed=1
+    return 1
+  fi
+}
+
+# a run passes when it exits cleanly, prints its pass line and no failure line
+run() {
+  name=$1
+  log=$2
+  shift 2
+  "$root/$name/obj/$name" "$@" > "$root/$name/$log" 2>&1
+  status=$?
+  first=$(grep -m 1 -E "^(BENCH FAIL|FAIL|ERROR|error|mismatch|%Error|%Warning)" "$root/$name/$log")
+  if [ "$status" -eq 0 ] && [ -z "$first" ] && grep -q -E "^(BENCH )?PASS$" "$root/$name/$log"; then
+    echo "pass  $name${*:+ $*}"
+  else
+    echo "FAIL  $name${*:+ $*}: ${first:-exit status $status, no pass line}"
+    failed=1
+  fi
+}
+
+# kit cells and memories
+gates="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v rtl/tdp_pkg.sv rtl/tdp_clock_gate.sv"
+
+build mac rtl/tdp_mac.sv &&
+  run mac run.log
+
+build lane $gates rtl/tdp_mac.sv rtl/tdp_lane.sv &&
+  run lane run.log
+
+build gradient $gates rtl/tdp_motion.sv rtl/tdp_gradient.sv &&
+  run gradient run.log &&
+  run gradient steady.log +steady
+
+build output $gates rtl/tdp_output.sv &&
+  run output run.log
+
+build config $gates rtl/tdp_reset_sync.sv rtl/tdp_sync.sv rtl/tdp_ring.sv rtl/tdp_config.sv &&
+  run config run.log
+
+# the front end keeps its own run list
+mkdir -p "$root/front"
+BUILD=$root/front sh tests/unit/front_run.sh > "$root/front/runs.log" 2>&1
+status=$?
+awk '
+  /^(pass|FAIL)  / { if (pending) print line; line = "front " $0; pending = /^FAIL/; if (!pending) print line; next }
+  pending { print line ": " $0; pending = 0 }
+  END { if (pending) print line }
+' "$root/front/runs.log"
+if [ "$status" -ne 0 ]; then
+  if ! grep -q -E "^(pass|FAIL)  " "$root/front/runs.log"; then
+    echo "FAIL  front build: $(grep -m 1 "%Error" "$root/front/build.log")"
+  fi
+  failed=1
+fi
+
+echo "time $(( $(date +%s) - start )) s"
+if [ "$failed" -eq 0 ]; then
+  echo PASS
+else
+  echo FAIL
+  exit 1
+fi
