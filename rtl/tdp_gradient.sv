@@ -107,6 +107,61 @@ module tdp_gradient
     end
   endfunction
 
+  // partial products of a signed x of the given width by the bits of y; the top bit of y can count negative and
+  // the whole product can be negated. every row keeps its sign bit inverted, so it needs no extension, and the row
+  // after the last gathers the constant that restores the extensions and the ones of the complemented rows.
+  function automatic logic [15:0][WIDE-1:0] signed_rows(input logic [WIDE-1:0] x, input int width,
+                                                        input logic [15:0] y, input int count,
+                                                        input logic top_negative, input logic negate);
+    logic [WIDE-1:0] correction;
+
+    correction = '0;
+    for (int i = 0; i < 16; i++) begin
+      logic [WIDE-1:0] field;
+      logic            complement;
+
+      field = '0;
+      if (i < count) begin
+        for (int b = 0; b < WIDE; b++) begin
+          if (b < width) begin
+            field[b] = x[b] & y[i];
+          end
+        end
+        complement = negate ^ (top_negative && i == count - 1);
+        if (complement) begin
+          field = field ^ ((WIDE'(1) << width) - WIDE'(1));
+          correction = correction + (WIDE'(1) << i);
+        end
+        field[width - 1] = !field[width - 1];
+        correction = correction - (WIDE'(1) << (width - 1 + i));
+      end
+      signed_rows[i] = field << i;
+    end
+    signed_rows[count] = correction;
+  endfunction
+
+  // rows of x * 46341 for a signed x of the given width
+  function automatic logic [15:0][WIDE-1:0] rows_of_k(input logic [WIDE-1:0] x, input int width);
+    logic [WIDE-1:0] field;
+
+    field = '0;
+    for (int b = 0; b < WIDE; b++) begin
+      if (b < width) begin
+        field[b] = x[b];
+      end
+    end
+    field[width - 1] = !field[width - 1];
+    rows_of_k = '0;
+    rows_of_k[0] = field;
+    rows_of_k[1] = field << 2;
+    rows_of_k[2] = field << 8;
+    rows_of_k[3] = field << 10;
+    rows_of_k[4] = field << 12;
+    rows_of_k[5] = field << 13;
+    rows_of_k[6] = field << 15;
+    rows_of_k[7] = -((WIDE'(46341)) << (width - 1));
+  endfunction
+
   // four-cycle slot; every register loads in one phase and holds for the slot
   // tN counts cycles from the capture of the window and falls in phase N mod 4
   // a record that would land on a waiting one stops every phase for a cycle, so the stall and window_ready
@@ -343,12 +398,11 @@ module tdp_gradient
     logic [15:0][WIDE-1:0] rows;
     logic [1:0][WIDE-1:0]  pair;
 
-    rows = rows_of(WIDE'($signed({1'b0, coefficient[channel_b]} ^ {9{select_negative}})), 16'(select_weight));
-    rows[8] = select_negative ? WIDE'(select_weight) : '0;
+    rows = signed_rows(WIDE'(coefficient[channel_b]), 9, 16'(select_weight), 8, 1'b0, select_negative);
     pair = reduce(rows);
     product_g <= 17'(add(pair[0], pair[1], 1'b0));
 
-    pair = reduce(rows_of(WIDE'($signed(select_difference)), 16'(select_weight)));
+    pair = reduce(signed_rows(WIDE'(select_difference), 13, 16'(select_weight), 8, 1'b0, 1'b0));
     product_d <= 21'(add(pair[0], pair[1], 1'b0));
 
     coefficient_b <= coefficient[channel_b];
@@ -388,37 +442,19 @@ module tdp_gradient
   always_ff @(posedge clock_run) begin
     logic [15:0][WIDE-1:0] rows;
     logic [1:0][WIDE-1:0]  pair;
-    logic [WIDE-1:0]       value;
 
-    // D is signed, so its top bit adds the complement of PG << 12 and a one
-    value = WIDE'(product_g);
-    rows = rows_of(value, 16'(difference_b[11:0]));
-    rows[12] = difference_b[12] ? ~(value << 12) : '0;
-    rows[13] = WIDE'(difference_b[12]);
+    rows = signed_rows(WIDE'(product_g), 17, 16'(difference_b), 13, 1'b1, 1'b0);
     pair = reduce(rows);
     product_gd_sum <= pair[0][29:0];
     product_gd_carry <= pair[1][29:0];
 
-    // PG*G = +-(PG*|G|), negated as complemented rows and a constant of eight
-    rows = rows_of(value, 16'(coefficient_b));
-    for (int i = 0; i < 8; i++) begin
-      rows[i] = rows[i] ^ {WIDE{negative_b}};
-    end
-    rows[8] = negative_b ? WIDE'(8) : '0;
+    // PG*G = +-(PG*|G|)
+    rows = signed_rows(WIDE'(product_g), 17, 16'(coefficient_b), 8, 1'b0, negative_b);
     pair = reduce(rows);
     product_gg_sum <= pair[0][23:0];
     product_gg_carry <= pair[1][23:0];
 
-    // K = 46341 has seven ones
-    value = WIDE'(rotation_input);
-    rows = '0;
-    rows[0] = value;
-    rows[1] = value << 2;
-    rows[2] = value << 8;
-    rows[3] = value << 10;
-    rows[4] = value << 12;
-    rows[5] = value << 13;
-    rows[6] = value << 15;
+    rows = rows_of_k(WIDE'(rotation_input), 21);
     pair = reduce(rows);
     product_k_sum <= pair[0][37:0];
     product_k_carry <= pair[1][37:0];

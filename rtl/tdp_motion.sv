@@ -113,6 +113,61 @@ module tdp_motion (
     end
   endfunction
 
+  // partial products of a signed x of the given width by the bits of y; the top bit of y can count negative and
+  // the whole product can be negated. every row keeps its sign bit inverted, so it needs no extension, and the row
+  // after the last gathers the constant that restores the extensions and the ones of the complemented rows.
+  function automatic logic [15:0][WIDE-1:0] signed_rows(input logic [WIDE-1:0] x, input int width,
+                                                        input logic [15:0] y, input int count,
+                                                        input logic top_negative, input logic negate);
+    logic [WIDE-1:0] correction;
+
+    correction = '0;
+    for (int i = 0; i < 16; i++) begin
+      logic [WIDE-1:0] field;
+      logic            complement;
+
+      field = '0;
+      if (i < count) begin
+        for (int b = 0; b < WIDE; b++) begin
+          if (b < width) begin
+            field[b] = x[b] & y[i];
+          end
+        end
+        complement = negate ^ (top_negative && i == count - 1);
+        if (complement) begin
+          field = field ^ ((WIDE'(1) << width) - WIDE'(1));
+          correction = correction + (WIDE'(1) << i);
+        end
+        field[width - 1] = !field[width - 1];
+        correction = correction - (WIDE'(1) << (width - 1 + i));
+      end
+      signed_rows[i] = field << i;
+    end
+    signed_rows[count] = correction;
+  endfunction
+
+  // rows of x * 46341 for a signed x of the given width
+  function automatic logic [15:0][WIDE-1:0] rows_of_k(input logic [WIDE-1:0] x, input int width);
+    logic [WIDE-1:0] field;
+
+    field = '0;
+    for (int b = 0; b < WIDE; b++) begin
+      if (b < width) begin
+        field[b] = x[b];
+      end
+    end
+    field[width - 1] = !field[width - 1];
+    rows_of_k = '0;
+    rows_of_k[0] = field;
+    rows_of_k[1] = field << 2;
+    rows_of_k[2] = field << 8;
+    rows_of_k[3] = field << 10;
+    rows_of_k[4] = field << 12;
+    rows_of_k[5] = field << 13;
+    rows_of_k[6] = field << 15;
+    rows_of_k[7] = -((WIDE'(46341)) << (width - 1));
+  endfunction
+
   // tN counts cycles from the capture of the window and falls in phase N mod 4. every register loads in one
   // phase and holds for the slot, and a multiplier shared by two steps is used in two different phases.
 
@@ -176,29 +231,18 @@ module tdp_motion (
       logic [1:0][WIDE-1:0] part;
 
       factor = (phase == 2'd0) ? WIDE'(masked[j]) : WIDE'($signed(temporal[j]));
-      part = reduce(rows_of(factor, 16'(masked[j])));
+      part = reduce(signed_rows(factor, 15, 16'(masked[j]), 12, 1'b0, 1'b0));
       part_sum[j] <= part[0][27:0];
       part_carry[j] <= part[1][27:0];
     end
   end
 
-  // K = 46341 has seven ones
+  // rotation by K
   always_ff @(posedge clock_load[0]) begin
     for (int j = 0; j < 2; j++) begin
-      logic [15:0][WIDE-1:0] rows;
-      logic [1:0][WIDE-1:0]  pair;
-      logic [WIDE-1:0]       value;
+      logic [1:0][WIDE-1:0] pair;
 
-      value = WIDE'($signed(rotation[j]));
-      rows = '0;
-      rows[0] = value;
-      rows[1] = value << 2;
-      rows[2] = value << 8;
-      rows[3] = value << 10;
-      rows[4] = value << 12;
-      rows[5] = value << 13;
-      rows[6] = value << 15;
-      pair = reduce(rows);
+      pair = reduce(rows_of_k(WIDE'(rotation[j]), 14));
       rotated_sum[j] <= pair[0][31:0];
       rotated_carry[j] <= pair[1][31:0];
     end
@@ -299,12 +343,9 @@ module tdp_motion (
     logic [15:0][WIDE-1:0] rows;
     logic [1:0][WIDE-1:0]  pair;
 
-    rows = rows_of(WIDE'(mantissa), 16'(seed));
-    for (int i = 0; i < 10; i++) begin
-      rows[i] = ~rows[i];
-    end
-    rows[10] = ~(WIDE'(seed[4:0]) << 18);
-    rows[11] = WIDE'(512 + 11);
+    rows = signed_rows(WIDE'(mantissa), 19, 16'(seed), 10, 1'b0, 1'b1);
+    rows[11] = ~(WIDE'(seed[4:0]) << 18);
+    rows[12] = WIDE'(512 + 1);
     pair = reduce(rows);
     error_partial_sum <= pair[0][22:0];
     error_partial_carry <= pair[1][22:0];
@@ -326,9 +367,9 @@ module tdp_motion (
 
     error_floor = error_sum[22:10];
     error_tie = (error_sum[9:0] == '0) && (error_sum[22] || error_sum == '0);
-    rows = rows_of(WIDE'(error_floor), 16'(seed));
-    rows[10] = error_tie ? ~WIDE'(seed) : '0;
-    rows[11] = WIDE'(512) + WIDE'(error_tie);
+    rows = signed_rows(WIDE'(error_floor), 13, 16'(seed), 10, 1'b0, 1'b0);
+    rows[11] = error_tie ? ~WIDE'(seed) : '0;
+    rows[12] = WIDE'(512) + WIDE'(error_tie);
     pair = reduce(rows);
     correction_sum <= pair[0][23:0];
     correction_carry <= pair[1][23:0];
@@ -360,9 +401,7 @@ module tdp_motion (
     logic [15:0][WIDE-1:0] rows;
     logic [1:0][WIDE-1:0]  pair;
 
-    rows = rows_of(WIDE'(numerator_late), 16'(scale[10:0]));
-    rows[11] = scale[11] ? ~(WIDE'(numerator_late) << 11) : '0;
-    rows[12] = WIDE'(scale[11]);
+    rows = signed_rows(WIDE'(numerator_late), 28, 16'(scale), 12, 1'b1, 1'b0);
     pair = reduce(rows);
     scaled_sum <= pair[0][44:0];
     scaled_carry <= pair[1][44:0];
