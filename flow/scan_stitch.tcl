@@ -11,12 +11,15 @@ proc scan_port_buffer {port_name buffer_name} {
   }
   set net [$port getNet]
   set buffer NULL
+  set loads {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       set buffer $inst
     } elseif {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
       odb::dbInst_destroy $inst
+    } elseif {[$port getIoType] eq "INPUT"} {
+      lappend loads $iterm
     } else {
       error "port $port_name already drives [$inst getName]"
     }
@@ -40,10 +43,15 @@ proc scan_port_buffer {port_name buffer_name} {
   }
 
   # the stitcher joins the free side
+  # loads that the RTL already gives the port, such as the clock gates' test enables, move behind the buffer
   if {[$port getIoType] eq "INPUT"} {
     set free [$buffer findITerm X]
     if {[$free getNet] eq "NULL"} {
       $free connect [odb::dbNet_create $block ${buffer_name}_out]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [$free getNet]
     }
   } else {
     set free [$buffer findITerm A]

@@ -7,9 +7,10 @@ set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # test control
-# scan_mode is low in functional operation, so the reset synchronisers and the ring clock mux take their
-# functional inputs. scan_en stays free, so that the flow repairs hold on the scan inputs as well.
+# scan_mode and scan_en are low in functional operation, so the reset synchronisers and the ring clock
+# mux take their functional inputs and every scan flop its functional data. Scan paths are timed in shift.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -47,7 +48,7 @@ set_output_delay {*}$core -max 4.0 $halo_outputs
 set_output_delay {*}$core -min 0.0 $halo_outputs
 
 # clk: scan ports
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$core -max 3.3 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
 set_output_delay {*}$core -max 3.6 [get_ports {scan_out[*]}]
