@@ -174,7 +174,7 @@ module tdp_gradient
   logic [4:0] occupied;
 
   assign run = !(record_valid && occupied[4] && phase == 2'd0);
-  assign window_ready = (phase == 2'd2);
+  assign window_ready = (phase == 2'd1);
   assign accept = window_valid && window_ready;
 
   always_comb begin
@@ -193,7 +193,7 @@ module tdp_gradient
       if (run) begin
         phase <= phase + 2'd1;
       end
-      if (load[2]) begin
+      if (load[1]) begin
         taken <= accept;
       end
       if (load[3]) begin
@@ -296,6 +296,15 @@ module tdp_gradient
     bank_window <= window_bank;
   end
 
+  // horizontal change at t-2
+  logic [3:0][15:0] change;
+
+  always_ff @(posedge clock_phase_2) begin
+    for (int c = 0; c < 4; c++) begin
+      change[c] <= 16'(add(WIDE'($signed(east_in[c])), ~WIDE'($signed(west_in[c])), 1'b1));
+    end
+  end
+
   // capture at t-1: gradient magnitudes, differential samples, weights
   logic        [3:0][11:0] gradient_magnitude;
   logic        [3:0]       gradient_negative;
@@ -312,7 +321,6 @@ module tdp_gradient
 
     table_selected = weights[bank_window];
     for (int c = 0; c < 4; c++) begin
-      logic [15:0] change;
       logic [11:0] tap_near;
       logic [11:0] tap_far;
       logic  [7:0] weight_near;
@@ -320,10 +328,9 @@ module tdp_gradient
       logic  [7:0] weight_next;
 
       // |change| + 4 is ~change + 5 for a negative change
-      change = 16'(add(WIDE'($signed(east_in[c])), ~WIDE'($signed(west_in[c])), 1'b1));
-      gradient_magnitude[c] <= 12'(add(WIDE'(change ^ {16{change[15]}}), change[15] ? WIDE'(5) : WIDE'(4), 1'b0)
-                                   >> 3);
-      gradient_negative[c] <= change[15];
+      gradient_magnitude[c] <= 12'(add(WIDE'(change[c] ^ {16{change[c][15]}}), change[c][15] ? WIDE'(5) : WIDE'(4),
+                                       1'b0) >> 3);
+      gradient_negative[c] <= change[c][15];
 
       tap_near = centre_in[12 * (4 * (c / 2) + c % 2) +: 12];
       tap_far = centre_in[12 * (4 * (c / 2) + c % 2 + 2) +: 12];

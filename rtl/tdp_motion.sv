@@ -280,15 +280,12 @@ module tdp_motion (
     end
   end
 
-  // numerator magnitude at t3, with the sum and the sum less one formed side by side
-  logic [26:0] numerator_magnitude;
-  logic        numerator_negative;
+  // numerator at t3, its magnitude at t5
+  logic [27:0] numerator;
 
   always_ff @(posedge clock_load[3]) begin
     logic [15:0][WIDE-1:0] rows;
     logic [1:0][WIDE-1:0]  pair;
-    logic [27:0]           numerator;
-    logic [26:0]           numerator_less;
 
     rows = '0;
     rows[0] = WIDE'(part_sum[0]);
@@ -296,12 +293,7 @@ module tdp_motion (
     rows[2] = WIDE'(part_sum[1]);
     rows[3] = WIDE'(part_carry[1]);
     pair = reduce(rows);
-    numerator = 28'(add(pair[0], pair[1], 1'b0));
-    rows[4] = '1;
-    pair = reduce(rows);
-    numerator_less = 27'(add(pair[0], pair[1], 1'b0));
-    numerator_magnitude <= numerator[27] ? ~numerator_less : numerator[26:0];
-    numerator_negative <= numerator[27];
+    numerator <= 28'(add(pair[0], pair[1], 1'b0));
   end
 
   // normalise the denominator to a mantissa in [2^18, 2^19): leading one at t2, shift and round at t3
@@ -384,8 +376,8 @@ module tdp_motion (
   logic [44:0]        scaled_carry;
 
   always_ff @(posedge clock_load[1]) begin
-    numerator_late <= numerator_magnitude;
-    negative_late <= numerator_negative;
+    numerator_late <= 27'(add(WIDE'(numerator) ^ {WIDE{numerator[27]}}, '0, numerator[27]));
+    negative_late <= numerator[27];
     zero_late <= zero;
   end
 
