@@ -214,9 +214,10 @@ class Case:
     def forward(self, row, column, hop, address, data):
         self.packet(self.position(row, column), address, data, hop=hop)
 
-    def frame(self, speed=1, saturate=0.0, levels=False, neighbours=True, missing=(), restarts=()):
+    def frame(self, speed=1, saturate=0.0, levels=False, neighbours=True, missing=(), restarts=(), late=()):
         # restarts: (side, row, column) where that neighbour is reset alone and sends its restart word; it sends
-        # no more rows of this frame and counts its next frame, our next one, as parity 0
+        # no more rows of this frame and counts its next frame, our next one, as parity 0; late: (side, row) whose
+        # record comes 300 cycles after its usual time, after the own row has ended
         if self.commit:
             self.working = copy.deepcopy(self.shadow)
             self.commit = False
@@ -251,8 +252,8 @@ class Case:
         if neighbours:
             if self.restart_due:
                 # sent in the cycle after pixel (0, 0) is taken, which the new frame's edge mode judges
-                self.west.append((self.frame_first + 1, [HALO_RESTART], True))
-                self.east.append((self.frame_first + 1, [HALO_RESTART], True))
+                self.west.append((self.frame_first + 1, [HALO_RESTART], True, False))
+                self.east.append((self.frame_first + 1, [HALO_RESTART], True, False))
             for r in range(rows):
                 for side, edge, column, pixel in ((0, config.west_edge, 150, west[r][COLUMNS - 1]),
                                                   (1, config.east_edge, 1, east[r][0])):
@@ -266,7 +267,7 @@ class Case:
                     link = self.west if side == 0 else self.east
                     restart = [(row, column) for restart_side, row, column in restarts if restart_side == side]
                     if restart and r == restart[0][0]:
-                        link.append((self.position(*restart[0]), [HALO_RESTART], False))
+                        link.append((self.position(*restart[0]), [HALO_RESTART], False, False))
                         if not edge:
                             (self.west_out if side == 0 else self.east_out).append(HALO_RESTART)
                     if restart and r >= restart[0][0]:
@@ -281,11 +282,11 @@ class Case:
                     spare = self.rng.randrange(1 << 14) if self.halo_noise else 0
                     if self.halo_noise and self.rng.random() < 0.3:
                         link.append((trigger, [self.rng.choice([0xF000000, 0x3ABCDEF, (HALO_DATA << 26) | (2 << 24)])],
-                                     False))
+                                     False, False))
                     # the east record of row 0 comes in the cycle after pixel (0, 0) is taken, as from a neighbour
                     # that starts the frame in the same cycle
                     prompt = side == 1 and r == 0 and not edge
-                    link.append((trigger, halo_record(pixel, row, parity, spare), prompt))
+                    link.append((trigger, halo_record(pixel, row, parity, spare), prompt, (side, r) in late))
         self.restart_due = False
         self.previous_edges = (config.west_edge, config.east_edge)
         for side, _, _ in restarts:
@@ -375,8 +376,8 @@ class Case:
 
         def records(link):
             lines = []
-            for trigger, words, prompt in link:
-                line = (trigger << 224) | (int(prompt) << 200) | (len(words) << 192)
+            for trigger, words, prompt, delayed in link:
+                line = (trigger << 224) | (int(delayed) << 201) | (int(prompt) << 200) | (len(words) << 192)
                 for k, word in enumerate(words):
                     line |= word << (32 * (5 - k))
                 lines.append(line)
@@ -530,6 +531,7 @@ def generate(directory):
     case.initial(registers(rows=4, edge=0, prior=1024, threshold=300))
     case.frame(speed=1, missing=[(0, 1, "row")])
     case.frame(speed=1, missing=[(1, 2, "parity"), (0, 3, "row")])
+    case.frame(speed=1, late=[(0, 0), (0, 2)])
     case.frame(speed=1, restarts=[(0, 1, 100)])
     case.frame(speed=1)
     case.flush()

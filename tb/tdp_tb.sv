@@ -390,6 +390,7 @@ module tdp_tb;
   int               record_index [2] = '{0, 0};
   int               word_index [2] = '{0, 0};
   int               record_wait [2] = '{0, 0};
+  bit               record_late [2] = '{1'b0, 1'b0};
   int               sink_index [2] = '{0, 0};
 
   assign halo_west_in_valid = source_valid[0];
@@ -426,6 +427,16 @@ module tdp_tb;
         end
       end else if (!source_valid[side] && record_wait[side] > 0) begin
         record_wait[side]--;
+      end
+
+      // a late record waits 300 cycles once its trigger is reached
+      if (record_index[side] < record_total[side] && word_index[side] == 0 && !record_late[side]
+          && record(side, record_index[side])[201] && pixel_index >= int'(record(side, record_index[side])[255:224])) begin
+        record_late[side] = 1'b1;
+        record_wait[side] = 300;
+      end
+      if (word_index[side] == 0 && !record(side, record_index[side])[201]) begin
+        record_late[side] = 1'b0;
       end
 
       if (sink_valid[side] && sink_ready[side] && rst_n) begin
