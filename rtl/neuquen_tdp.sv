@@ -231,6 +231,7 @@ module neuquen_tdp
   tdp_gradient gradient (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .window_valid  (window_valid),
     .window_ready  (window_ready),
     .window_west   (window_west),
