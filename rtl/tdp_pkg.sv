@@ -1,7 +1,7 @@
 package tdp_pkg;
 
   // array size
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int COLUMNS = 160;
   localparam int COLUMN_WIDTH = 8;
   localparam int ROW_WIDTH = 9;
