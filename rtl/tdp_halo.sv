@@ -119,6 +119,7 @@ module tdp_halo (
     logic        consume;
     logic        restart_load;
     logic        edge_before;
+    logic        frame_check;
     logic [2:0]  send_index;
     logic        out_transfer;
     logic        header_clock;
@@ -180,16 +181,20 @@ module tdp_halo (
         announced <= 1'b1;
         offset <= 1'b0;
         edge_before <= 1'b0;
+        frame_check <= 1'b0;
         restart_pending[side] <= 1'b1;
       end else begin
-        if (frame_begin) begin
+        // the bank of a new frame is loaded on the edge after frame_start, which can be the edge of
+        // frame_begin, so leaving edge mode is judged a cycle later
+        frame_check <= frame_begin && !restart_word;
+        if (frame_check) begin
           edge_before <= edge_mode[side];
         end
         if (restart_word) begin
           seeking <= 1'b1;
           awaiting <= 1'b0;
           started <= frame_begin || (started && awaiting);
-        end else if (frame_begin && edge_before && !edge_mode[side] && !awaiting) begin
+        end else if (frame_check && edge_before && !edge_mode[side] && !awaiting) begin
           seeking <= 1'b1;
           started <= 1'b0;
         end else begin
