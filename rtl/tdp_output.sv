@@ -62,7 +62,6 @@ module tdp_output
 
   localparam angle_table_t ANGLE_GROUP = angle_groups();
 
-  logic [1:0]            step;
   logic                  advance;
   logic                  stall;
   logic                  transfer;
@@ -71,11 +70,21 @@ module tdp_output
   logic                  capture;
   logic [UNITS:0]        stage_valid;
 
-  // step counter and lane order
+  // step phases and lane order
+  // The step is kept as one-hot rings, one copy per select group, so that every select comes straight from a flop
+  // with few loads. The copies feed back on themselves only, which keeps synthesis from merging them.
+  localparam int PHASE_CONTROL = 0;
+  localparam int PHASE_ANGLE = 1;
+  localparam int PHASE_PRODUCT = 2;
+  localparam int PHASE_UNIT = 3;
+  localparam int PHASE_COPIES = PHASE_UNIT + 2 * UNITS;
+
+  (* keep *) logic [PHASE_COPIES-1:0][3:0] step_phase;
+
   // all stages move together every fourth cycle, and a result waiting for the port holds them all
-  assign stall = (step == 2'd3) && stage_valid[UNITS] && (result_valid || result_pending);
-  assign transfer = (step == 2'd3) && stage_valid[UNITS] && !result_valid && !result_pending;
-  assign advance = (step == 2'd3) && !stall;
+  assign stall = step_phase[PHASE_CONTROL][3] && stage_valid[UNITS] && (result_valid || result_pending);
+  assign transfer = step_phase[PHASE_CONTROL][3] && stage_valid[UNITS] && !result_valid && !result_pending;
+  assign advance = step_phase[PHASE_CONTROL][3] && !stall;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -111,15 +120,23 @@ module tdp_output
     .gated_clk (result_clock)
   );
 
+  always_ff @(posedge rotate_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int copy = 0; copy < PHASE_COPIES; copy++) begin
+        step_phase[copy] <= 4'b0001;
+      end
+    end else begin
+      for (int copy = 0; copy < PHASE_COPIES; copy++) begin
+        step_phase[copy] <= {step_phase[copy][2:0], step_phase[copy][3]};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 2'd0;
       lane_select <= '0;
       stage_valid <= '0;
     end else begin
-      if (!stall) begin
-        step <= step + 2'd1;
-      end
       if (capture) begin
         lane_select <= (lane_select == LANE_WIDTH'(LANES - 1)) ? '0 : lane_select + 1'b1;
       end
@@ -165,46 +182,61 @@ module tdp_output
     logic signed [W-1:0]  y;
     logic [15:0]          directions;
     logic                 negative;
+    logic                 positive;
     logic [W-1:0]         x_shifted;
     logic signed [W-1:0]  y_shifted;
+    logic signed [W-1:0]  y_option;
     logic                 x_round;
     logic                 y_round;
     logic [X_WIDTH-1:0]   x_next;
     logic signed [W-1:0]  y_next;
+    logic [3:0]           x_phase;
+    logic [3:0]           y_phase;
 
     assign negative = y[W-1];
+    assign x_phase = step_phase[PHASE_UNIT + 2 * unit];
+    assign y_phase = step_phase[PHASE_UNIT + 2 * unit + 1];
 
     // round(v, i) is the floor shift plus a carry, ties away from zero, and x is never negative
     always_comb begin
-      x_shifted = W'(x);
-      y_shifted = y;
+      x_shifted = '0;
+      y_shifted = '0;
       x_round = 1'b0;
       y_round = 1'b0;
       for (int s = 0; s < 4; s++) begin
-        if (step == 2'(s)) begin
-          x_shifted = W'(x >> (4 * unit + s));
-          y_shifted = y >>> (4 * unit + s);
-          if (4 * unit + s > 0) begin
-            x_round = x[4 * unit + s - 1];
-            y_round = y[((4 * unit + s - 1) < W) ? (4 * unit + s - 1) : W - 1] && (!negative
-                      || ((y & W'((64'd1 << ((4 * unit + s + 63) % 64)) - 64'd1)) != '0));
-          end
+        x_shifted = x_shifted | (W'(x >> (4 * unit + s)) & {W{y_phase[s]}});
+        y_option = y >>> (4 * unit + s);
+        y_shifted = y_shifted | (y_option & {W{x_phase[s]}});
+        if (4 * unit + s > 0) begin
+          x_round = x_round | (x[4 * unit + s - 1] && y_phase[s]);
+          y_round = y_round | (x_phase[s] && y[((4 * unit + s - 1) < W) ? (4 * unit + s - 1) : W - 1] && (!negative
+                    || ((y & W'((64'd1 << ((4 * unit + s + 63) % 64)) - 64'd1)) != '0)));
         end
       end
     end
 
     assign x_next = x + (X_WIDTH'(y_shifted) ^ {X_WIDTH{negative}}) + X_WIDTH'(y_round ^ negative);
-    assign y_next = y + (x_shifted ^ {W{!negative}}) + W'(x_round ^ !negative);
+    // The y adder takes its sign from an inverted copy of the sign flop to halve the load on the sign.
+    assign y_next = y + (x_shifted ^ {W{positive}}) + W'(x_round ^ positive);
 
     always_ff @(posedge rotate_clock) begin
-      if (step == 2'd3) begin
+      if (x_phase[3]) begin
         x <= unit_x_out[unit];
-        y <= W'(unit_y_out[unit]);
-        directions <= unit_directions_out[unit];
       end else begin
         x <= x_next;
+      end
+      if (y_phase[3]) begin
+        y <= W'(unit_y_out[unit]);
+        positive <= !unit_y_out[unit][W-1];
+        directions <= unit_directions_out[unit];
+      end else begin
         y <= y_next;
-        directions[4 * unit + step] <= negative;
+        positive <= !y_next[W-1];
+        for (int s = 0; s < 3; s++) begin
+          if (y_phase[s]) begin
+            directions[4 * unit + s] <= negative;
+          end
+        end
       end
     end
 
@@ -323,6 +355,7 @@ module tdp_output
   angle_t           angle_start;
   angle_t           angle_next;
   angle_t [3:0]     angle_term;
+  angle_t           angle_add;
 
   assign angle_start = (ANGLE_GROUP[{2'd0, unit_directions_out[UNITS][3:0]}] + angle_t'(8))
                        ^ {side_negative[UNITS-1], 19'b0};
@@ -334,10 +367,17 @@ module tdp_output
     end
   end
 
-  assign angle_next = final_z + angle_term[2'(step + 2'd1)];
+  always_comb begin
+    angle_add = '0;
+    for (int s = 0; s < 3; s++) begin
+      angle_add = angle_add | (angle_term[s+1] & {ANGLE_WIDTH{step_phase[PHASE_ANGLE][s]}});
+    end
+  end
+
+  assign angle_next = final_z + angle_add;
 
   always_ff @(posedge rotate_clock) begin
-    if (step == 2'd3) begin
+    if (step_phase[PHASE_ANGLE][3]) begin
       final_z <= angle_start;
     end else begin
       final_z <= angle_next;
@@ -356,31 +396,21 @@ module tdp_output
 
   assign x_extended = SUM_WIDTH'(final_x);
 
-  always_comb begin
-    case (step)
-      2'd0: begin
-        term_first = x_extended;
-        term_second = x_extended <<< 2;
-      end
-      2'd1: begin
-        term_first = ~x_extended;
-        term_second = ~x_extended <<< 3;
-      end
-      2'd2: begin
-        term_first = ~x_extended <<< 2;
-        term_second = '0;
-      end
-      default: begin
-        term_first = x_extended <<< 1;
-        term_second = x_extended <<< 3;
-      end
-    endcase
-  end
+  logic [3:0] product_phase;
+
+  assign product_phase = step_phase[PHASE_PRODUCT];
+  assign term_first = (x_extended & {SUM_WIDTH{product_phase[0]}})
+                      | (~x_extended & {SUM_WIDTH{product_phase[1]}})
+                      | ((~x_extended <<< 2) & {SUM_WIDTH{product_phase[2]}})
+                      | ((x_extended <<< 1) & {SUM_WIDTH{product_phase[3]}});
+  assign term_second = ((x_extended <<< 2) & {SUM_WIDTH{product_phase[0]}})
+                       | ((~x_extended <<< 3) & {SUM_WIDTH{product_phase[1]}})
+                       | ((x_extended <<< 3) & {SUM_WIDTH{product_phase[3]}});
 
   assign product_sum = SUM_WIDTH'(final_product) + term_first + term_second;
 
   always_ff @(posedge rotate_clock) begin
-    if (step == 2'd3) begin
+    if (product_phase[3]) begin
       final_product <= PRODUCT_WIDTH'(PRODUCT_START);
     end else begin
       final_product <= PRODUCT_WIDTH'(product_sum >>> 4);
