@@ -75,8 +75,9 @@ module tdp_output
   // with few loads. The copies feed back on themselves only, which keeps synthesis from merging them.
   localparam int PHASE_CONTROL = 0;
   localparam int PHASE_ANGLE = 1;
-  localparam int PHASE_PRODUCT = 2;
-  localparam int PHASE_UNIT = 3;
+  localparam int PHASE_FIRST = 2;
+  localparam int PHASE_SECOND = 3;
+  localparam int PHASE_UNIT = 4;
   localparam int PHASE_COPIES = PHASE_UNIT + 2 * UNITS;
 
   (* keep *) logic [PHASE_COPIES-1:0][3:0] step_phase;
@@ -115,7 +116,7 @@ module tdp_output
 
   tdp_clock_gate result_gate (
     .clk       (clk),
-    .enable    (transfer),
+    .enable    (transfer || result_pending),
     .scan_en   (scan_en),
     .gated_clk (result_clock)
   );
@@ -396,21 +397,23 @@ module tdp_output
 
   assign x_extended = SUM_WIDTH'(final_x);
 
-  logic [3:0] product_phase;
+  logic [3:0] first_phase;
+  logic [3:0] second_phase;
 
-  assign product_phase = step_phase[PHASE_PRODUCT];
-  assign term_first = (x_extended & {SUM_WIDTH{product_phase[0]}})
-                      | (~x_extended & {SUM_WIDTH{product_phase[1]}})
-                      | ((~x_extended <<< 2) & {SUM_WIDTH{product_phase[2]}})
-                      | ((x_extended <<< 1) & {SUM_WIDTH{product_phase[3]}});
-  assign term_second = ((x_extended <<< 2) & {SUM_WIDTH{product_phase[0]}})
-                       | ((~x_extended <<< 3) & {SUM_WIDTH{product_phase[1]}})
-                       | ((x_extended <<< 3) & {SUM_WIDTH{product_phase[3]}});
+  assign first_phase = step_phase[PHASE_FIRST];
+  assign second_phase = step_phase[PHASE_SECOND];
+  assign term_first = (x_extended & {SUM_WIDTH{first_phase[0]}})
+                      | (~x_extended & {SUM_WIDTH{first_phase[1]}})
+                      | ((~x_extended <<< 2) & {SUM_WIDTH{first_phase[2]}})
+                      | ((x_extended <<< 1) & {SUM_WIDTH{first_phase[3]}});
+  assign term_second = ((x_extended <<< 2) & {SUM_WIDTH{second_phase[0]}})
+                       | ((~x_extended <<< 3) & {SUM_WIDTH{second_phase[1]}})
+                       | ((x_extended <<< 3) & {SUM_WIDTH{second_phase[3]}});
 
   assign product_sum = SUM_WIDTH'(final_product) + term_first + term_second;
 
   always_ff @(posedge rotate_clock) begin
-    if (product_phase[3]) begin
+    if (second_phase[3]) begin
       final_product <= PRODUCT_WIDTH'(PRODUCT_START);
     end else begin
       final_product <= PRODUCT_WIDTH'(product_sum >>> 4);
@@ -422,26 +425,32 @@ module tdp_output
   logic                 amplitude_saturated;
   logic [FIELD-1:0]     amplitude;
   logic [FIELD-1:0]     phase;
-  logic [7:0]           flags;
   logic [55:0]          result_word;
   logic                 result_bank;
   logic                 below_threshold;
 
   assign product_rounded = product_sum[SUM_WIDTH-1:7];
-  assign amplitude_saturated = final_x_large || (product_rounded[SUM_WIDTH-8:FIELD] != '0);
-  assign amplitude = amplitude_saturated ? '1 : product_rounded[FIELD-1:0];
   assign phase = final_z[ANGLE_WIDTH-1:4];
-  assign flags = final_flags | {2'b0, amplitude_saturated, 5'b0};
 
+  // The amplitude is loaded unsaturated and saturated in the following cycle, together with its flag, to keep the
+  // saturation select off the end of the product adder. result_valid waits for that cycle anyway.
   always_ff @(posedge result_clock) begin
-    result_word <= {flags, final_velocity, amplitude, phase};
-    result_bank <= final_bank;
+    if (result_pending) begin
+      result_word[2*FIELD-1:FIELD] <= amplitude;
+      result_word[3*FIELD+5] <= result_word[3*FIELD+5] || amplitude_saturated;
+    end else begin
+      result_word <= {final_flags, final_velocity, product_rounded[FIELD-1:0], phase};
+      amplitude_saturated <= final_x_large || (product_rounded[SUM_WIDTH-8:FIELD] != '0);
+      result_bank <= final_bank;
+    end
   end
 
-  // the threshold flag is formed from the registered amplitude one cycle later, and result_valid waits for it
+  assign amplitude = amplitude_saturated ? '1 : result_word[2*FIELD-1:FIELD];
+
+  // threshold flag
   always_ff @(posedge clk) begin
     if (result_pending) begin
-      below_threshold <= result_word[2*FIELD-1:FIELD] < threshold[result_bank];
+      below_threshold <= amplitude < threshold[result_bank];
     end
   end
 
