@@ -210,7 +210,7 @@ module tdp_output
         y_shifted = y_shifted | (y_option & {W{x_phase[s]}});
         if (4 * unit + s > 0) begin
           x_round = x_round | (x[4 * unit + s - 1] && y_phase[s]);
-          y_round = y_round | (x_phase[s] && y[((4 * unit + s - 1) < W) ? (4 * unit + s - 1) : W - 1] && (!negative
+          y_round = y_round | (x_phase[s] && y[((4 * unit + s - 1) < W) ? (4 * unit + s - 1) : W - 1] && (positive
                     || ((y & W'((64'd1 << ((4 * unit + s + 63) % 64)) - 64'd1)) != '0)));
         end
       end
@@ -229,10 +229,17 @@ module tdp_output
       if (y_phase[3]) begin
         y <= W'(unit_y_out[unit]);
         positive <= !unit_y_out[unit][W-1];
-        directions <= unit_directions_out[unit];
       end else begin
         y <= y_next;
         positive <= !y_next[W-1];
+      end
+    end
+
+    // direction bits load from the control copy, which only has the stall logic besides
+    always_ff @(posedge rotate_clock) begin
+      if (step_phase[PHASE_CONTROL][3]) begin
+        directions <= unit_directions_out[unit];
+      end else begin
         for (int s = 0; s < 3; s++) begin
           if (y_phase[s]) begin
             directions[4 * unit + s] <= negative;
