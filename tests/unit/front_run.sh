@@ -46,6 +46,7 @@ done <<EOF
 +case=restart_frame +gaps=20 +stalls=30 +seed=16
 +case=restart_west +reset_at=300 +halo_delay=60 +seed=17
 +case=restart_cut +gaps=20 +stalls=30 +halo_delay=40 +seed=18
++case=short +banks=1 +late=4 +gaps=20 +stalls=30 +seed=19
 EOF
 
 if [ "$failed" -eq 0 ]; then

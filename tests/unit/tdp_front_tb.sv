@@ -19,6 +19,8 @@ module tdp_front_tb;
   logic        frame_parity;
   logic [1:0]  edge_west;
   logic [1:0]  edge_east;
+  logic [1:0]  bank_west = 2'b11;
+  logic [1:0]  bank_east = 2'b11;
   logic        halo_enable;
 
   logic        step_valid;
@@ -150,6 +152,10 @@ module tdp_front_tb;
   int flush_early;
   int drop;
   int noise;
+  int late;
+  int banks;
+  int late_index = -1;
+  int late_wait = 0;
   int pixel_count;
   int record_count;
   int west_count;
@@ -186,6 +192,8 @@ module tdp_front_tb;
     if (!$value$plusargs("flush_early=%d", flush_early)) flush_early = 0;
     if (!$value$plusargs("drop=%d", drop)) drop = 0;
     if (!$value$plusargs("noise=%d", noise)) noise = 0;
+    if (!$value$plusargs("late=%d", late)) late = -1;
+    if (!$value$plusargs("banks=%d", banks)) banks = 0;
     void'($urandom(seed));
     prefix = "tests/cases/";
     $readmemh({prefix, "window_", case_name, "_config.hex"}, settings);
@@ -207,6 +215,16 @@ module tdp_front_tb;
     if (corrupt_halo != 0) begin
       west_words[corrupt_halo][corrupt_bit] = !west_words[corrupt_halo][corrupt_bit];
     end
+    // west record of input row late, held until 300 cycles after the block took that row's last pixel
+    if (late >= 0) begin
+      int headers = 0;
+      for (int i = 0; i < west_count; i++) begin
+        if (west_words[i][27:24] == 4'b0001) begin
+          if (headers == late) late_index = i;
+          headers++;
+        end
+      end
+    end
     west_restarts = 1;
     east_restarts = 1;
     if (!settings[1][0]) west_restarts = restart_count(west_words, west_count);
@@ -216,8 +234,6 @@ module tdp_front_tb;
   end
 
   assign rows_per_frame = settings[0][8:0];
-  assign edge_west = {2{settings[1][0]}};
-  assign edge_east = {2{settings[2][0]}};
 
   // resets and watchdog
   logic config_rst_n = 1'b0;
@@ -273,13 +289,22 @@ module tdp_front_tb;
     end
   end
 
+  // with +banks=1 the west edge mode and with +banks=2 both load as the configuration loads them, from
+  // reset in edge mode and on the edge after frame_start
   always @(posedge clk or negedge config_rst_n) begin
     if (!config_rst_n) begin
       halo_enable <= 1'b0;
+      bank_west <= 2'b11;
+      bank_east <= 2'b11;
     end else if (frame_start) begin
       halo_enable <= 1'b1;
+      bank_west[frame_parity] <= settings[1][0];
+      bank_east[frame_parity] <= settings[2][0];
     end
   end
+
+  assign edge_west = (banks != 0) ? bank_west : {2{settings[1][0]}};
+  assign edge_east = (banks > 1) ? bank_east : {2{settings[2][0]}};
 
   // pixel source
   int sent = 0;
@@ -392,8 +417,13 @@ module tdp_front_tb;
       west_sent <= west_next;
       east_sent <= east_next;
 
+      if ((west_next == late_index) && (sent >= (late + 1) * COLUMNS)) begin
+        late_wait <= late_wait + 1;
+      end
       if (!(halo_west_in_valid && !halo_west_in_ready)) begin
-        if ((west_next != west_sent) && (west_words[west_next][27:24] == 4'b0001) && (halo_delay != 0)) begin
+        if ((west_next == late_index) && (late_wait < 300)) begin
+          halo_west_in_valid <= 1'b0;
+        end else if ((west_next != west_sent) && (west_words[west_next][27:24] == 4'b0001) && (halo_delay != 0)) begin
           west_pause <= $urandom_range(halo_delay);
           halo_west_in_valid <= 1'b0;
         end else if (west_pause > 0) begin
@@ -436,6 +466,11 @@ module tdp_front_tb;
           errors++;
         end
         east_checked++;
+      end
+      // the bank of a new frame loads an edge after pixel (0, 0) is taken, and a west word taken on that
+      // edge is judged by the stale bank, so the west link is kept idle then when the banks load
+      if ((banks != 0) && pixel_in_valid && pixel_in_ready && (sent % (32'(settings[0]) * COLUMNS) == 0)) begin
+        halo_west_in_valid <= 1'b0;
       end
       halo_west_out_ready <= (halo_delay == 0) || ($urandom_range(99) >= 30);
       halo_east_out_ready <= (halo_delay == 0) || ($urandom_range(99) >= 30);
