@@ -184,6 +184,8 @@ module tdp_output
     logic [15:0]          directions;
     logic                 negative;
     logic                 positive;
+    logic                 sticky;
+    logic                 sticky_next;
     logic [W-1:0]         x_shifted;
     logic signed [W-1:0]  y_shifted;
     logic signed [W-1:0]  y_option;
@@ -210,9 +212,23 @@ module tdp_output
         y_shifted = y_shifted | (y_option & {W{x_phase[s]}});
         if (4 * unit + s > 0) begin
           x_round = x_round | (x[4 * unit + s - 1] && y_phase[s]);
-          y_round = y_round | (x_phase[s] && y[((4 * unit + s - 1) < W) ? (4 * unit + s - 1) : W - 1] && (positive
-                    || ((y & W'((64'd1 << ((4 * unit + s + 63) % 64)) - 64'd1)) != '0)));
+          y_round = y_round | (x_phase[s] && y[((4 * unit + s - 1) < W) ? (4 * unit + s - 1) : W - 1]
+                    && (positive || sticky));
         end
+      end
+    end
+
+    // The bits of y below the round bit of the next iteration are gathered here from the adder's early low bits, so
+    // that the round carry into the x adder does not wait for them.
+    always_comb begin
+      sticky_next = 1'b0;
+      for (int s = 0; s < 3; s++) begin
+        if (y_phase[s]) begin
+          sticky_next = (y_next & W'((64'd1 << (4 * unit + s)) - 64'd1)) != '0;
+        end
+      end
+      if (y_phase[3] && unit > 0) begin
+        sticky_next = (W'(unit_y_out[unit]) & W'((64'd1 << ((4 * unit + 63) % 64)) - 64'd1)) != '0;
       end
     end
 
@@ -233,6 +249,7 @@ module tdp_output
         y <= y_next;
         positive <= !y_next[W-1];
       end
+      sticky <= sticky_next;
     end
 
     // direction bits load from the control copy, which only has the stall logic besides
