@@ -359,7 +359,7 @@ module tdp_output
 
   // final stage, angle sum and gain correction
   logic [19:0]      final_x;
-  logic             final_x_large;
+  logic [2:0]       final_x_top;
   logic [15:0]      final_directions;
   angle_t           final_z;
   logic signed [PRODUCT_WIDTH-1:0] final_product;
@@ -369,7 +369,7 @@ module tdp_output
 
   always_ff @(posedge advance_clock) begin
     final_x <= unit_x_out[UNITS][19:0];
-    final_x_large <= unit_x_out[UNITS][X_WIDTH-1:20] != '0;
+    final_x_top <= unit_x_out[UNITS][X_WIDTH-1:20];
     final_directions <= unit_directions_out[UNITS];
     final_velocity <= side_velocity[UNITS-1];
     final_flags <= side_flags[UNITS-1];
@@ -464,7 +464,7 @@ module tdp_output
       result_word[3*FIELD+5] <= result_word[3*FIELD+5] || amplitude_saturated;
     end else begin
       result_word <= {final_flags, final_velocity, product_rounded[FIELD-1:0], phase};
-      amplitude_saturated <= final_x_large || (product_rounded[SUM_WIDTH-8:FIELD] != '0);
+      amplitude_saturated <= (final_x_top != '0) || (product_rounded[SUM_WIDTH-8:FIELD] != '0);
       result_bank <= final_bank;
     end
   end
