@@ -421,23 +421,18 @@ module tdp_output
 
   assign x_extended = SUM_WIDTH'(final_x);
 
-  logic [3:0] first_phase;
-  logic [3:0] second_phase;
-
-  assign first_phase = step_phase[PHASE_FIRST];
-  assign second_phase = step_phase[PHASE_SECOND];
-  assign term_first = (x_extended & {SUM_WIDTH{first_phase[0]}})
-                      | (~x_extended & {SUM_WIDTH{first_phase[1]}})
-                      | ((~x_extended <<< 2) & {SUM_WIDTH{first_phase[2]}})
-                      | ((x_extended <<< 1) & {SUM_WIDTH{first_phase[3]}});
-  assign term_second = ((x_extended <<< 2) & {SUM_WIDTH{second_phase[0]}})
-                       | ((~x_extended <<< 3) & {SUM_WIDTH{second_phase[1]}})
-                       | ((x_extended <<< 3) & {SUM_WIDTH{second_phase[3]}});
+  assign term_first = (x_extended & {SUM_WIDTH{step_phase[PHASE_FIRST][0]}})
+                      | (~x_extended & {SUM_WIDTH{step_phase[PHASE_FIRST][1]}})
+                      | ((~x_extended <<< 2) & {SUM_WIDTH{step_phase[PHASE_FIRST][2]}})
+                      | ((x_extended <<< 1) & {SUM_WIDTH{step_phase[PHASE_FIRST][3]}});
+  assign term_second = ((x_extended <<< 2) & {SUM_WIDTH{step_phase[PHASE_SECOND][0]}})
+                       | ((~x_extended <<< 3) & {SUM_WIDTH{step_phase[PHASE_SECOND][1]}})
+                       | ((x_extended <<< 3) & {SUM_WIDTH{step_phase[PHASE_SECOND][3]}});
 
   assign product_sum = SUM_WIDTH'(final_product) + term_first + term_second;
 
   always_ff @(posedge rotate_clock) begin
-    if (second_phase[3]) begin
+    if (step_phase[PHASE_SECOND][3]) begin
       final_product <= PRODUCT_WIDTH'(PRODUCT_START);
     end else begin
       final_product <= PRODUCT_WIDTH'(product_sum >>> 4);
