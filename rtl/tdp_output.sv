@@ -76,8 +76,7 @@ module tdp_output
   localparam int PHASE_CONTROL = 0;
   localparam int PHASE_ANGLE = 1;
   localparam int PHASE_FIRST = 2;
-  localparam int PHASE_SECOND = 3;
-  localparam int PHASE_UNIT = 4;
+  localparam int PHASE_UNIT = 3;
   localparam int PHASE_COPIES = PHASE_UNIT + 2 * UNITS;
 
   (* keep *) logic [PHASE_COPIES-1:0][3:0] step_phase;
@@ -425,14 +424,14 @@ module tdp_output
                       | (~x_extended & {SUM_WIDTH{step_phase[PHASE_FIRST][1]}})
                       | ((~x_extended <<< 2) & {SUM_WIDTH{step_phase[PHASE_FIRST][2]}})
                       | ((x_extended <<< 1) & {SUM_WIDTH{step_phase[PHASE_FIRST][3]}});
-  assign term_second = ((x_extended <<< 2) & {SUM_WIDTH{step_phase[PHASE_SECOND][0]}})
-                       | ((~x_extended <<< 3) & {SUM_WIDTH{step_phase[PHASE_SECOND][1]}})
-                       | ((x_extended <<< 3) & {SUM_WIDTH{step_phase[PHASE_SECOND][3]}});
+  assign term_second = ((x_extended <<< 2) & {SUM_WIDTH{step_phase[PHASE_FIRST][0]}})
+                       | ((~x_extended <<< 3) & {SUM_WIDTH{step_phase[PHASE_FIRST][1]}})
+                       | ((x_extended <<< 3) & {SUM_WIDTH{step_phase[PHASE_FIRST][3]}});
 
   assign product_sum = SUM_WIDTH'(final_product) + term_first + term_second;
 
   always_ff @(posedge rotate_clock) begin
-    if (step_phase[PHASE_SECOND][3]) begin
+    if (step_phase[PHASE_FIRST][3]) begin
       final_product <= PRODUCT_WIDTH'(PRODUCT_START);
     end else begin
       final_product <= PRODUCT_WIDTH'(product_sum >>> 4);
