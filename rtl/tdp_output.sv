@@ -177,6 +177,7 @@ module tdp_output
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : rotation
     localparam int W = UNIT_Y_WIDTH[unit];
+    localparam int SIGN_LOW = (W - 1 - 4 * unit > 0) ? W - 1 - 4 * unit : 0;
 
     logic [X_WIDTH-1:0]   x;
     logic signed [W-1:0]  y;
@@ -214,6 +215,12 @@ module tdp_output
           y_round = y_round | (x_phase[s] && y[((4 * unit + s - 1) < W) ? (4 * unit + s - 1) : W - 1]
                     && (positive || sticky));
         end
+      end
+
+      // These bits copy the sign at every shift of the unit. Taking them straight from the sign lets synthesis see
+      // that they cancel in the x adder.
+      for (int position = SIGN_LOW; position < W; position++) begin
+        y_shifted[position] = negative;
       end
     end
 
