@@ -71,7 +71,7 @@ module tdp_output
   logic [UNITS:0]        stage_valid;
 
   // step phases and lane order
-  // The step is kept as one-hot rings, one copy per select group, so that every select comes straight from a flop
+  // the step is kept as one-hot rings, one copy per select group, so that every select comes straight from a flop
   // with few loads. The copies feed back on themselves only, which keeps synthesis from merging them.
   localparam int PHASE_CONTROL = 0;
   localparam int PHASE_ANGLE = 1;
@@ -217,14 +217,14 @@ module tdp_output
         end
       end
 
-      // These bits copy the sign at every shift of the unit. Taking them straight from the sign lets synthesis see
+      // these bits copy the sign at every shift of the unit. Taking them straight from the sign lets synthesis see
       // that they cancel in the x adder.
       for (int position = SIGN_LOW; position < W; position++) begin
         y_shifted[position] = negative;
       end
     end
 
-    // The bits of y below the round bit of the next iteration are gathered here from the adder's early low bits, so
+    // the bits of y below the round bit of the next iteration are gathered here from the adder's early low bits, so
     // that the round carry into the x adder does not wait for them.
     always_comb begin
       sticky_next = 1'b0;
@@ -239,7 +239,7 @@ module tdp_output
     end
 
     assign x_next = x + (X_WIDTH'(y_shifted) ^ {X_WIDTH{negative}}) + X_WIDTH'(y_round ^ negative);
-    // The y adder takes its sign from an inverted copy of the sign flop to halve the load on the sign.
+    // the y adder takes its sign from an inverted copy of the sign flop to halve the load on the sign.
     assign y_next = y + (x_shifted ^ {W{positive}}) + W'(x_round ^ positive);
 
     always_ff @(posedge rotate_clock) begin
@@ -457,7 +457,7 @@ module tdp_output
   assign product_rounded = product_sum[SUM_WIDTH-1:7];
   assign phase = final_z[ANGLE_WIDTH-1:4];
 
-  // The amplitude is loaded unsaturated and saturated in the following cycle, together with its flag, to keep the
+  // the amplitude is loaded unsaturated and saturated in the following cycle, together with its flag, to keep the
   // saturation select off the end of the product adder. result_valid waits for that cycle anyway.
   always_ff @(posedge result_clock) begin
     if (result_pending) begin
