@@ -166,32 +166,52 @@ module tdp_gradient
   // tN counts cycles from the capture of the window and falls in phase N mod 4
   // a record that would land on a waiting one stops every phase for a cycle, so the stall and window_ready
   // come from registered state only
-  logic [1:0] phase;
   logic       run;
   logic [3:0] load;
   logic       accept;
   logic       taken;
   logic [4:0] occupied;
 
-  assign run = !(record_valid && occupied[4] && phase == 2'd0);
-  assign window_ready = (phase == 2'd1);
+  // phase copies
+  // the phase is kept as one-hot rings, one copy per select group, so that every select comes straight from a
+  // flop with few loads. the copies feed back on themselves only, which keeps synthesis from merging them.
+  localparam int STEP_CONTROL = 0;
+  localparam int STEP_CHANNEL_A = 1;
+  localparam int STEP_CHANNEL_B = 2;
+  localparam int STEP_A33 = 3;
+  localparam int STEP_B3 = 4;
+  localparam int STEP_B1 = 5;
+  localparam int STEP_B2 = 6;
+  localparam int STEP_A13_HOLD = 7;
+  localparam int STEP_A13_INVERT = 8;
+  localparam int STEP_A23 = 9;
+  localparam int STEP_MOTION = 10;
+  localparam int MOTION_STEPS = 4;
+  localparam int STEPS = STEP_MOTION + MOTION_STEPS;
+
+  (* keep *) logic [STEPS-1:0][3:0] step;
+
+  assign run = !(record_valid && occupied[4] && step[STEP_CONTROL][0]);
+  assign window_ready = step[STEP_CONTROL][1];
   assign accept = window_valid && window_ready;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      load[p] = run && (phase == 2'(p));
+      load[p] = run && step[STEP_CONTROL][p];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= '0;
+      step <= {STEPS{4'b0001}};
       taken <= 1'b0;
       occupied <= '0;
       record_valid <= 1'b0;
     end else begin
       if (run) begin
-        phase <= phase + 2'd1;
+        for (int k = 0; k < STEPS; k++) begin
+          step[k] <= {step[k][2:0], step[k][3]};
+        end
       end
       if (load[1]) begin
         taken <= accept;
@@ -255,14 +275,14 @@ module tdp_gradient
 
   tdp_clock_gate b1_gate (
     .clk       (clk),
-    .enable    (run && phase != 2'd3),
+    .enable    (run && !step[STEP_CONTROL][3]),
     .scan_en   (scan_en),
     .gated_clk (clock_b1)
   );
 
   tdp_clock_gate b2_gate (
     .clk       (clk),
-    .enable    (run && phase != 2'd2),
+    .enable    (run && !step[STEP_CONTROL][2]),
     .scan_en   (scan_en),
     .gated_clk (clock_b2)
   );
@@ -316,8 +336,10 @@ module tdp_gradient
   logic                    bank_in;
 
   always_ff @(posedge clock_phase_3) begin
-    logic [15:0][7:0] table_selected;
-    logic [3:0][12:0] difference_next;
+    logic [15:0][7:0]      table_selected;
+    logic [3:0][12:0]      difference_next;
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
 
     table_selected = weights[bank_window];
     for (int c = 0; c < 4; c++) begin
@@ -342,8 +364,20 @@ module tdp_gradient
       weight_zero[c] <= (weight_next == '0);
     end
     difference <= difference_next;
-    rotation[0] <= 14'(add(WIDE'($signed(difference_next[2])), ~WIDE'($signed(difference_next[3])), 1'b1));
-    rotation[1] <= 14'(add(WIDE'($signed(difference_next[2])), WIDE'($signed(difference_next[3])), 1'b0));
+
+    // D2 -+ D3 straight from the four taps, with the ones of both complements in the carry and a constant row
+    rows = '0;
+    rows[0] = WIDE'(centre_in[48 +: 12]);
+    rows[1] = ~WIDE'(centre_in[72 +: 12]);
+    rows[2] = ~WIDE'(centre_in[60 +: 12]);
+    rows[3] = WIDE'(centre_in[84 +: 12]);
+    rows[4] = WIDE'(1);
+    pair = reduce(rows);
+    rotation[0] <= 14'(add(pair[0], pair[1], 1'b1));
+    rows[2] = WIDE'(centre_in[60 +: 12]);
+    rows[3] = ~WIDE'(centre_in[84 +: 12]);
+    pair = reduce(rows);
+    rotation[1] <= 14'(add(pair[0], pair[1], 1'b1));
     flags_in <= flags_window;
     bank_in <= bank_window;
   end
@@ -378,41 +412,55 @@ module tdp_gradient
 
   // channel pipeline, subframe 1 first so that its K products finish with the other sums
   // stage A in phase k takes channel 2 ^ k: (1,0), (1,1), (0,0), (0,1)
-  logic        [1:0] channel_a;
   logic        [7:0] select_weight;
   logic       [12:0] select_difference;
   logic              select_negative;
 
-  assign channel_a = phase ^ 2'd2;
-
   always_ff @(posedge clock_run) begin
-    select_weight <= weight[channel_a];
-    select_difference <= difference[channel_a];
-    select_negative <= gradient_negative[channel_a] ^ !channel_a[1];
+    logic [7:0]  weight_any;
+    logic [12:0] difference_any;
+    logic        negative_any;
+
+    weight_any = '0;
+    difference_any = '0;
+    negative_any = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      weight_any |= step[STEP_CHANNEL_A][p] ? weight[p ^ 2] : '0;
+      difference_any |= step[STEP_CHANNEL_A][p] ? difference[p ^ 2] : '0;
+      negative_any |= step[STEP_CHANNEL_A][p] && (gradient_negative[p ^ 2] ^ (p >= 2));
+    end
+    select_weight <= weight_any;
+    select_difference <= difference_any;
+    select_negative <= negative_any;
   end
 
   // PG = w*G and PD = w*D; G is formed as ~|G| + 1 for a negative coefficient, with the one as a row of w
-  logic        [1:0]  channel_b;
   logic signed [16:0] product_g;
   logic signed [20:0] product_d;
   logic        [7:0]  coefficient_b;
   logic               negative_b;
   logic       [12:0]  difference_b;
+  logic        [7:0]  coefficient_any;
 
-  assign channel_b = (phase - 2'd1) ^ 2'd2;
+  always_comb begin
+    coefficient_any = '0;
+    for (int p = 0; p < 4; p++) begin
+      coefficient_any |= step[STEP_CHANNEL_B][p] ? coefficient[(p + 3) % 4 ^ 2] : '0;
+    end
+  end
 
   always_ff @(posedge clock_run) begin
     logic [15:0][WIDE-1:0] rows;
     logic [1:0][WIDE-1:0]  pair;
 
-    rows = signed_rows(WIDE'(coefficient[channel_b]), 9, 16'(select_weight), 8, 1'b0, select_negative);
+    rows = signed_rows(WIDE'(coefficient_any), 9, 16'(select_weight), 8, 1'b0, select_negative);
     pair = reduce(rows);
     product_g <= 17'(add(pair[0], pair[1], 1'b0));
 
     pair = reduce(signed_rows(WIDE'(select_difference), 13, 16'(select_weight), 8, 1'b0, 1'b0));
     product_d <= 21'(add(pair[0], pair[1], 1'b0));
 
-    coefficient_b <= coefficient[channel_b];
+    coefficient_b <= coefficient_any;
     negative_b <= select_negative;
     difference_b <= select_difference;
   end
@@ -439,11 +487,13 @@ module tdp_gradient
   end
 
   always_comb begin
-    case (phase)
-      2'd0: rotation_input = 21'(held_first);
-      2'd1: rotation_input = 21'(held_second);
-      default: rotation_input = product_d;
-    endcase
+    if (step[STEP_CHANNEL_B][0]) begin
+      rotation_input = 21'(held_first);
+    end else if (step[STEP_CHANNEL_B][1]) begin
+      rotation_input = 21'(held_second);
+    end else begin
+      rotation_input = product_d;
+    end
   end
 
   always_ff @(posedge clock_run) begin
@@ -496,31 +546,33 @@ module tdp_gradient
   logic signed [17:0] sum_a23_centre;
 
   always_ff @(posedge clock_run) begin
-    sum_a33 <= 26'(add(load[0] ? '0 : WIDE'(sum_a33), WIDE'(product_gg), 1'b0));
-    sum_b3 <= 31'(add(load[0] ? '0 : WIDE'(sum_b3), WIDE'(product_gd), 1'b0));
+    sum_a33 <= 26'(add(step[STEP_A33][0] ? '0 : WIDE'(sum_a33), WIDE'(product_gg), 1'b0));
+    sum_b3 <= 31'(add(step[STEP_B3][0] ? '0 : WIDE'(sum_b3), WIDE'(product_gd), 1'b0));
   end
 
   always_ff @(posedge clock_b1) begin
     logic [WIDE-1:0] operand;
 
-    if (phase == 2'd1) begin
+    if (step[STEP_B1][1]) begin
       operand = ~WIDE'(product_k);
-    end else if (phase == 2'd2) begin
+    end else if (step[STEP_B1][2]) begin
       operand = WIDE'(passed_d) << 16;
     end else begin
       operand = WIDE'(product_k);
     end
-    sum_b1 <= 39'(add(phase == 2'd0 ? '0 : WIDE'(sum_b1), operand, phase == 2'd1));
+    sum_b1 <= 39'(add(step[STEP_B1][0] ? '0 : WIDE'(sum_b1), operand, step[STEP_B1][1]));
   end
 
   always_ff @(posedge clock_b2) begin
-    sum_b2 <= 39'(add(phase == 2'd0 ? '0 : WIDE'(sum_b2), phase == 2'd3 ? WIDE'(passed_d) << 16 : WIDE'(product_k), 1'b0));
+    sum_b2 <= 39'(add(step[STEP_B2][0] ? '0 : WIDE'(sum_b2), step[STEP_B2][3] ? WIDE'(passed_d) << 16 : WIDE'(product_k),
+                      1'b0));
   end
 
   always_ff @(posedge clock_rotated) begin
-    sum_a13_rotated <= 34'(add(phase[0] ? WIDE'(sum_a13_rotated) : '0, phase[0] ? ~WIDE'(product_k) : WIDE'(product_k),
-                               phase[0]));
-    sum_a23_rotated <= 34'(add(phase[0] ? WIDE'(sum_a23_rotated) : '0, WIDE'(product_k), 1'b0));
+    sum_a13_rotated <= 34'(add(step[STEP_A13_HOLD][3] ? WIDE'(sum_a13_rotated) : '0,
+                               step[STEP_A13_INVERT][3] ? ~WIDE'(product_k) : WIDE'(product_k),
+                               step[STEP_A13_INVERT][3]));
+    sum_a23_rotated <= 34'(add(step[STEP_A23][3] ? WIDE'(sum_a23_rotated) : '0, WIDE'(product_k), 1'b0));
   end
 
   always_ff @(posedge clock_phase_2) begin
@@ -563,7 +615,7 @@ module tdp_gradient
   tdp_motion motion (
     .clk                (clk),
     .scan_en            (scan_en),
-    .phase              (phase),
+    .step               (step[STEP_MOTION +: MOTION_STEPS]),
     .load               (load),
     .gradient_magnitude (gradient_magnitude[1:0]),
     .gradient_negative  (gradient_negative[1:0]),

@@ -1,7 +1,7 @@
 module tdp_motion (
   input  logic                    clk,
   input  logic                    scan_en,
-  input  logic             [1:0]  phase,
+  input  logic        [3:0][3:0] step,
   input  logic             [3:0]  load,
   input  logic        [1:0][11:0] gradient_magnitude,
   input  logic             [1:0]  gradient_negative,
@@ -171,6 +171,12 @@ module tdp_motion (
   // tN counts cycles from the capture of the window and falls in phase N mod 4. every register loads in one
   // phase and holds for the slot, and a multiplier shared by two steps is used in two different phases.
 
+  // one-hot phase copies
+  localparam int STEP_SQUARE = 0;
+  localparam int STEP_PRIOR_Y = 1;
+  localparam int STEP_PRIOR_SUM = 2;
+  localparam int STEP_PRIOR_CARRY = 3;
+
   // clock gates by load phase
   logic [3:0] clock_load;
   logic       clock_even;
@@ -230,21 +236,26 @@ module tdp_motion (
       logic [WIDE-1:0]      factor;
       logic [1:0][WIDE-1:0] part;
 
-      factor = (phase == 2'd0) ? WIDE'(masked[j]) : WIDE'($signed(temporal[j]));
+      factor = step[STEP_SQUARE][0] ? WIDE'(masked[j]) : WIDE'($signed(temporal[j]));
       part = reduce(signed_rows(factor, 15, 16'(masked[j]), 12, 1'b0, 1'b0));
       part_sum[j] <= part[0][27:0];
       part_carry[j] <= part[1][27:0];
     end
   end
 
-  // rotation by K
+  // rotation by K, complemented already for a negative gradient
+  // the gradient sign is applied here rather than at t1 to take its fanout off the temporal adder. the sign and
+  // the difference are loaded at t-1 and hold until after t1.
+  logic [1:0] negative_rotated;
+
   always_ff @(posedge clock_load[0]) begin
     for (int j = 0; j < 2; j++) begin
       logic [1:0][WIDE-1:0] pair;
 
       pair = reduce(rows_of_k(WIDE'(rotation[j]), 14));
-      rotated_sum[j] <= pair[0][31:0];
-      rotated_carry[j] <= pair[1][31:0];
+      rotated_sum[j] <= pair[0][31:0] ^ {32{gradient_negative[j]}};
+      rotated_carry[j] <= pair[1][31:0] ^ {32{gradient_negative[j]}};
+      negative_rotated[j] <= gradient_negative[j];
     end
   end
 
@@ -269,10 +280,10 @@ module tdp_motion (
     for (int j = 0; j < 2; j++) begin
       logic [WIDE-1:0] negative;
 
-      negative = {WIDE{gradient_negative[j]}};
+      negative = {WIDE{negative_rotated[j]}};
       rows = '0;
-      rows[0] = WIDE'(rotated_sum[j]) ^ negative;
-      rows[1] = WIDE'(rotated_carry[j]) ^ negative;
+      rows[0] = {{(WIDE - 32){negative_rotated[j]}}, rotated_sum[j]};
+      rows[1] = {{(WIDE - 32){negative_rotated[j]}}, rotated_carry[j]};
       rows[2] = (WIDE'($signed(difference[j])) << 16) ^ ~negative;
       rows[3] = WIDE'(32769);
       pair = reduce(rows);
@@ -382,7 +393,7 @@ module tdp_motion (
   end
 
   always_ff @(posedge clock_early) begin
-    if (phase == 2'd1) begin
+    if (step[STEP_SQUARE][1]) begin
       scale <= $signed({2'b0, seed});
     end else begin
       scale <= 12'(add(WIDE'(correction_sum), WIDE'(correction_carry), 1'b0) >> 10);
@@ -454,14 +465,12 @@ module tdp_motion (
   always_ff @(posedge clock_early) begin
     logic [15:0][WIDE-1:0] rows;
     logic [1:0][WIDE-1:0]  pair;
-    logic                  second;
 
-    second = (phase == 2'd1);
-    rows = rows_of(WIDE'(prior_weight), second ? 16'(truncated[10:1]) : 16'(truncated[20:11]));
-    rows[10] = second ? WIDE'(prior_sum) << 10 : '0;
-    rows[11] = second ? WIDE'(prior_carry) << 10 : '0;
-    rows[12] = (second && truncated[0]) ? WIDE'(prior_weight) : '0;
-    rows[13] = second ? WIDE'(4096) : '0;
+    rows = rows_of(WIDE'(prior_weight), step[STEP_PRIOR_Y][1] ? 16'(truncated[10:1]) : 16'(truncated[20:11]));
+    rows[10] = step[STEP_PRIOR_SUM][1] ? WIDE'(prior_sum) << 10 : '0;
+    rows[11] = step[STEP_PRIOR_CARRY][1] ? WIDE'(prior_carry) << 10 : '0;
+    rows[12] = (step[STEP_PRIOR_Y][1] && truncated[0]) ? WIDE'(prior_weight) : '0;
+    rows[13] = step[STEP_PRIOR_Y][1] ? WIDE'(4096) : '0;
     pair = reduce(rows);
     prior_sum <= pair[0][35:0];
     prior_carry <= pair[1][35:0];
