@@ -6,30 +6,26 @@ PLACED := $(RESULTS)/3_3_place_gp.odb
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish check-floorplan early clean
+.PHONY: synth floorplan place place-timing cts route finish check-floorplan early layout-image clean stamps
 
 # restart points
-# the flow's own rules miss these hooks, so the stage that reads one is removed when it changes
-# func.sdc needs no entry, because synthesis reads its clock period and every later stage follows
-$(RESULTS)/2_1_floorplan.odb: flow/scan_replace.tcl
-	rm -f $@
+# a stage is redone when the content of its inputs changes, not their dates (scripts/stage_stamps.sh)
+stamps:
+	scripts/stage_stamps.sh $(RESULTS)
 
-$(RESULTS)/2_4_floorplan_pdn.odb: flow/check_grid.tcl $(RESULTS)/2_1_floorplan.odb
-	rm -f $@
-
-$(PLACED): flow/scan_stitch.tcl flow/check_constraints.tcl flow/check_mode.tcl \
-	flow/constraints/shift.sdc $(RESULTS)/2_4_floorplan_pdn.odb
-	rm -f $@
-
-synth:
+synth: stamps
 	$(ORFS) synth
 
-floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
+floorplan: stamps
 	$(ORFS) floorplan
 
 # synthesis through global placement
-place: $(PLACED)
+place: stamps
 	$(ORFS) $(PLACED)
+
+# legalisation and setup repair on placement parasitics
+place-timing: stamps
+	$(ORFS) place
 
 cts:
 	$(ORFS) cts
@@ -45,6 +41,10 @@ early:
 
 check-floorplan:
 	PLACED_ODB=$(PLACED) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+layout-image:
+	LAYOUT_ODB=$(RESULTS)/3_5_place_dp.odb LAYOUT_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads 1 scripts/layout_show.tcl
 
 clean:
 	rm -rf $(FLOW_WORK)

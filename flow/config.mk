@@ -11,6 +11,9 @@ export VERILOG_FILES ?= $(TOP_DIR)/rtl/tdp_pkg.sv \
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
 export ABC_AREA = 1
+# each module gets its own ABC run, so a slow path in one unit no longer relaxes the delay target of the others
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # memories
@@ -54,6 +57,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -89,7 +89,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set output_pin [[$block findInst scan_out_buffer_$chain] findITerm A]
   set last_net [$output_pin getNet]
   set last [[$last_net getFirstOutput] getInst]
-  if {![string match {*.meta[$_]*} [$last getName]]} {
+  if {![regexp {[./]meta[$_]} [$last getName]]} {
     continue
   }
   set last_input [$last findITerm SCD]

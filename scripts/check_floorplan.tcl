@@ -368,7 +368,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
   }
-  if {$last ne "NULL" && [string match *.meta* [$last getName]]} {
+  if {$last ne "NULL" && [regexp {[./]meta[$_]} [$last getName]]} {
     fail "chain $chain ends on the synchroniser stage [$last getName]"
   }
   incr stitched $length

@@ -22,7 +22,9 @@ wait
 printf "%-6s %12s %12s %10s\n" LANES logic_cells all_cells flops
 for lanes in 3 4 5; do
   stat=$out/$lanes/flow/reports/ihp-sg13g2/neuquen_tdp/base/synth_stat.txt
+  # with a kept hierarchy the last section of the statistics holds the totals
   awk -v lanes=$lanes '
+    /^=== / { all = 0; logic = 0; flops = 0 }
     $2 ~ /^sg13g2_/ || $3 ~ /^sg13g2_/ {
       name = ($3 ~ /^sg13g2_/) ? $3 : $2
       all += $1

@@ -1,0 +1,1 @@
+gui::show "source [file dirname [info script]]/layout_image.tcl" false

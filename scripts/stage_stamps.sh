@@ -1,0 +1,47 @@
+#!/bin/bash
+# Keeps each flow stage's results only while the content of its inputs is unchanged. A fresh checkout gives every
+# file a new date, so the flow's own date rules alone would redo every stage: results whose inputs hash as before
+# are touched in stage order instead, and a stage whose inputs changed is removed with every stage after it.
+set -eu
+cd "$(dirname "$0")/.."
+results=$1
+mkdir -p "$results"
+
+stage_inputs() {
+  case $1 in
+    1) echo rtl/*.sv flow/config.mk flow/constraints/func.sdc ;;
+    2) echo flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_replace.tcl flow/check_grid.tcl ;;
+    3) echo flow/scan_stitch.tcl flow/check_constraints.tcl flow/check_mode.tcl flow/place_repair.tcl \
+         flow/constraints/shift.sdc ;;
+  esac
+}
+
+stage_results() {
+  echo "$results"/${1}_*
+  if [ $1 -eq 1 ]; then
+    echo "$results"/clock_period.txt "$results"/mem.json
+  fi
+}
+
+hash=""
+stale=0
+now=$(date +%s)
+for stage in 1 2 3; do
+  hash=$( (echo "$hash"; cat $(stage_inputs $stage)) | sha256sum | cut -c1-64)
+  stamp=$results/stage_$stage.sha256
+  if [ $stale -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+    now=$((now + 1))
+    for file in $(stage_results $stage); do
+      if [ -e "$file" ]; then
+        touch -d "@$now" "$file"
+      fi
+    done
+  else
+    if [ $stale -eq 0 ] && [ -f "$stamp" ]; then
+      echo "stage $stage inputs changed, its results and later ones are removed"
+    fi
+    stale=1
+    rm -f $(stage_results $stage)
+    echo "$hash" > "$stamp"
+  fi
+done
