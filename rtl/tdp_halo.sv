@@ -49,6 +49,8 @@ module tdp_halo (
 
   logic       running;
   logic [1:0] edge_mode;
+  logic       word_bank;
+  logic [1:0] word_edge;
   logic [1:0] in_valid;
   logic [1:0][27:0] in_data;
   logic [1:0] in_ready;
@@ -62,16 +64,21 @@ module tdp_halo (
   logic [1:0][2:0] good;
   logic [1:0] restart_pending;
 
+  // the bank of a new frame loads an edge after the window steps to the frame's first pixel, so
+  // words are judged by the bank of the previous cycle, which is always loaded
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      word_bank <= 1'b0;
     end else begin
       running <= 1'b1;
+      word_bank <= row_bank;
     end
   end
 
   // side 0 is west, side 1 is east
   assign edge_mode = {edge_east[row_bank], edge_west[row_bank]};
+  assign word_edge = {edge_east[word_bank], edge_west[word_bank]};
   assign in_valid = {halo_east_in_valid, halo_west_in_valid};
   assign in_data = {halo_east_in_data, halo_west_in_data};
   assign out_ready = {halo_east_out_ready, halo_west_out_ready};
@@ -134,14 +141,14 @@ module tdp_halo (
     assign accept = in_valid[side] && in_ready[side];
     assign word = in_data[side];
     assign restart_word = accept && (word[27:24] == RESTART);
-    assign header_word = accept && !edge_mode[side] && (word[27:24] == HEADER);
+    assign header_word = accept && !word_edge[side] && (word[27:24] == HEADER);
     assign header_collect = !seeking || (!awaiting && (word[8:0] == 9'd0));
     assign data_word = collecting && (word[27:24] == {DATA, word_index});
-    assign record_done = accept && !edge_mode[side] && data_word && (word_index == 2'd3);
+    assign record_done = accept && !word_edge[side] && data_word && (word_index == 2'd3);
     assign record_full_next = record_done || (record_full && !consume);
 
     always_ff @(posedge clk) begin
-      in_ready[side] <= running && halo_enable && (edge_mode[side] || !record_full_next);
+      in_ready[side] <= running && halo_enable && ((edge_mode[side] && word_edge[side]) || !record_full_next);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -152,7 +159,7 @@ module tdp_halo (
       end else begin
         record_full <= record_full_next;
         if (accept) begin
-          if (edge_mode[side]) begin
+          if (word_edge[side]) begin
             collecting <= 1'b0;
           end else if (word[27:24] == HEADER) begin
             collecting <= header_collect;
@@ -211,7 +218,7 @@ module tdp_halo (
         if (restart_word) begin
           announced <= 1'b0;
         end
-        if (restart_word && !announced && !edge_mode[side]) begin
+        if (restart_word && !announced && !word_edge[side]) begin
           restart_pending[side] <= 1'b1;
         end else if (restart_load) begin
           restart_pending[side] <= 1'b0;

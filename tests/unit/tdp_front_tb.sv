@@ -467,11 +467,6 @@ module tdp_front_tb;
         end
         east_checked++;
       end
-      // the bank of a new frame loads an edge after pixel (0, 0) is taken, and a west word taken on that
-      // edge is judged by the stale bank, so the west link is kept idle then when the banks load
-      if ((banks != 0) && pixel_in_valid && pixel_in_ready && (sent % (32'(settings[0]) * COLUMNS) == 0)) begin
-        halo_west_in_valid <= 1'b0;
-      end
       halo_west_out_ready <= (halo_delay == 0) || ($urandom_range(99) >= 30);
       halo_east_out_ready <= (halo_delay == 0) || ($urandom_range(99) >= 30);
     end
