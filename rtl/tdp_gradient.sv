@@ -201,6 +201,10 @@ module tdp_gradient
     end
   end
 
+  for (genvar k = 1; k < STEPS; k++) begin : copy
+    step_copy_agrees: assert property (@(posedge clk) step[k] == step[STEP_CONTROL]);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= {STEPS{4'b0001}};
