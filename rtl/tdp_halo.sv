@@ -49,7 +49,10 @@ module tdp_halo (
 
   logic       running;
   logic [1:0] edge_mode;
+  logic       ready_bank;
   logic       word_bank;
+  logic       frame_late;
+  logic [1:0] ready_edge;
   logic [1:0] word_edge;
   logic [1:0] in_valid;
   logic [1:0][27:0] in_data;
@@ -65,22 +68,41 @@ module tdp_halo (
   logic [1:0] restart_pending;
 
   // the bank of a new frame loads an edge after the window steps to the frame's first pixel, so
-  // words are judged by the bank of the previous cycle, which is always loaded
+  // ready and the words, which are judged a cycle after they are taken, use the bank selected one
+  // and two cycles earlier, which is always loaded
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      ready_bank <= 1'b0;
       word_bank <= 1'b0;
+      frame_late <= 1'b0;
     end else begin
       running <= 1'b1;
-      word_bank <= row_bank;
+      ready_bank <= row_bank;
+      word_bank <= ready_bank;
+      frame_late <= frame_begin;
     end
   end
 
   // side 0 is west, side 1 is east
   assign edge_mode = {edge_east[row_bank], edge_west[row_bank]};
+  assign ready_edge = {edge_east[ready_bank], edge_west[ready_bank]};
   assign word_edge = {edge_east[word_bank], edge_west[word_bank]};
-  assign in_valid = {halo_east_in_valid, halo_west_in_valid};
-  assign in_data = {halo_east_in_data, halo_west_in_data};
+
+  // register every input word at its port before decoding it, because the input budget leaves no
+  // time for the tap subtraction
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+    end else begin
+      in_valid <= {halo_east_in_valid && in_ready[1], halo_west_in_valid && in_ready[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= {halo_east_in_data, halo_west_in_data};
+  end
+
   assign out_ready = {halo_east_out_ready, halo_west_out_ready};
   assign send = {east_send, west_send};
   assign take = {east_take, west_take};
@@ -104,6 +126,9 @@ module tdp_halo (
     logic [27:0] word;
     logic        collecting;
     logic [1:0]  word_index;
+    logic        collecting_next;
+    logic [1:0]  word_index_next;
+    logic        last_next;
     logic        data_word;
     logic [25:0] pair;
     logic [3:0][12:0] record;
@@ -137,8 +162,7 @@ module tdp_halo (
     logic [2:0][3:0][12:0] kept_rows;
     logic [27:0] sent_word;
 
-    // every word is taken in the cycle it arrives, so ready falls as a record completes
-    assign accept = in_valid[side] && in_ready[side];
+    assign accept = in_valid[side];
     assign word = in_data[side];
     assign restart_word = accept && (word[27:24] == RESTART);
     assign header_word = accept && !word_edge[side] && (word[27:24] == HEADER);
@@ -147,9 +171,35 @@ module tdp_halo (
     assign record_done = accept && !word_edge[side] && data_word && (word_index == 2'd3);
     assign record_full_next = record_done || (record_full && !consume);
 
-    always_ff @(posedge clk) begin
-      in_ready[side] <= running && halo_enable && ((edge_mode[side] && word_edge[side]) || !record_full_next);
+    always_comb begin
+      collecting_next = collecting;
+      word_index_next = word_index;
+      if (accept) begin
+        if (word_edge[side]) begin
+          collecting_next = 1'b0;
+        end else if (word[27:24] == HEADER) begin
+          collecting_next = header_collect;
+          word_index_next = '0;
+        end else if (data_word) begin
+          word_index_next = word_index + 2'd1;
+          if (word_index == 2'd3) begin
+            collecting_next = 1'b0;
+          end
+        end else begin
+          collecting_next = 1'b0;
+        end
+      end
     end
+
+    // a word taken now is judged next cycle, so ready falls while the next word can complete a record
+    assign last_next = collecting_next && (word_index_next == 2'd3);
+
+    always_ff @(posedge clk) begin
+      in_ready[side] <= running && halo_enable && ((edge_mode[side] && ready_edge[side]) ||
+                        (!record_full_next && !(in_ready[side] && last_next)));
+    end
+
+    record_not_overrun: assert property (@(posedge clk) !(accept && record_full && !word_edge[side]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -158,21 +208,8 @@ module tdp_halo (
         record_full <= 1'b0;
       end else begin
         record_full <= record_full_next;
-        if (accept) begin
-          if (word_edge[side]) begin
-            collecting <= 1'b0;
-          end else if (word[27:24] == HEADER) begin
-            collecting <= header_collect;
-            word_index <= '0;
-          end else if (data_word) begin
-            word_index <= word_index + 2'd1;
-            if (word_index == 2'd3) begin
-              collecting <= 1'b0;
-            end
-          end else begin
-            collecting <= 1'b0;
-          end
-        end
+        collecting <= collecting_next;
+        word_index <= word_index_next;
       end
     end
 
@@ -192,20 +229,21 @@ module tdp_halo (
         restart_pending[side] <= 1'b1;
       end else begin
         // the bank of a new frame is loaded on the edge after frame_start, which can be the edge of
-        // frame_begin, so leaving edge mode is judged a cycle later
-        frame_check <= frame_begin && !restart_word;
+        // frame_begin, so leaving edge mode is judged a cycle later. frame_late keeps the frame
+        // start in step with the registered words
+        frame_check <= frame_late && !restart_word;
         if (frame_check) begin
           edge_before <= edge_mode[side];
         end
         if (restart_word) begin
           seeking <= 1'b1;
           awaiting <= 1'b0;
-          started <= frame_begin || (started && awaiting);
+          started <= frame_late || (started && awaiting);
         end else if (frame_check && edge_before && !edge_mode[side] && !awaiting) begin
           seeking <= 1'b1;
           started <= 1'b0;
         end else begin
-          if (frame_begin) begin
+          if (frame_late) begin
             started <= 1'b1;
           end
           if (consume && seeking) begin
