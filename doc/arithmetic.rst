@@ -55,7 +55,7 @@ The four gradients share one exponent so that the velocity coefficients use the 
 where ``round(v, e)`` with negative ``e`` is ``v << -e`` and ``sat9s`` clamps to [-255, 255]. The velocity coefficient
 is ``g = G * 2^(e-1)`` and the lane solves for ``Vn = V * 2^(e-1)``, so that ``g*V = G*Vn``.
 
-Each sample then gives four products (two 8x13 and two 17x13 multipliers, each used once per cycle over four cycles):
+Each sample then gives four products:
 ``PD = w*D``, ``PG = w*G``, ``PGG = PG*G`` and ``PGD = PG*D`` with ``D`` the centre sample.
 
 =============  =====  ==========  ==========  ===========  ===========================
