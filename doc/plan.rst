@@ -34,8 +34,15 @@ configuration     ``tdp_config``       shadow registers, commit flag, two workin
 The cell counts are estimates. The block totals 14,700 + 4,200 x ``LANES`` cells, about 31,500 at four lanes. The lane
 count is the package constant ``LANES``, planned at 4 and accepted from 3 to 5. After the first synthesis it is set to
 the value whose synthesised logic cell count (buffers and tie cells aside) comes nearest 31,000, and the placed count
-is reported beside it. A placed count would include tree, buffer and hold cells and would favour three lanes. SRAMs,
-clock gates, the clock multiplexer and the synchronisers sit behind the wrappers ``tdp_sram_256x48``,
+is reported beside it. A placed count would include tree, buffer and hold cells and would favour three lanes.
+
+The first synthesis came out at 52,044 logic cells at three lanes, 56,413 at four and 60,844 at five, about 4,400 a
+lane, and the hierarchical synthesis of the current flow at 54,934, 58,573 and 63,598. The gradient unit and the
+motion estimator alone take about 26,000 of them against the 6,000 estimated, because they form about 6,000
+partial-product bits for every pixel at one pixel every four cycles. ``LANES`` is therefore 3, and the block sustains
+3/40 pixels per cycle (2,133 cycles per row, 7.4 ms per 480-row frame).
+
+SRAMs, clock gates, the clock multiplexer and the synchronisers sit behind the wrappers ``tdp_sram_256x48``,
 ``tdp_clock_gate``, ``tdp_clock_mux``, ``tdp_sync`` and ``tdp_reset_sync``.
 
 Rates and the lane period

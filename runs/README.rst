@@ -45,3 +45,12 @@ before the clock tree is built.
      - not routed
      - not routed
      - 1,297,156 (65%)
+   * - `place_03 <place_03.rst>`_
+     - 8510cb5
+     - detailed placement after setup repair, hierarchical synthesis, LANES 3
+     - -0.04
+     - -0.47
+     - not judged
+     - not routed
+     - not routed
+     - 1,301,066 (65%)

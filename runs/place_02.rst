@@ -1,5 +1,5 @@
 place_02: placement with every unit clock-gated, and a setup repair trial
-========================================================================
+=========================================================================
 
 The flow from commit 9a15f56 (clock gates in every unit, ``scan_en`` held low in ``func``) through detailed
 placement on eight cores, then, in a session of its own, ``repair_timing -setup`` on the detailed placement

@@ -10,8 +10,8 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Highlight selected" visible true
 
 set group 0
-foreach unit {window.* gradient.* dispatch.* gen_lane* result_stage.* configuration.* ring.* pixel_in.*} {
-  select -type Inst -name $unit -highlight $group
+foreach unit {window gradient dispatch gen_lane result_stage configuration ring/ pixel_in} {
+  select -type Inst -name ${unit}* -highlight $group
   incr group
 }
 
