@@ -47,6 +47,8 @@ free the cores, so that combination is not measured.
 The flow and sign-off both read the standard-cell Liberty of the flow's platform. The kit's own copy under
 ``libs.ref`` differs from it and gives -0.36 ns on the same database; it is not used.
 
+The worst endpoints and the worst path are in ``place_03_paths.txt``.
+
 The floorplan check passes pin sides and partner offsets, macro orientation, keep-outs, chains (eight of 982 or 983
 flops, 21 to 28 um a link) and routing layers, and fails utilisation: 65.8% against 54%. Not run: clock tree, hold,
 routing, shift-mode slack after placement.
