@@ -127,6 +127,18 @@ def generate_legacy(directory):
     write_legacy(directory, "saturated", saturated, model.Config(weights=weights, rows=4, prior=0))
 
 
+# With L = 0 this window solves to I = 522451 and Q = 524287. Its rotated x lies just above 2**22, so the
+# amplitude saturates on the top bit of x alone.
+SATURATED_WINDOW = [
+    [[[807, 3705, 1733, 969], [2601, 3212, 2148, 3777]], [[825, 3360, 1861, 382], [2717, 3138, 2360, 3490]],
+     [[690, 3049, 1437, 42], [3040, 3849, 2250, 3060]]],
+    [[[697, 3011, 1920, 395], [2575, 3571, 2341, 3523]], [[825, 3360, 1861, 382], [2717, 3138, 2360, 3490]],
+     [[1088, 3508, 1503, 431], [2870, 3071, 2104, 3358]]],
+    [[[0, 2651, 1607, 497], [3169, 3161, 2632, 3130]], [[825, 3360, 1861, 382], [2717, 3138, 2360, 3490]],
+     [[0, 3431, 1694, 643], [3354, 3207, 2564, 4095]]],
+]
+
+
 def group_margin(count):
     return PIXELS_PER_PACKET * (count + 2) + 24
 
@@ -214,7 +226,8 @@ class Case:
     def forward(self, row, column, hop, address, data):
         self.packet(self.position(row, column), address, data, hop=hop)
 
-    def frame(self, speed=1, saturate=0.0, levels=False, neighbours=True, missing=(), restarts=(), late=()):
+    def frame(self, speed=1, saturate=0.0, levels=False, neighbours=True, missing=(), restarts=(), late=(),
+              patches=()):
         # restarts: (side, row, column) where that neighbour is reset alone and sends its restart word; it sends
         # no more rows of this frame and counts its next frame, our next one, as parity 0; late: (side, row) whose
         # record comes 300 cycles after its usual time, after the own row has ended
@@ -227,6 +240,10 @@ class Case:
         self.frame_first = len(self.pixels)
         self.frame_rows = rows
         own = make_frame(self.rng, rows, index, speed, saturate, levels)
+        for row, column, window in patches:
+            for r in range(3):
+                for c in range(3):
+                    own[row - 1 + r][column - 1 + c] = window[r][c]
         west = make_frame(self.rng, rows, index, speed, saturate, levels, -COLUMNS) if neighbours else None
         east = make_frame(self.rng, rows, index, speed, saturate, levels, COLUMNS) if neighbours else None
         for row in own:
@@ -440,7 +457,7 @@ def generate(directory):
     weights = [255, 240, 224, 200, 180, 160, 128, 96, 64, 32, 0, 16, 8, 4, 0, 0]
     case = Case("saturated", 10)
     case.initial(registers(weights=weights, rows=4, prior=0))
-    case.frame(saturate=0.3, neighbours=False)
+    case.frame(saturate=0.3, neighbours=False, patches=[(1, 80, SATURATED_WINDOW)])
     case.writes(1, 0, [(PRIOR, 0xFFFF), (COMMIT, 0)])
     case.frame(saturate=0.3, levels=True, neighbours=False)
     case.writes(1, 0, [(PRIOR, 0xB6D5), (COMMIT, 0)])

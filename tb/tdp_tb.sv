@@ -22,6 +22,9 @@ module tdp_tb;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
+  // in scan mode the ring domain runs on clk, so the bench's ring side follows clk as well
+  logic ring_tick = 1'b0;
+
   // ports
   logic        pixel_in_valid = 1'b0;
   logic [95:0] pixel_in_data = '0;
@@ -154,6 +157,9 @@ module tdp_tb;
     forever begin
       #(period_ns / 2.0);
       clk = !clk;
+      if (scan_mode) begin
+        ring_tick = clk;
+      end
     end
   end
 
@@ -162,6 +168,9 @@ module tdp_tb;
     forever begin
       #20.0;
       ring_clk = !ring_clk;
+      if (!scan_mode) begin
+        ring_tick = ring_clk;
+      end
     end
   end
 
@@ -280,7 +289,7 @@ module tdp_tb;
   // A ring reset aborts the packet on the wire and the packets queued before it, as an upstream instance in
   // the same reset would. While it is low, bytes of a packet that would set T to 0xFFFF are sent, so that input
   // taken in reset shows in flag bit 8 of every result.
-  always @(negedge ring_clk) begin
+  always @(negedge ring_tick) begin
     if (ring_reset_delay == 0) begin
       ring_rst_n = 1'b0;
       ring_reset_active = 1'b1;
@@ -343,11 +352,11 @@ module tdp_tb;
     end
   end
 
-  // ring forwarding check: every byte one ring_clk cycle after it arrived
+  // ring forwarding check: every byte one ring clock cycle after it arrived
   logic [7:0] ring_bytes [8];
   int         ring_out_count = 0;
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_tick) begin
     ring_cycle = ring_cycle + 1;
     if (!ring_rst_n) begin
       ring_out_count = 0;
@@ -526,7 +535,7 @@ module tdp_tb;
     rst_n_at_edge = rst_n;
   end
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_tick) begin
     ring_edge = $realtime;
     if (!ring_rst_n_at_edge && ring_out_valid) begin
       fail("ring_out_valid high in ring reset");
@@ -543,7 +552,7 @@ module tdp_tb;
 
   always @(ring_out_valid) begin
     if ($realtime != ring_edge && $realtime > 0.0) begin
-      fail("ring_out_valid changed between ring_clk edges");
+      fail("ring_out_valid changed between ring clock edges");
     end
   end
 
@@ -569,12 +578,12 @@ module tdp_tb;
 
   task automatic wait_ring_idle();
     while (ring_queue.size() > 0 || ring_byte != 0) begin
-      @(posedge ring_clk);
+      @(posedge ring_tick);
     end
   endtask
 
   task automatic core_reset(int delay, int hold, int restart);
-    repeat (delay) @(posedge ring_clk);
+    repeat (delay) @(posedge ring_tick);
     @(negedge clk);
     rst_n = 1'b0;
     pixel_index = restart;
@@ -641,14 +650,14 @@ module tdp_tb;
         IDLE_CHECK: idle_check(int'(event_word[23:0]));
         RESUME: begin
           wait_ring_idle();
-          repeat (int'(event_word[63:56])) @(posedge ring_clk);
+          repeat (int'(event_word[63:56])) @(posedge ring_tick);
           pixel_limit = next_pause(next);
         end
         RESUME_AFTER_BYTE3: begin
           // the shortest wait after which a write must be in force: 2 ring cycles and 4 core cycles
           wait_ring_idle();
           while (ring_cycle < byte3_edge + 2) begin
-            @(posedge ring_clk);
+            @(posedge ring_tick);
           end
           repeat (4) @(posedge clk);
           pixel_limit = next_pause(next);
@@ -684,7 +693,8 @@ module tdp_tb;
     random_state = 32'h9E3779B9 ^ seed;
 
     case (test)
-      "smoke", "workload", "saturated", "frames", "config_midframe", "core_reset", "ring_reset": ;
+      "smoke", "workload", "saturated", "config_midframe", "core_reset", "ring_reset": ;
+      "frames": scan_mode = 1'b1;
       "backpressure": long_backpressure = 1'b1;
       "halo_delay": halo_delay_max = 400;
       "edges": short_backpressure = 1'b1;
@@ -731,13 +741,28 @@ module tdp_tb;
     cycle_limit = 40 * longint'(pixel_total) + 100000;
 
     // both domains in reset clear the configuration, then the table is written while the core is held
-    repeat (4) @(posedge ring_clk);
-    @(negedge ring_clk);
+    repeat (4) @(posedge ring_tick);
+    @(negedge ring_tick);
     ring_rst_n = 1'b1;
-    repeat (4) @(posedge ring_clk);
+    repeat (4) @(posedge ring_tick);
+
+    // A configuration reset pulse between two clk edges, while a write of T = 0xFFFF is handed over, must leave
+    // no write behind. The reset synchronisers are bypassed in scan mode, so the pulse reaches the core side
+    // with no clk edge inside it. The request is seen by the core from 3 to 8 cycles after the ring is idle.
+    if (scan_mode) begin
+      queue_packet({PACKET, 24'd0, 8'd1, 8'd0, 8'h13, 16'hFFFF, 24'd4});
+      wait_ring_idle();
+      repeat (5) @(posedge clk);
+      #1.0;
+      ring_rst_n = 1'b0;
+      #1.0;
+      ring_rst_n = 1'b1;
+      repeat (12) @(posedge clk);
+    end
+
     run_events(1'b1);
     wait_ring_idle();
-    repeat (40) @(posedge ring_clk);
+    repeat (40) @(posedge ring_tick);
     @(negedge clk);
     rst_n = 1'b1;
     streaming = 1'b1;
