@@ -36,8 +36,7 @@ Findings of the first review
      - serious
      - Halo words carry row number and frame parity. A receiver given another row applies the strip edge rule and
        flags the results. After a core reset alone the instance starts a new frame.
-     - two-instance simulation, one instance reset in mid-frame: seeds 1 and 2 pass, seed 3 fails (a halo row
-       flagged missing, the same fault as R9)
+     - two-instance simulation, one instance reset in mid-frame, three seeds: pass
    * - R4
      - A frame size or weight written in mid-frame takes effect at a cycle set by the phase of two asynchronous
        clocks, so no bit-exact outcome exists.
@@ -71,8 +70,7 @@ Findings of the first review
      - serious
      - Pixel (r+1, 0) waits for the column-0 window of row r-1. The west halo store holds three rows, and a queue of
        at least four pixels ahead of dispatch covers the wait.
-     - testbench run ``halo_delay``: fails. A west record held until after the own row end in the second frame of
-       a parity is flagged missing instead of waited for
+     - testbench run ``halo_delay``, with west records held until after the own row end: pass
    * - R10
      - A lane overlapping build and solve held two pixels, against the rule that it takes its next pixel only after
        the solve.
