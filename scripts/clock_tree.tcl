@@ -1,0 +1,208 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc stop {message} {
+  puts "FAIL $message"
+  puts "clock tree check $::corner: FAIL"
+  exit 1
+}
+
+set results build/flow/results/ihp-sg13g2/neuquen_tdp/base
+set corner [setting CLOCK_CORNER slow]
+set design [setting CLOCK_DESIGN $results/6_final.odb]
+set sdc [setting CLOCK_SDC flow/constraints/func.sdc]
+set spef [setting CLOCK_SPEF $results/6_final.spef]
+set insertion_limit [setting CLOCK_INSERTION_LIMIT 2.7]
+set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
+
+# the limits bind clk at the slow and fast corners, and typical is reported for information
+set limited_clock clk
+
+# views
+set stdcell $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set memory RM_IHPSG13_1P_256x48_c2_bm_bist
+set views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+  typical {typ_1p20V_25C typ_1p20V_25C}
+}
+if {![dict exists $views $corner]} {
+  stop "unknown corner $corner, not one of [dict keys $views]"
+}
+lassign [dict get $views $corner] cell_view memory_view
+set libraries [list $stdcell/lib/sg13g2_stdcell_$cell_view.lib $sram/lib/${memory}_$memory_view.lib]
+foreach file [concat $libraries [list $design $sdc]] {
+  if {![file readable $file]} {
+    stop "no file $file"
+  }
+}
+if {$spef ne "placement" && ![file readable $spef]} {
+  stop "no parasitics $spef"
+}
+
+# design
+foreach library $libraries {
+  read_liberty $library
+}
+if {[file extension $design] eq ".odb"} {
+  read_db $design
+} else {
+  read_lef $stdcell/lef/sg13g2_tech.lef
+  read_lef $stdcell/lef/sg13g2_stdcell.lef
+  read_lef $sram/lef/$memory.lef
+  read_verilog $design
+  link_design neuquen_tdp
+}
+
+# parasitics
+# sign-off writes a flat layout's SPEF with '|' as divider, so the reader takes the divider from the file
+proc read_parasitics {spef} {
+  if {$spef eq "placement"} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    return
+  }
+  set divider /
+  set file [open $spef]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+  }
+  close $file
+  sta::set_path_divider $divider
+  if {[catch {read_spef $spef} message]} {
+    stop "reading $spef: $message"
+  }
+  sta::set_path_divider /
+}
+read_parasitics $spef
+
+# constraints on the built tree
+set ::clock_tree_built 1
+if {[catch {source $sdc} message]} {
+  stop "reading $sdc: $message"
+}
+set_propagated_clock [all_clocks]
+
+# the SDC asks for arrivals before its drivers and loads are set, so the parasitics are read again to
+# reach every net's reduced model
+read_parasitics $spef
+if {$spef ne "placement"} {
+  set annotation [with_output_to_variable report_parasitic_annotation]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    stop "no parasitic annotation report for $spef"
+  }
+  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  if {$unannotated > 0 || $partial > 0} {
+    stop "$spef leaves $unannotated drivers unannotated and $partial partially annotated"
+  }
+}
+sta::worst_slack_cmd max
+
+# sinks
+# the insertion delay of a sink is the late arrival of its active edge, less the time of the clock edge
+# at the port that launched it. The SDC's late derate is included.
+proc arrivals {vertex transition side} {
+  set found {}
+  set paths [$vertex path_iterator $transition $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
+      continue
+    }
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {1e9 * ([$path arrival] - [[sta::find_clock $clock] time $edge])}]
+    if {![dict exists $found $clock] || ($side eq "max" ? $time > [dict get $found $clock] : $time < [dict get $found $clock])} {
+      dict set found $clock $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+set sinks {}
+set unclocked {}
+set edges {}
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set transition ""
+  set iterator [$vertex out_edge_iterator]
+  while {[$iterator has_next]} {
+    set edge [$iterator next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set transition [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $iterator finish
+  if {$transition eq ""} {
+    dict incr edges "rise (no output arc)"
+    set transition rise
+  } else {
+    dict incr edges $transition
+  }
+  set late [arrivals $vertex $transition max]
+  set early [arrivals $vertex $transition min]
+  if {![dict size $late]} {
+    lappend unclocked [sta::get_full_name $pin]
+    continue
+  }
+  set is_memory [expr {[[[$pin instance] cell] name] eq $memory}]
+  dict for {clock time} $late {
+    dict lappend sinks $clock [list $time [dict get $early $clock] $is_memory [sta::get_full_name $pin]]
+  }
+}
+puts "active edges at the sinks: $edges"
+if {[llength $unclocked] > 0} {
+  stop "[llength $unclocked] register clock pins are reached by no clock, [lindex $unclocked 0] first"
+}
+
+# figures and limits
+set failures 0
+foreach clock [lsort [lmap clock [all_clocks] {sta::get_name $clock}]] {
+  if {![dict exists $sinks $clock]} {
+    puts "FAIL clock $clock reaches no sink at $corner"
+    incr failures
+    continue
+  }
+  set entries [lsort -real -index 0 [dict get $sinks $clock]]
+  set late [lmap entry $entries {lindex $entry 0}]
+  set count [llength $late]
+  set memories [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]]
+  set mean [expr {[tcl::mathop::+ {*}$late] / $count}]
+  set earliest [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+  set skew [expr {[lindex $late end] - [lindex $late 0]}]
+  puts [format "clock %s corner %s sinks %d memories %d insertion_ns %.3f %.3f %.3f skew_ns %.3f early_min_ns %.3f" \
+    $clock $corner $count $memories [lindex $late 0] $mean [lindex $late end] $skew $earliest]
+  puts [format "  first %s at %.3f ns, last %s at %.3f ns" \
+    [lindex $entries 0 3] [lindex $late 0] [lindex $entries end 3] [lindex $late end]]
+  if {$clock ne $limited_clock || $corner eq "typical"} {
+    continue
+  }
+  if {$memories == 0} {
+    puts "FAIL no memory clock pin is a sink of $clock"
+    incr failures
+  }
+  if {[lindex $late end] > $insertion_limit} {
+    puts [format "FAIL %s insertion %.3f ns at %s, over %s ns" $clock [lindex $late end] $corner $insertion_limit]
+    incr failures
+  }
+  if {$skew > $skew_limit} {
+    puts [format "FAIL %s skew %.3f ns at %s, over %s ns" $clock $skew $corner $skew_limit]
+    incr failures
+  }
+}
+if {![dict exists $sinks $limited_clock]} {
+  stop "no clock $limited_clock in $sdc"
+}
+
+if {$failures > 0} {
+  puts "clock tree check $corner: FAIL"
+  exit 1
+}
+puts "clock tree check $corner: PASS"
