@@ -66,7 +66,9 @@
       "+test=halo_delay +seed=11",
       "+test=edges +seed=13",
       "+test=saturated",
-      "+test=frames"
+      "+test=frames",
+      "+test=ahead",
+      "+test=start_write"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,6 +28,7 @@ RING_RESET = 3
 IDLE_CHECK = 4
 RESUME = 5
 RESUME_AFTER_BYTE3 = 6
+RESUME_CYCLES = 7
 END = 0xFF
 
 # halo words
@@ -139,6 +140,41 @@ SATURATED_WINDOW = [
 ]
 
 
+# With L = 65535 each of these windows takes the carry at bit 9 of the second carry-save level that forms the
+# prior term's reciprocal correction, and losing that carry changes the result.
+MOTION_WINDOWS = [
+    [
+        [[[2428, 2040, 191, 3008], [4002, 4095, 1801, 3148]], [[3186, 2288, 1186, 3079], [3553, 3359, 1859, 2180]], [[3392, 3557, 1182, 4095], [2377, 2363, 1204, 3466]]],
+        [[[3155, 1583, 2029, 2460], [3290, 3791, 2240, 3061]], [[3140, 2090, 1422, 2874], [3269, 3517, 1732, 1992]], [[2352, 3293, 1480, 3309], [4043, 3449, 556, 2129]]],
+        [[[2130, 2804, 1592, 2861], [3626, 3995, 2922, 2866]], [[3374, 2397, 1019, 2634], [3271, 3252, 1870, 2179]], [[4095, 2429, 1626, 1518], [2522, 2183, 865, 1119]]],
+    ],
+    [
+        [[[1497, 3163, 1093, 0], [607, 4095, 4095, 0]], [[3101, 3580, 1572, 429], [1699, 3770, 3213, 559]], [[2778, 3937, 1885, 90], [574, 4095, 4095, 0]]],
+        [[[3375, 4095, 403, 348], [2242, 4095, 3145, 346]], [[2632, 3021, 1464, 693], [1810, 3712, 3317, 153]], [[3050, 1937, 1894, 0], [231, 2967, 2879, 18]]],
+        [[[1980, 2884, 18, 0], [957, 4095, 4095, 412]], [[3121, 3451, 1623, 622], [1617, 3781, 3390, 94]], [[3807, 4043, 1568, 2003], [2912, 3755, 2453, 1063]]],
+    ],
+    [
+        [[[1444, 2542, 1578, 2581], [4095, 4095, 0, 1440]], [[587, 2676, 1070, 2352], [3290, 3868, 502, 1224]], [[0, 1972, 0, 2760], [3902, 3634, 73, 682]]],
+        [[[727, 3020, 1073, 2494], [3709, 2536, 350, 2019]], [[548, 2681, 1041, 2573], [2978, 3796, 32, 1092]], [[1435, 2736, 2286, 3272], [3703, 4095, 0, 896]]],
+        [[[504, 4084, 157, 1316], [2664, 4095, 0, 1160]], [[425, 2675, 883, 2583], [3088, 3532, 24, 1241]], [[199, 3710, 243, 2677], [2113, 4095, 0, 596]]],
+    ],
+    [
+        [[[1301, 1354, 1730, 706], [2453, 1734, 3373, 4095]], [[1634, 1491, 886, 1206], [1655, 995, 3720, 3267]], [[862, 410, 510, 1840], [972, 935, 2772, 2908]]],
+        [[[555, 517, 1034, 2283], [2468, 1086, 3017, 2149]], [[1998, 1606, 755, 1275], [1735, 873, 3629, 3153]], [[1147, 2358, 678, 2412], [2941, 0, 3007, 2527]]],
+        [[[1383, 1804, 1005, 2873], [271, 1133, 2355, 1917]], [[1668, 1614, 871, 1265], [1841, 1233, 3738, 3411]], [[2051, 764, 2355, 2688], [1892, 382, 2823, 2117]]],
+    ],
+    [
+        [[[1205, 2672, 1717, 652], [3314, 2079, 307, 2124]], [[331, 1734, 1705, 256], [3714, 3009, 311, 1602]], [[0, 3269, 2211, 0], [4095, 2406, 0, 1849]]],
+        [[[0, 1877, 3537, 0], [2516, 2029, 0, 1254]], [[404, 2040, 2176, 147], [3684, 3188, 391, 1565]], [[0, 2971, 3414, 1296], [4095, 4095, 1072, 907]]],
+        [[[194, 2363, 2026, 0], [4095, 3561, 0, 1167]], [[253, 1604, 2071, 117], [3831, 3431, 415, 2030]], [[0, 764, 877, 855], [3868, 3993, 790, 533]]],
+    ],
+    [
+        [[[1875, 1901, 3304, 917], [2073, 2692, 2922, 284]], [[2989, 790, 3371, 1549], [470, 3005, 1553, 0]], [[2693, 1063, 2057, 2512], [1193, 3007, 1747, 0]]],
+        [[[4054, 605, 3531, 1941], [0, 1636, 2057, 212]], [[2983, 907, 3796, 1784], [571, 2630, 1077, 0]], [[4095, 476, 3953, 512], [0, 2915, 2686, 0]]],
+        [[[1929, 1825, 4095, 1285], [1187, 1899, 836, 0]], [[3281, 1149, 3572, 1252], [320, 2528, 1583, 93]], [[1635, 0, 2033, 2442], [0, 2240, 155, 0]]],
+    ],
+]
+
 def group_margin(count):
     return PIXELS_PER_PACKET * (count + 2) + 24
 
@@ -227,10 +263,11 @@ class Case:
         self.packet(self.position(row, column), address, data, hop=hop)
 
     def frame(self, speed=1, saturate=0.0, levels=False, neighbours=True, missing=(), restarts=(), late=(),
-              patches=()):
+              patches=(), ahead=()):
         # restarts: (side, row, column) where that neighbour is reset alone and sends its restart word; it sends
         # no more rows of this frame and counts its next frame, our next one, as parity 0; late: (side, row) whose
-        # record comes 300 cycles after its usual time, after the own row has ended
+        # record comes 300 cycles after its usual time, after the own row has ended; ahead: sides whose neighbour
+        # runs a row ahead and offers the record of row r + 1 from the start of row r, while row r's is still held
         if self.commit:
             self.working = copy.deepcopy(self.shadow)
             self.commit = False
@@ -281,6 +318,8 @@ class Case:
                     # the end of its own row 0, so that record comes early, as from a neighbour ahead of us
                     if r == 0 and not edge and self.previous_edges is not None and self.previous_edges[side]:
                         trigger = self.frame_first + 10
+                    if side in ahead and not edge:
+                        trigger = self.frame_first + max(r - 1, 0) * COLUMNS + 1 + min(r, 1)
                     link = self.west if side == 0 else self.east
                     restart = [(row, column) for restart_side, row, column in restarts if restart_side == side]
                     if restart and r == restart[0][0]:
@@ -378,6 +417,15 @@ class Case:
             self.events.append((RESUME_AFTER_BYTE3, total, 0, 0, 0, 0, 0))
         else:
             self.resume(total, 10)
+
+    def start_write(self, address, data, cycles):
+        # A write whose strobe may land in the frame start cycle. The stream stops at the end of the frame and
+        # pixel (0, 0) is offered a set number of core cycles after the ring edge that follows byte 3 of the last
+        # packet, so that a range of waits moves the strobe across the frame start.
+        total = len(self.pixels)
+        self.idle_check(total, len(self.results) - COLUMNS)
+        self.packet(total, address, data, length=4)
+        self.events.append((RESUME_CYCLES, total, cycles, 0, 0, 0, 0))
 
     def write(self, directory):
         def dump(suffix, words, digits):
@@ -589,6 +637,29 @@ def generate(directory):
     case.idle_check(len(case.pixels), len(case.results))
     case.packet(len(case.pixels), FLUSH, 0)
     case.resume(len(case.pixels))
+    cases.append(case)
+
+    # Both neighbours a row ahead, so that each record waits on a full one, with L = 65535 and windows whose
+    # reciprocal correction for the prior term takes a carry at bit 9 of its second carry-save level
+    case = Case("ahead", 17)
+    case.initial(registers(rows=4, edge=0, prior=65535, threshold=300))
+    case.frame(speed=1, ahead=(0, 1), patches=[(1, 30, MOTION_WINDOWS[0]), (2, 80, MOTION_WINDOWS[1]),
+                                                (1, 130, MOTION_WINDOWS[2])])
+    case.frame(speed=2, ahead=(0, 1), patches=[(2, 30, MOTION_WINDOWS[3]), (1, 80, MOTION_WINDOWS[4]),
+                                                (2, 130, MOTION_WINDOWS[5])])
+    case.flush()
+    cases.append(case)
+
+    # a commit, then a write of weight 14 whose strobe is moved across the frame start one cycle per frame
+    case = Case("start_write", 18)
+    weights = table(case.rng)
+    case.initial(registers(weights=weights, rows=2, prior=1024, threshold=200))
+    case.frame(levels=True, neighbours=False)
+    for cycles in (6, 7, 7, 7, 7, 7, 8):
+        case.writes(0, 40, [(WEIGHT + 14, weights[14]), (COMMIT, 0)])
+        case.start_write(WEIGHT + 14, 0, cycles)
+        case.frame(levels=True, neighbours=False)
+    case.flush()
     cases.append(case)
 
     generate_pair(directory)

@@ -13,6 +13,7 @@ module tdp_tb;
   localparam logic [7:0] IDLE_CHECK = 8'd4;
   localparam logic [7:0] RESUME = 8'd5;
   localparam logic [7:0] RESUME_AFTER_BYTE3 = 8'd6;
+  localparam logic [7:0] RESUME_CYCLES = 8'd7;
   localparam logic [7:0] END = 8'hFF;
 
   // clocks and resets
@@ -662,6 +663,11 @@ module tdp_tb;
           repeat (4) @(posedge clk);
           pixel_limit = next_pause(next);
         end
+        RESUME_CYCLES: begin
+          wait_ring_idle();
+          repeat (int'(event_word[63:56])) @(posedge clk);
+          pixel_limit = next_pause(next);
+        end
         default: fail($sformatf("unknown event %h", event_word));
       endcase
     end
@@ -693,7 +699,7 @@ module tdp_tb;
     random_state = 32'h9E3779B9 ^ seed;
 
     case (test)
-      "smoke", "workload", "saturated", "config_midframe", "core_reset", "ring_reset": ;
+      "smoke", "workload", "saturated", "config_midframe", "core_reset", "ring_reset", "ahead", "start_write": ;
       "frames": scan_mode = 1'b1;
       "backpressure": long_backpressure = 1'b1;
       "halo_delay": halo_delay_max = 400;
