@@ -54,6 +54,15 @@ build output $gates rtl/tdp_output.sv &&
 build config $gates rtl/tdp_reset_sync.sv rtl/tdp_sync.sv rtl/tdp_ring.sv rtl/tdp_config.sv &&
   run config run.log
 
+# a proof that the lane's normalisation registers need no load between pivot steps
+mkdir -p "$root/lane_formal"
+if sby -f -d "$root/lane_formal/proof" tests/unit/tdp_lane_formal.sby > "$root/lane_formal/run.log" 2>&1; then
+  echo "pass  lane_formal"
+else
+  echo "FAIL  lane_formal: $(grep -m 1 -E "failed assertion|ERROR|not found" "$root/lane_formal/run.log")"
+  failed=1
+fi
+
 # the front end keeps its own run list
 mkdir -p "$root/front"
 BUILD=$root/front sh tests/unit/front_run.sh > "$root/front/runs.log" 2>&1
