@@ -67,8 +67,9 @@ set utilisation [expr {100.0 * ($cell_area + [dict get $area macro]) / $core_are
 puts [format "core %.2f x %.2f um, %.1f um2" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] $core_area]
 puts [format "cells %.1f um2, macros %.1f um2, utilisation %.2f%%" $cell_area [dict get $area macro] $utilisation]
 
-# the outline was sized from the placed area at 54%. Clock tree, hold repair and antenna cells then add to it
-# inside the fixed outline, so 3 points (about 72,000 um2, 5% of the placed area) are allowed either way.
+# the outline was sized from the placed area at 54%, and the clock tree (about 27,000 um2), hold buffers and
+# antenna cells are added inside it later. Three points (72,000 um2) leave room for those and little else,
+# and a figure that far below the target means the placed area has shrunk since the outline was fixed.
 set target 54.0
 set tolerance 3.0
 if {abs($utilisation - $target) > $tolerance} {
