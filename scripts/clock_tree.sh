@@ -48,7 +48,7 @@ mkdir -p "$out" || exit 1
 # one session for each corner, because with several corners loaded the clock latencies mix
 run_corner() {
   local corner=$1 parasitics=$2 log=$3
-  CLOCK_CORNER=$corner CLOCK_DESIGN=$design CLOCK_SDC=$sdc CLOCK_SPEF=$parasitics \
+  CLOCK_CORNER=$corner CLOCK_DESIGN=$design CLOCK_SDC=$sdc CLOCK_SPEF=$parasitics CLOCK_WORK=$out \
     CLOCK_INSERTION_LIMIT=$insertion_limit CLOCK_SKEW_LIMIT=$skew_limit \
     openroad -no_init -exit -threads 2 scripts/clock_tree.tcl >"$log" 2>&1
 }
@@ -65,10 +65,10 @@ if [ $self_test = 1 ]; then
   damaged=$out/self_test.spef
   awk -v factor=1000 '
     /^\*NAME_MAP/ { in_map = 1 }
-    in_map && leaf == "" && $2 ~ /^clknet_leaf_[0-9]+_clk$/ { leaf = $1; name = $2 }
+    in_map && leaf == "" && $2 ~ /^clknet_.*leaf_[0-9_]*clk$/ { leaf = $1; name = $2 }
     /^\*D_NET/ {
       in_map = 0
-      if (leaf == "" && $2 ~ /^clknet_leaf_[0-9]+_clk$/) { leaf = $2; name = $2 }
+      if (leaf == "" && $2 ~ /^clknet_.*leaf_[0-9_]*clk$/) { leaf = $2; name = $2 }
       scaled = ($2 == leaf)
     }
     /^\*(D_NET|CONN|CAP|END)/ { in_res = 0 }

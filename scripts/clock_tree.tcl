@@ -18,6 +18,7 @@ set sdc [setting CLOCK_SDC flow/constraints/func.sdc]
 set spef [setting CLOCK_SPEF $results/6_final.spef]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 2.7]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
+set work [setting CLOCK_WORK [pwd]]
 
 # the limits bind clk at the slow and fast corners, and typical is reported for information
 set limited_clock clk
@@ -60,7 +61,8 @@ if {[file extension $design] eq ".odb"} {
 }
 
 # parasitics
-# sign-off writes a flat layout's SPEF with '|' as divider, so the reader takes the divider from the file
+# names in a flat layout may hold a slash, which the reader would take for a level of hierarchy. Such a SPEF
+# is read from a copy that declares '|' as its divider, as sign-off does.
 proc read_parasitics {spef} {
   if {$spef eq "placement"} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -68,13 +70,24 @@ proc read_parasitics {spef} {
     return
   }
   set divider /
+  set slashed 0
   set file [open $spef]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+  while {[gets $file line] >= 0 && ![string match "*D_NET*" $line]} {
+    regexp {^\*DIVIDER\s+(\S)} $line -> divider
+    if {[regexp {^\*\d+ \S*[^\\\s]/} $line]} {
+      set slashed 1
       break
     }
   }
   close $file
+  if {$divider eq "/" && $slashed} {
+    set copy [file join $::work [file rootname [file tail $spef]]_flat.spef]
+    if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
+      exec sed {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef > $copy
+    }
+    set spef $copy
+    set divider |
+  }
   sta::set_path_divider $divider
   if {[catch {read_spef $spef} message]} {
     stop "reading $spef: $message"
@@ -94,7 +107,9 @@ set_propagated_clock [all_clocks]
 # reach every net's reduced model
 read_parasitics $spef
 if {$spef ne "placement"} {
-  set annotation [with_output_to_variable report_parasitic_annotation]
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     stop "no parasitic annotation report for $spef"
   }
@@ -179,8 +194,18 @@ foreach clock [lsort [lmap clock [all_clocks] {sta::get_name $clock}]] {
   set skew [expr {[lindex $late end] - [lindex $late 0]}]
   puts [format "clock %s corner %s sinks %d memories %d insertion_ns %.3f %.3f %.3f skew_ns %.3f early_min_ns %.3f" \
     $clock $corner $count $memories [lindex $late 0] $mean [lindex $late end] $skew $earliest]
-  puts [format "  first %s at %.3f ns, last %s at %.3f ns" \
-    [lindex $entries 0 3] [lindex $late 0] [lindex $entries end 3] [lindex $late end]]
+  set deciles [lmap step {0 1 2 3 4 5 6 7 8 9 10} {format %.3f [lindex $late [expr {$step * ($count - 1) / 10}]]}]
+  puts "  deciles of the insertion in ns: $deciles"
+  foreach entry [concat [lrange $entries 0 4] [lrange $entries end-4 end]] {
+    lassign $entry time early is_memory name
+    puts [format "  %.3f ns late, %.3f ns early at %s" $time $early $name]
+  }
+  foreach entry $entries {
+    lassign $entry time early is_memory name
+    if {$is_memory} {
+      puts [format "  memory %.3f ns late, %.3f ns early at %s" $time $early $name]
+    }
+  }
   if {$clock ne $limited_clock || $corner eq "typical"} {
     continue
   }
@@ -200,6 +225,9 @@ foreach clock [lsort [lmap clock [all_clocks] {sta::get_name $clock}]] {
 if {![dict exists $sinks $limited_clock]} {
   stop "no clock $limited_clock in $sdc"
 }
+
+# the timer's own view, for comparison in the log
+report_clock_latency -clock [get_clocks $limited_clock]
 
 if {$failures > 0} {
   puts "clock tree check $corner: FAIL"
