@@ -6,7 +6,7 @@ PLACED := $(RESULTS)/3_3_place_gp.odb
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-timing cts route finish check-floorplan early layout-image clean stamps
+.PHONY: synth floorplan place place-timing cts route finish signoff check-floorplan early layout-image clean stamps
 
 # restart points
 # a stage is redone when the content of its inputs changes, not their dates (scripts/stage_stamps.sh)
@@ -27,14 +27,18 @@ place: stamps
 place-timing: stamps
 	$(ORFS) place
 
-cts:
+cts: stamps
 	$(ORFS) cts
 
-route:
+route: stamps
 	$(ORFS) route
 
-finish:
+finish: stamps
 	$(ORFS) finish
+
+# the whole level from a clean checkout to GDS, then the sign-off command and the project's own checks
+signoff: finish
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 early:
 	signoff run signoff/neuquen_tdp.toml -j $(NUM_CORES) --early $(PLACED) --out $(BUILD)/signoff/neuquen_tdp.early

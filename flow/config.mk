@@ -5,17 +5,6 @@ export PLATFORM        = ihp-sg13g2
 export TOP_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR := $(TOP_DIR)/flow
 
-# synthesis
-export VERILOG_FILES ?= $(TOP_DIR)/rtl/tdp_pkg.sv \
-  $(filter-out $(TOP_DIR)/rtl/tdp_pkg.sv,$(sort $(wildcard $(TOP_DIR)/rtl/*.sv)))
-export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
-export ABC_AREA = 1
-# each module gets its own ABC run, so a slow path in one unit no longer relaxes the delay target of the others
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export REMOVE_ABC_BUFFERS = 1
-
 # memories
 export SRAM_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
 export LOAD_ADDITIONAL_FILES = 0
@@ -35,30 +24,10 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export HOLD_SLACK_MARGIN = 0.05
 
-# floorplan
-# the outline is fixed, so utilisation follows from the placed area
-export DIE_AREA  = 0 0 1755 1170
-export CORE_AREA = 9.6 10.08 1745.28 1159.2
-export TARGET_UTILIZATION = 54
-export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
-
-# macros
-export MACRO_PLACE_HALO = 10 10
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-
-# power grid
-export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
-
-# placement
-# scan insertion on this kit is known to work only without timing-driven placement
-export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
-export SCAN_CHAINS = 8
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-
-# routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
+# settings by stage
+# each file is an input of its own stage only, so a change there redoes that stage and the ones after it
+include $(FLOW_DIR)/synth.mk
+include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

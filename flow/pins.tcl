@@ -45,23 +45,23 @@ proc place_row {names layer side start pitch} {
 
 # south edge, centred on clk
 # scan ports keep this order in every release, because the chip's test wiring follows it
-set pitch 5.04
+set pitch 4.8
 set south [ports_matching {scan_in* scan_en scan_mode rst_n ring_rst_n ring_clk pixel_in_valid}]
 lappend south {*}[lrange [ports_matching {pixel_in_data*}] 0 47] clk
 lappend south {*}[lrange [ports_matching {pixel_in_data*}] 48 end]
 lappend south {*}[ports_matching {pixel_in_ready scan_out*}]
 set clock_index [lsearch -exact $south clk]
-set start [expr {round(($die_width / 2.0 - $clock_index * $pitch) / 0.42) * 0.42}]
+set start [expr {round(($die_width / 2.0 - $clock_index * $pitch) / 0.48) * 0.48}]
 place_row $south Metal2 south $start $pitch
 
 # north edge, centred
 set north [ports_matching {result_valid result_ready result_data*}]
-set start [expr {round(($die_width - $pitch * ([llength $north] - 1)) / 2.0 / 0.42) * 0.42}]
+set start [expr {round(($die_width - $pitch * ([llength $north] - 1)) / 2.0 / 0.48) * 0.48}]
 place_row $north Metal2 north $start $pitch
 
 # west and east halo links beside the channel between the memory rows
 # each east port takes its west partner's offset, so instances abut
-set side_pitch 2.4
+set side_pitch 2.52
 set west_halo [ports_matching {halo_west_in_valid halo_west_in_ready halo_west_in_data*
   halo_west_out_valid halo_west_out_ready halo_west_out_data*}]
 set east_halo [string map {halo_west_in_ halo_east_out_ halo_west_out_ halo_east_in_} $west_halo]
@@ -71,5 +71,5 @@ place_row $east_halo Metal3 east 201.6 $side_pitch
 # ring link in the upper part of both edges
 set ring_west [ports_matching {ring_in_valid ring_in_data*}]
 set ring_east [string map {ring_in_ ring_out_} $ring_west]
-place_row $ring_west Metal3 west 900.0 $side_pitch
-place_row $ring_east Metal3 east 900.0 $side_pitch
+place_row $ring_west Metal3 west 899.64 $side_pitch
+place_row $ring_east Metal3 east 899.64 $side_pitch

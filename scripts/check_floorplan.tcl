@@ -7,13 +7,15 @@ proc fail {message} {
 
 # flow settings
 set settings [dict create]
-set config [open flow/config.mk]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*[:?]?=\s*(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+foreach file [glob flow/*.mk] {
+  set config [open $file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*[:?]?=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
   }
+  close $config
 }
-close $config
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO SCAN_CHAINS TARGET_UTILIZATION} {
   if {[info exists ::env($name)]} {
     dict set settings $name $::env($name)
@@ -44,8 +46,8 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 
 # outline
-if {abs($die_width - 1755.0) > 0.01 || abs($die_height - 1170.0) > 0.01} {
-  fail "outline $die_width x $die_height um, not 1755 x 1170 um"
+if {abs($die_width - 1920.0) > 0.01 || abs($die_height - 1280.0) > 0.01} {
+  fail "outline $die_width x $die_height um, not 1920 x 1280 um"
 }
 
 # routing layers in the database

@@ -9,24 +9,32 @@ mkdir -p "$results"
 
 stage_inputs() {
   case $1 in
-    1) echo rtl/*.sv flow/config.mk flow/constraints/func.sdc ;;
-    2) echo flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_replace.tcl flow/check_grid.tcl ;;
-    3) echo flow/scan_stitch.tcl flow/check_constraints.tcl flow/check_mode.tcl flow/place_repair.tcl \
-         flow/constraints/shift.sdc ;;
+    1) echo rtl/*.sv flow/config.mk flow/synth.mk flow/constraints/func.sdc ;;
+    2) echo flow/floorplan.mk flow/tracks.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_replace.tcl \
+         flow/check_grid.tcl ;;
+    3) echo flow/place.mk flow/scan_stitch.tcl flow/check_constraints.tcl flow/check_mode.tcl \
+         flow/place_repair.tcl flow/constraints/shift.sdc ;;
+    4) echo flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/constraints/implementation.sdc ;;
+    5_1) echo flow/route.mk flow/global_route_layers.tcl flow/global_route_antennas.tcl ;;
+    5_2) echo /dev/null ;;
+    5_3) echo flow/eco.tcl ;;
+    6) echo /dev/null ;;
   esac
 }
 
 stage_results() {
   echo "$results"/${1}_*
-  if [ $1 -eq 1 ]; then
-    echo "$results"/clock_period.txt "$results"/mem.json
-  fi
+  case $1 in
+    1) echo "$results"/clock_period.txt "$results"/mem.json ;;
+    5_1) echo "$results"/route.guide ;;
+    5_3) echo "$results"/5_route.* ;;
+  esac
 }
 
 hash=""
 stale=0
 now=$(date +%s)
-for stage in 1 2 3; do
+for stage in 1 2 3 4 5_1 5_2 5_3 6; do
   hash=$( (echo "$hash"; cat $(stage_inputs $stage)) | sha256sum | cut -c1-64)
   stamp=$results/stage_$stage.sha256
   if [ $stale -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then

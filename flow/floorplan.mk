@@ -1,0 +1,22 @@
+# floorplan
+# the outline is fixed at RTL freeze from the placed area of run place_03 at 54% utilisation
+export DIE_AREA  = 0 0 1920 1280
+export CORE_AREA = 9.6 10.08 1910.4 1268.82
+export TARGET_UTILIZATION = 54
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# macros
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# routing tracks on the cells' grid
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

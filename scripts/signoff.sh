@@ -1,0 +1,45 @@
+#!/bin/bash
+# Runs the sign-off command on the final database, then the project's own checks. Every check runs, and the
+# exit status is non-zero when a check fails that signoff/pending does not list.
+set -u
+cd "$(dirname "$0")/.."
+jobs=${NUM_CORES:-8}
+out=build/signoff/neuquen_tdp
+results=build/flow/results/ihp-sg13g2/neuquen_tdp/base
+mkdir -p build/signoff
+
+pending=""
+if [ -f signoff/pending ]; then
+  pending=$(grep -v '^#' signoff/pending | awk '{print $1}')
+fi
+
+failed=0
+summary=""
+check() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    summary+="$name pass"$'\n'
+    return 0
+  fi
+  if echo "$pending" | grep -qx "$name"; then
+    summary+="$name fail, listed in signoff/pending"$'\n'
+    return 0
+  fi
+  summary+="$name fail"$'\n'
+  failed=1
+}
+
+# sign-off command
+check signoff signoff run signoff/neuquen_tdp.toml -j "$jobs" --out "$out"
+
+# own checks
+check scan_shift bash tests/scan/run.sh "$results/6_final.v"
+check reset_x bash tests/reset_x/run.sh "$results/6_final.v"
+check clock_tree bash scripts/clock_tree.sh
+check utilisation openroad -exit -no_init -threads 1 scripts/utilisation.tcl
+
+echo "== summary"
+printf "%s" "$summary"
+exit $failed
