@@ -144,6 +144,7 @@ proc arrivals {vertex transition side} {
 set sinks {}
 set unclocked {}
 set edges {}
+set memory_pins 0
 foreach pin [sta::all_registers -clock_pins] {
   set vertex [lindex [$pin vertices] 0]
   set transition ""
@@ -168,6 +169,7 @@ foreach pin [sta::all_registers -clock_pins] {
     continue
   }
   set is_memory [expr {[[[$pin instance] cell] name] eq $memory}]
+  incr memory_pins $is_memory
   dict for {clock time} $late {
     dict lappend sinks $clock [list $time [dict get $early $clock] $is_memory [sta::get_full_name $pin]]
   }
@@ -209,8 +211,8 @@ foreach clock [lsort [lmap clock [all_clocks] {sta::get_name $clock}]] {
   if {$clock ne $limited_clock || $corner eq "typical"} {
     continue
   }
-  if {$memories == 0} {
-    puts "FAIL no memory clock pin is a sink of $clock"
+  if {$memories == 0 || $memories != $memory_pins} {
+    puts "FAIL $memories of $memory_pins memory clock pins are sinks of $clock"
     incr failures
   }
   if {[lindex $late end] > $insertion_limit} {
