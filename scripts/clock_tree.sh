@@ -17,7 +17,12 @@ while [ $# -gt 0 ]; do
   case $1 in
     --design) design=$2; shift ;;
     --sdc) sdc=$2; shift ;;
-    --spef) spef[${2%%=*}]=${2#*=}; shift ;;
+    --spef)
+      case ${2%%=*} in
+        slow | fast | typical) spef[${2%%=*}]=${2#*=} ;;
+        *) echo "clock_tree.sh: --spef takes slow=FILE, fast=FILE or typical=FILE" >&2; exit 2 ;;
+      esac
+      shift ;;
     --signoff)
       folder=build/signoff/neuquen_tdp
       if [ $# -gt 1 ] && [ "${2#--}" = "$2" ]; then
@@ -99,7 +104,7 @@ fi
 failures=0
 figures=$out/figures.txt
 {
-  echo "design $design"
+  echo "design $design, written $(date -u -r "$design" '+%Y-%m-%d %H:%M UTC' 2>/dev/null || echo never)"
   echo "limits for clk at the slow and fast corners: insertion ${insertion_limit} ns, skew ${skew_limit} ns"
   printf "%-8s %-9s %6s %9s %9s %9s %9s  %s\n" corner clock sinks min_ns mean_ns max_ns skew_ns parasitics
 } >"$figures"
@@ -116,7 +121,7 @@ for corner in $corners; do
       continue
     fi
     set -- $line
-    printf "%-8s %-9s %6s %9s %9s %9s %9s  %s\n" "$corner" "$clock" "$6" "${10}" "${11}" "${12}" "${14}" "${spef[$corner]}" |
+    printf "%-8s %-9s %6s %9s %9s %9s %9s  %s\n" "$corner" "$clock" "$6" "${10}" "${11}" "${12}" "${14}" "${spef[$corner]/#placement/estimated from placement, not routed}" |
       tee -a "$figures"
   done
   if [ $status -ne 0 ]; then
