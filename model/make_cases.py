@@ -175,6 +175,7 @@ MOTION_WINDOWS = [
     ],
 ]
 
+
 def group_margin(count):
     return PIXELS_PER_PACKET * (count + 2) + 24
 
@@ -319,7 +320,7 @@ class Case:
                     if r == 0 and not edge and self.previous_edges is not None and self.previous_edges[side]:
                         trigger = self.frame_first + 10
                     if side in ahead and not edge:
-                        trigger = self.frame_first + max(r - 1, 0) * COLUMNS + 1 + min(r, 1)
+                        trigger = self.frame_first + (1 if r == 0 else (r - 1) * COLUMNS + 2)
                     link = self.west if side == 0 else self.east
                     restart = [(row, column) for restart_side, row, column in restarts if restart_side == side]
                     if restart and r == restart[0][0]:
@@ -420,8 +421,7 @@ class Case:
 
     def start_write(self, address, data, cycles):
         # A write whose strobe may land in the frame start cycle. The stream stops at the end of the frame and
-        # pixel (0, 0) is offered a set number of core cycles after the ring edge that follows byte 3 of the last
-        # packet, so that a range of waits moves the strobe across the frame start.
+        # pixel (0, 0) is offered a set number of core cycles after the ring edge that takes byte 3 of the packet.
         total = len(self.pixels)
         self.idle_check(total, len(self.results) - COLUMNS)
         self.packet(total, address, data, length=4)
@@ -650,7 +650,9 @@ def generate(directory):
     case.flush()
     cases.append(case)
 
-    # a commit, then a write of weight 14 whose strobe is moved across the frame start one cycle per frame
+    # A commit, then a write of weight 14 near the frame start. Waits of 6 to 8 cycles put its strobe from one cycle
+    # ahead of the frame start to one cycle after it, and 7 mostly into it. The shadow table equals the working one
+    # when the commit is written, so every outcome keeps the old table.
     case = Case("start_write", 18)
     weights = table(case.rng)
     case.initial(registers(weights=weights, rows=2, prior=1024, threshold=200))
