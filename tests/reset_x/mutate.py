@@ -4,12 +4,14 @@
 import re
 import sys
 
-# fault name: (path pattern of the flop, pin, new connection)
-# the D pin is tied back to Q so that the flop holds whatever it powers up with
+# fault: path pattern of the flop, pin, new connection
+# "Q" ties D back to the flop's own Q, so that it keeps its power-up value. "reset" connects the core reset of
+# the block, which gives a port register an asynchronous reset.
 FAULTS = {
     "core_sync": (r"core_reset_sync.*[/\\]synced\$", "RESET_B", "1'b1"),
     "core_stuck": (r"core_reset_sync.*[/\\]meta\$", "D", "1'b0"),
     "ring_sync": (r"ring_reset_sync.*[/\\]synced\$", "RESET_B", "1'b1"),
+    "ready_async": (r"(pixel_in|tdp_pixel_in).*[/\\]pixel_in_ready\$", "RESET_B", "reset"),
     "result_valid": (r"(result_stage|tdp_output).*[/\\]result_valid\$", "D", "Q"),
     "result_stage": (r"(result_stage|tdp_output).*[/\\]stage_valid\[4\]\$", "RESET_B", "1'b1"),
 }
@@ -50,6 +52,8 @@ def main():
         new = connection
         if connection == "Q":
             new = pin(statement, "Q").group(1)
+        if connection == "reset":
+            new = "core_rst_n" if module == "neuquen_tdp" else "rst_n"
         statements[index] = statement[:old.start(1)] + new + " " + statement[old.end(1):]
         hits.append("%s %s: .%s(%s) -> .%s(%s)" % (module, match.group(2), pin_name, old.group(1), pin_name, new))
 

@@ -172,6 +172,19 @@ module reset_x_tb;
     phase = "after core reset";
     core_cycles(200);
 
+    // core reset alone again, once the east word is taken and pixel_in_ready is high
+    off_edge();
+    halo_east_out_ready = 1'b1;
+    core_cycles(50);
+    off_edge();
+    phase = "second core reset";
+    rst_n = 1'b0;
+    core_cycles(20);
+    off_edge();
+    rst_n = 1'b1;
+    phase = "after second core reset";
+    core_cycles(200);
+
     // ring reset alone
     ring_cycles(1);
     off_edge();

@@ -79,7 +79,7 @@ if [ $self_test -eq 0 ]; then
 fi
 
 # Each fault must fail the check on the output named with it. Two faults run at a time.
-faults="core_sync:pixel_in_ready core_stuck:pixel_in_ready ring_sync:ring_out_valid result_valid:result_valid result_stage:result_valid"
+faults="core_sync:pixel_in_ready core_stuck:pixel_in_ready ring_sync:ring_out_valid ready_async:pixel_in_ready result_valid:result_valid result_stage:result_valid"
 for entry in $faults; do
   fault=${entry%%:*}
   if ! python3 "$here/mutate.py" "$netlist" $fault "$out/$fault.v" > "$out/$fault.mutate.log" 2>&1; then
