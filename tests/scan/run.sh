@@ -75,7 +75,7 @@ if [ $self_test -eq 0 ]; then
     echo "SCAN FAIL: the scan chains do not trace from scan_out[7:0] back to scan_in[7:0]"
     exit 1
   fi
-  grep '^scan flops' $work/netlist/trace.log
+  grep -E '^(scan flops|note)' $work/netlist/trace.log
   simulate $netlist $work/netlist $work/netlist/lengths.f
   status=$?
   verdict $work/netlist

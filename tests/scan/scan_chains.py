@@ -8,7 +8,8 @@ CHAINS = 8
 FLOP_CELLS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 
 # cells that pass a scan bit unchanged or inverted
-BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlygate4sd\d)_?\w*$")
+BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
+STORAGE = re.compile(r"sg13g2_(s?df|dl[hl])\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
@@ -124,6 +125,9 @@ def command_trace(arguments):
     chains, problems = trace(netlist)
     total = len(netlist.flops())
     print(f"scan flops: {total}")
+    others = [cell for cell in netlist.cells.values() if STORAGE.match(cell) and cell not in FLOP_CELLS]
+    if others:
+        print(f"note: {len(others)} flops or latches that are no scan flops ({', '.join(sorted(set(others)))})")
     for index, chain in enumerate(chains):
         first = chain["flops"][0] if chain["flops"] else "-"
         print(f"chain {index}: {len(chain['flops'])} flops, {chain['inversions']} inversions, first {first}")
