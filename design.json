@@ -11,6 +11,7 @@
     "rtl/tdp_line_store.sv",
     "rtl/tdp_halo.sv",
     "rtl/tdp_window.sv",
+    "rtl/tdp_add.sv",
     "rtl/tdp_motion.sv",
     "rtl/tdp_gradient.sv",
     "rtl/tdp_dispatch.sv",

@@ -263,9 +263,18 @@ module tdp_motion (
   // R has no rounding ties because K is odd and |D10 -+ D11| < 2^15, so the rounding and the subtraction of D0j
   // merge into one floor. the sign of gx is folded in as complements: ~(s + c) = ~s + ~c + 1, and
   // -(-D << 16) - 1 = ~(D << 16) for a positive gradient. both units meet the constant 32769.
-  logic [24:0] denominator;
+  logic [24:0]      denominator;
+  logic [27:0]      channel_sum;
+  logic [27:0]      channel_carry;
+  logic [27:0]      channel_total;
+  logic [1:0][30:0] temporal_sum;
+  logic [1:0][30:0] temporal_carry;
+  // the bits below the kept field only carry into it, so their unused warning is waived
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][30:0] temporal_total;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clock_load[1]) begin
+  always_comb begin
     logic [15:0][WIDE-1:0] rows;
     logic [1:0][WIDE-1:0]  pair;
 
@@ -275,7 +284,8 @@ module tdp_motion (
     rows[2] = WIDE'(part_sum[1]);
     rows[3] = WIDE'(part_carry[1]);
     pair = reduce(rows);
-    denominator <= 25'(add(pair[0], pair[1], 1'b0));
+    channel_sum = pair[0][27:0];
+    channel_carry = pair[1][27:0];
 
     for (int j = 0; j < 2; j++) begin
       logic [WIDE-1:0] negative;
@@ -287,24 +297,45 @@ module tdp_motion (
       rows[2] = (WIDE'($signed(difference[j])) << 16) ^ ~negative;
       rows[3] = WIDE'(32769);
       pair = reduce(rows);
-      temporal[j] <= 15'(add(pair[0], pair[1], 1'b0) >> 16);
+      temporal_sum[j] = pair[0][30:0];
+      temporal_carry[j] = pair[1][30:0];
     end
   end
 
-  // numerator at t3, its magnitude at t5
+  // the wide adders are instances so that synthesis maps each one on its own and keeps the prefix. inside this
+  // module they would be relaxed to its longest path and come out as ripple carry.
+  tdp_add #(
+    .WIDTH (28)
+  ) channel_add (
+    .a        (channel_sum),
+    .b        (channel_carry),
+    .carry_in (1'b0),
+    .sum      (channel_total)
+  );
+
+  for (genvar j = 0; j < 2; j++) begin : temporal_add
+    tdp_add #(
+      .WIDTH (31)
+    ) adder (
+      .a        (temporal_sum[j]),
+      .b        (temporal_carry[j]),
+      .carry_in (1'b0),
+      .sum      (temporal_total[j])
+    );
+  end
+
+  always_ff @(posedge clock_load[1]) begin
+    denominator <= channel_total[24:0];
+    for (int j = 0; j < 2; j++) begin
+      temporal[j] <= temporal_total[j][30:16];
+    end
+  end
+
+  // numerator at t3 from the same sum, its magnitude at t5
   logic [27:0] numerator;
 
   always_ff @(posedge clock_load[3]) begin
-    logic [15:0][WIDE-1:0] rows;
-    logic [1:0][WIDE-1:0]  pair;
-
-    rows = '0;
-    rows[0] = WIDE'(part_sum[0]);
-    rows[1] = WIDE'(part_carry[0]);
-    rows[2] = WIDE'(part_sum[1]);
-    rows[3] = WIDE'(part_carry[1]);
-    pair = reduce(rows);
-    numerator <= 28'(add(pair[0], pair[1], 1'b0));
+    numerator <= channel_total;
   end
 
   // normalise the denominator to a mantissa in [2^18, 2^19): leading one at t2, shift and round at t3
@@ -354,13 +385,24 @@ module tdp_motion (
     error_partial_carry <= pair[1][22:0];
   end
 
+  logic [22:0] error_total;
+
+  tdp_add #(
+    .WIDTH (23)
+  ) error_add (
+    .a        (error_partial_sum),
+    .b        (error_partial_carry),
+    .carry_in (1'b0),
+    .sum      (error_total)
+  );
+
   always_ff @(posedge clock_load[2]) begin
-    error_sum <= 23'(add(WIDE'(error_partial_sum), WIDE'(error_partial_carry), 1'b0));
+    error_sum <= error_total;
   end
 
   // r = T*2^8 + c with c = floor((T*ne + 512) / 2^10), so num*r = (num*T << 8) + num*c
-  logic [23:0] correction_sum;
-  logic [23:0] correction_carry;
+  logic [21:0] correction_sum;
+  logic [21:0] correction_carry;
 
   always_ff @(posedge clock_load[3]) begin
     logic signed [12:0]    error_floor;
@@ -374,8 +416,8 @@ module tdp_motion (
     rows[11] = error_tie ? ~WIDE'(seed) : '0;
     rows[12] = WIDE'(512) + WIDE'(error_tie);
     pair = reduce(rows);
-    correction_sum <= pair[0][23:0];
-    correction_carry <= pair[1][23:0];
+    correction_sum <= pair[0][21:0];
+    correction_carry <= pair[1][21:0];
   end
 
   // |num| is kept from t5 to t9 for its two products, by T at t6 and by c at t9, on one multiplier
@@ -392,11 +434,24 @@ module tdp_motion (
     zero_late <= zero;
   end
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21:0] correction_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  tdp_add #(
+    .WIDTH (22)
+  ) correction_add (
+    .a        (correction_sum),
+    .b        (correction_carry),
+    .carry_in (1'b0),
+    .sum      (correction_total)
+  );
+
   always_ff @(posedge clock_early) begin
     if (step[STEP_SQUARE][1]) begin
       scale <= $signed({2'b0, seed});
     end else begin
-      scale <= 12'(add(WIDE'(correction_sum), WIDE'(correction_carry), 1'b0) >> 10);
+      scale <= correction_total[21:10];
     end
   end
 
@@ -412,12 +467,16 @@ module tdp_motion (
 
   // joined product at t10, shifted at t11; shift holds p + 8 - e and one bit is kept below the rounding point
   logic [36:0] product_seed;
+  logic [36:0] product_seed_total;
+  logic [44:0] product_sum;
+  logic [44:0] product_carry;
+  logic [44:0] product_total;
   logic [5:0]  shift;
   logic [44:0] product;
   logic [20:0] truncated;
   logic        overflow;
 
-  always_ff @(posedge clock_load[2]) begin
+  always_comb begin
     logic [15:0][WIDE-1:0] rows;
     logic [1:0][WIDE-1:0]  pair;
 
@@ -426,13 +485,36 @@ module tdp_motion (
     rows[1] = WIDE'(scaled_sum);
     rows[2] = WIDE'(scaled_carry);
     pair = reduce(rows);
-    product <= 45'(add(pair[0], pair[1], 1'b0));
+    product_sum = pair[0][44:0];
+    product_carry = pair[1][44:0];
+  end
+
+  tdp_add #(
+    .WIDTH (45)
+  ) product_add (
+    .a        (product_sum),
+    .b        (product_carry),
+    .carry_in (1'b0),
+    .sum      (product_total)
+  );
+
+  tdp_add #(
+    .WIDTH (37)
+  ) product_seed_add (
+    .a        (scaled_sum[36:0]),
+    .b        (scaled_carry[36:0]),
+    .carry_in (1'b0),
+    .sum      (product_seed_total)
+  );
+
+  always_ff @(posedge clock_load[2]) begin
+    product <= product_total;
   end
 
   always_ff @(posedge clock_load[3]) begin
     logic [44:0] product_shifted;
 
-    product_seed <= 37'(add(WIDE'(scaled_sum), WIDE'(scaled_carry), 1'b0));
+    product_seed <= product_seed_total;
     shift <= power + 6'd8 - 6'($signed(exponent));
     product_shifted = product >> shift;
     truncated <= product_shifted[20:0];
@@ -484,26 +566,51 @@ module tdp_motion (
 
   // magnitude at t14, sign at t15
   logic [22:0] prior_magnitude;
+  logic [35:0] limit_sum;
+  logic [35:0] limit_carry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] total;
+  logic [35:0] limit;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clock_load[2]) begin
+  always_comb begin
     logic [15:0][WIDE-1:0] rows;
     logic [1:0][WIDE-1:0]  pair;
-    logic [22:0]           total;
-    logic [22:0]           limit;
 
-    total = 23'(add(WIDE'(prior_sum), WIDE'(prior_carry), 1'b0) >> 13);
     rows = '0;
     rows[0] = WIDE'(prior_weight) << 19;
     rows[1] = term_sign ? '0 : ~WIDE'(prior_weight);
     rows[2] = WIDE'(4096) + WIDE'(!term_sign);
     pair = reduce(rows);
-    limit = 23'(add(pair[0], pair[1], 1'b0) >> 13);
+    limit_sum = pair[0][35:0];
+    limit_carry = pair[1][35:0];
+  end
+
+  tdp_add #(
+    .WIDTH (36)
+  ) total_add (
+    .a        (prior_sum),
+    .b        (prior_carry),
+    .carry_in (1'b0),
+    .sum      (total)
+  );
+
+  tdp_add #(
+    .WIDTH (36)
+  ) limit_add (
+    .a        (limit_sum),
+    .b        (limit_carry),
+    .carry_in (1'b0),
+    .sum      (limit)
+  );
+
+  always_ff @(posedge clock_load[2]) begin
     if (term_zero) begin
       prior_magnitude <= '0;
     end else if (saturated) begin
-      prior_magnitude <= limit;
+      prior_magnitude <= limit[35:13];
     end else begin
-      prior_magnitude <= total;
+      prior_magnitude <= total[35:13];
     end
   end
 
