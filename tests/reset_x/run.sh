@@ -58,6 +58,14 @@ check() {
     echo "FAIL (build, see $dir/build.log)"
     return 1
   fi
+
+  # Icarus before version 13 leaves the delayed clock and data of the cell timing checks undriven
+  if grep -q 'will not be driven' "$dir/build.log"; then
+    echo "$(command -v iverilog): $(iverilog -V 2>&1 | head -n 1)"
+    echo "FAIL (flop inputs undriven, Icarus 13 or later is needed)"
+    return 1
+  fi
+
   timeout "$limit" vvp -n "$dir/bench.vvp" > "$dir/sim.log" 2>&1
   status=$?
   grep -E '^(  |output|outputs:|simulated|[a-z_]+(\[7:0\])? +[0-9])' "$dir/sim.log"
