@@ -44,7 +44,7 @@ build mac rtl/tdp_mac.sv &&
 build lane $gates rtl/tdp_mac.sv rtl/tdp_lane.sv &&
   run lane run.log
 
-build gradient $gates rtl/tdp_motion.sv rtl/tdp_gradient.sv &&
+build gradient $gates rtl/tdp_add.sv rtl/tdp_motion.sv rtl/tdp_gradient.sv &&
   run gradient run.log &&
   run gradient steady.log +steady
 
