@@ -98,7 +98,7 @@ module reset_x_tb;
     .clock (clk), .reset_n (rst_n), .value (halo_east_out_valid));
 
   // ring domain output
-  reset_x_probe #(.NAME("ring_out_valid")) probe_ring_out_valid (
+  reset_x_probe #(.NAME("ring_out_valid"), .RISES(1'b1)) probe_ring_out_valid (
     .clock (ring_clk), .reset_n (ring_rst_n), .value (ring_out_valid));
 
   // chain ends carry no reset value, so only a known level is asked of them
@@ -116,6 +116,17 @@ module reset_x_tb;
   // move a pin off the clock edges
   task automatic off_edge();
     #1.3;
+  endtask
+
+  // A packet with hop count 1 is forwarded, and its other bytes are left unknown. A consumed packet would
+  // write an unknown address and make the configuration unknown.
+  task automatic ring_bytes(input int first, input int last);
+    for (int index = first; index <= last; index++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = index == 0 ? 8'd1 : 'x;
+      @(posedge ring_clk);
+      off_edge();
+    end
   endtask
 
   int failed = 0;
@@ -147,6 +158,13 @@ module reset_x_tb;
     rst_n = 1'b1;
     phase = "after power-up reset";
     core_cycles(100);
+    ring_cycles(1);
+    off_edge();
+    phase = "first packet";
+    ring_bytes(0, 7);
+    ring_in_valid = 1'b0;
+    phase = "after power-up reset";
+    core_cycles(20);
 
     // one pixel of unknown samples starts a frame, which opens the halo inputs in edge mode
     phase = "first pixel";
@@ -185,16 +203,26 @@ module reset_x_tb;
     phase = "after second core reset";
     core_cycles(200);
 
-    // ring reset alone
+    // ring reset alone, three bytes into a forwarded packet
     ring_cycles(1);
     off_edge();
+    phase = "packet before ring reset";
+    ring_bytes(0, 2);
     phase = "ring reset alone";
     ring_rst_n = 1'b0;
-    ring_cycles(5);
+    ring_bytes(3, 7);
+    ring_in_valid = 1'b0;
+    ring_cycles(1);
     off_edge();
     ring_rst_n = 1'b1;
     phase = "after ring reset";
-    ring_cycles(20);
+    ring_cycles(3);
+    off_edge();
+    phase = "packet after ring reset";
+    ring_bytes(0, 7);
+    ring_in_valid = 1'b0;
+    phase = "after ring reset";
+    ring_cycles(10);
 
     // results
     $display("%-20s %8s %8s %8s %8s %8s", "output", "samples", "unknown", "in reset", "between", "rose");
