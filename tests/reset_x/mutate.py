@@ -5,8 +5,8 @@ import re
 import sys
 
 # fault: path pattern of the flop, pin, new connection
-# "Q" ties D back to the flop's own Q, so that it keeps its power-up value. "reset" connects the core reset of
-# the block, which gives a port register an asynchronous reset.
+# "Q" ties D back to the flop's own Q, so that it keeps its power-up value, and "reset" connects the core
+# reset of the block, which gives a port register an asynchronous reset
 FAULTS = {
     "core_sync": (r"core_reset_sync.*[/\\]synced\$", "RESET_B", "1'b1"),
     "core_stuck": (r"core_reset_sync.*[/\\]meta\$", "D", "1'b0"),

@@ -118,8 +118,8 @@ module reset_x_tb;
     #1.3;
   endtask
 
-  // A packet with hop count 1 is forwarded, and its other bytes are left unknown. A consumed packet would
-  // write an unknown address and make the configuration unknown.
+  // hop count 1 makes the packet forwarded, because a consumed packet of unknown bytes would write an
+  // unknown address and make the configuration unknown
   task automatic ring_bytes(input int first, input int last);
     for (int index = first; index <= last; index++) begin
       ring_in_valid = 1'b1;

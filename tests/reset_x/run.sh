@@ -32,8 +32,8 @@ for model in $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v $memory/RM_IHPSG13_1P_2
 done
 mkdir -p "$out" || { echo "FAIL (cannot create $out)"; exit 1; }
 
-# Every flop and latch output gets 0.1 ns, because with zero-delay cells a flop behind a clock gate or a
-# clock buffer samples its D after the flops on the root clock have already changed.
+# give every flop and latch output 0.1 ns, because with zero-delay cells a flop behind a clock gate or a
+# clock buffer samples its D after the flops on the root clock have already changed
 sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #(0.1) (\2, \3);/' $cells/sg13g2_stdcell.v > "$out/cells.v"
 if [ "$(grep -c 'buf #(0.1) (Q' "$out/cells.v")" -lt 10 ]; then
   echo "FAIL (flop outputs not found in $cells/sg13g2_stdcell.v)"
@@ -86,7 +86,7 @@ if [ $self_test -eq 0 ]; then
   exit $status
 fi
 
-# Each fault must fail the check on the output named with it. Two faults run at a time.
+# every fault must fail the check on the output named with it, two faults at a time
 faults="core_sync:pixel_in_ready core_stuck:pixel_in_ready ring_sync:ring_out_valid ready_async:pixel_in_ready result_valid:result_valid result_stage:result_valid"
 for entry in $faults; do
   fault=${entry%%:*}
