@@ -63,7 +63,7 @@ simulate() {
 }
 
 verdict() {
-  grep -E '^(chain|mismatch|SCAN)' $1/sim.log | grep -v '^SCAN PASS$' | grep -v '^SCAN FAIL$'
+  grep -E '^(shifting|chain|mismatch|SCAN)' $1/sim.log | grep -v '^SCAN PASS$' | grep -v '^SCAN FAIL$'
 }
 
 # normal run

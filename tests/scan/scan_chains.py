@@ -9,8 +9,8 @@ FLOP_CELLS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 
 # cells that pass a scan bit unchanged or inverted
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
-STORAGE = re.compile(r"sg13g2_(s?df|dl[hl])\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+STORAGE = re.compile(r"sg13g2_(s?df|dl[hl])\w*$")
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 NET = re.compile(r"\s*(" + IDENTIFIER + r")\s*(\[\d+\])?\s*$")
@@ -63,7 +63,7 @@ class Netlist:
             self.cells[name] = cell
             self.pins[name] = pins
             for pin, net in pins.items():
-                if pin in ("Q", "X", "Y", "GCLK", "L_HI", "L_LO") or (cell.startswith("RM_") and pin.startswith("A_DOUT")):
+                if pin in ("Q", "Q_N", "X", "Y", "Z", "GCLK", "L_HI", "L_LO") or (cell.startswith("RM_") and pin.startswith("A_DOUT")):
                     self.driver[net] = (name, pin)
 
     def flops(self):
@@ -112,6 +112,8 @@ def trace(netlist):
             inversions += more
         if flop is None and net != port_in:
             problems.append(f"chain {index}: after {len(order)} flops from scan_out[{index}] the path ends at net {net}, not {port_in}")
+        if not order:
+            problems.append(f"chain {index}: scan_out[{index}] is reached by no scan flop")
         order.reverse()
         chains.append({"flops": order, "inversions": inversions})
     stray = [name for name in netlist.flops() if name not in used]
