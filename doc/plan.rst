@@ -122,7 +122,7 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.5 times as wide as it is high, at 54% utilisation, fixed at RTL freeze from the placed
-area.
+area. The plan's estimate below sized the first trial outline of 1,755 x 1,170 um.
 
 ==========================================================  ==============
 item                                                        area (um2)
@@ -136,11 +136,13 @@ total placed                                                1,076,500
 core at 54% utilisation                                     1,993,500
 ==========================================================  ==============
 
-At 1.5:1 the core is about 1,729 x 1,153 um. With the core margin of about 10 um on each side the outline is set to
-1,755 x 1,170 um (core 1,735.68 x 1,149.12 um on the row grid).
+The block came out larger than planned (see Units). At RTL freeze the outline was fixed from the placed area of
+run place_03, 1,017,666 um2 of standard cells after placement and setup repair and 283,400 um2 of memories, so
+1,301,066 um2 at 54% needs a core of 2,409,000 um2, about 1,901 x 1,267 um at 1.5:1. With a core margin of about
+10 um the outline is 1,920 x 1,280 um, and the core is 1,900.8 x 1,254.96 um on the row grid (rows from 11.34 um).
 
 The four memories form a 2x2 block 1,263 um wide (two macros and a 70 um column gap) and 398 um high (two macros and
-a 160 um channel), centred east to west with 246 um beside it on each side and its lower edge 70 um above the south
+a 160 um channel), centred east to west with 328 um beside it on each side and its lower edge 70 um above the south
 edge. The lower row is mirrored (MX) so that its pins face north, and the upper row is unmirrored (R0) so that its
 pins face south, into the channel. The lower row holds parity 0 and the upper row parity 1. The west column holds
 subframe 0 and the east column subframe 1, so each subframe's window lies beside its own memories. Every macro has a
@@ -192,6 +194,14 @@ are sinks of the same tree, so the capture registers and the macros see one cloc
 about 1.1 ns at the slow corner, is met with delay cells on the data path and not by moving the memory clock. The
 routed insertion delay is published in the integration notes and the timing models, and the models must agree with
 it within 50 ps.
+
+The tree builder gives the clock gates and the clock multiplexer a tree of their own and builds a tree below each
+gate, balanced against the tree of the ungated registers. Leaf clusters hold at most 7 sinks, because the kit's
+fanout limit of 8 binds the tree too and each leaf keeps one place for a memory clock pin. Buffers stand every
+200 um along the trunks, where a segment's wire delay is small against a buffer's own delay. The memory clock pins
+are held back from the tree builder, which would give them a tree of their own clocked well ahead of the registers,
+and are then joined to the nearest leaf of the ungated register tree. ``ring_clk`` gets its own small tree behind the
+clock multiplexer.
 
 Port budgets
 ------------

@@ -1,7 +1,7 @@
 # floorplan
 # the outline is fixed at RTL freeze from the placed area of run place_03 at 54% utilisation
 export DIE_AREA  = 0 0 1920 1280
-export CORE_AREA = 9.6 10.08 1910.4 1268.82
+export CORE_AREA = 9.6 11.34 1910.4 1266.3
 export TARGET_UTILIZATION = 54
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
