@@ -18,7 +18,6 @@ set sdc [setting CLOCK_SDC flow/constraints/func.sdc]
 set spef [setting CLOCK_SPEF $results/6_final.spef]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 2.7]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
-set work [setting CLOCK_WORK [pwd]]
 
 # the limits bind clk at the slow and fast corners, and typical is reported for information
 set limited_clock clk
@@ -61,8 +60,7 @@ if {[file extension $design] eq ".odb"} {
 }
 
 # parasitics
-# names in a flat layout may hold a slash, which the reader would take for a level of hierarchy. Such a SPEF
-# is read from a copy that declares '|' as its divider, as sign-off does.
+# a SPEF is read with the divider it declares, which is '|' in sign-off's own copies of a flat layout
 proc read_parasitics {spef} {
   if {$spef eq "placement"} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -70,24 +68,11 @@ proc read_parasitics {spef} {
     return
   }
   set divider /
-  set slashed 0
   set file [open $spef]
-  while {[gets $file line] >= 0 && ![string match "*D_NET*" $line]} {
+  while {[gets $file line] >= 0 && ![string match "*NAME_MAP*" $line]} {
     regexp {^\*DIVIDER\s+(\S)} $line -> divider
-    if {[regexp {^\*\d+ \S*[^\\\s]/} $line]} {
-      set slashed 1
-      break
-    }
   }
   close $file
-  if {$divider eq "/" && $slashed} {
-    set copy [file join $::work [file rootname [file tail $spef]]_flat.spef]
-    if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
-      exec sed {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef > $copy
-    }
-    set spef $copy
-    set divider |
-  }
   sta::set_path_divider $divider
   if {[catch {read_spef $spef} message]} {
     stop "reading $spef: $message"
@@ -108,14 +93,37 @@ set_propagated_clock [all_clocks]
 read_parasitics $spef
 if {$spef ne "placement"} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     stop "no parasitic annotation report for $spef"
   }
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  if {$unannotated > 0 || $partial > 0} {
-    stop "$spef leaves $unannotated drivers unannotated and $partial partially annotated"
+
+  # the tree builder's dummy loads drive nothing, so their outputs are left out
+  set missing {}
+  set floating 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) partially} $line]} {
+      break
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net]] == 0} {
+      incr floating
+    } elseif {$net eq "" && $pin ne ""} {
+      incr floating
+    } else {
+      lappend missing $name
+    }
+  }
+  puts "parasitics $spef: $floating unannotated drivers without loads, $partial partially annotated"
+  if {[llength $missing] > 0 || $partial > 0} {
+    stop "$spef leaves [llength $missing] loaded drivers unannotated ([lindex $missing 0] first) and $partial partially annotated"
   }
 }
 sta::worst_slack_cmd max
