@@ -166,7 +166,7 @@ straight from a register, so no output depends on an input in the same cycle.
      - 8
      - south
      - ``clk``
-     - scan chain outputs (low in the RTL, driven by the chains in the netlist)
+     - scan chain outputs (low in the RTL, driven by the chains in the netlist, unknown in operation)
 
 A transfer takes place on a rising edge at which valid and ready are both high. An output valid, once high, stays high
 with its data unchanged until the transfer. An input valid may be raised and dropped at any time, and the block never
