@@ -16,7 +16,7 @@ fi
 [ $# -eq 1 ] || usage
 netlist=$(realpath -e "$1" 2>/dev/null) || { echo "FAIL (no netlist $1)"; exit 1; }
 
-out=${RESET_X_OUT:-/var/cache/neuquen/xsim/reset_x}
+out=${RESET_X_OUT:-$here/../../build/reset_x}
 limit=${RESET_X_TIMEOUT:-300}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog

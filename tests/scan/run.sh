@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 final=build/flow/results/ihp-sg13g2/neuquen_tdp/base/6_final.v
-work=${SCAN_WORK:-/var/cache/neuquen/scan}
+work=${SCAN_WORK:-build/scan}
 limit=${SCAN_TIMEOUT:-1200}
 kit=${PDK_ROOT:-/missing}/ihp-sg13g2/libs.ref
 models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
