@@ -88,8 +88,8 @@ if {[catch {source $sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 
-# the SDC asks for arrivals before its drivers and loads are set, so the parasitics are read again to
-# reach every net's reduced model
+# once the SDC has asked for an arrival, the timer keeps each net's reduced model, which a later driver
+# or load does not reach, so the parasitics are read again as sign-off does
 read_parasitics $spef
 if {$spef ne "placement"} {
   sta::redirect_string_begin
@@ -111,11 +111,13 @@ if {$spef ne "placement"} {
       continue
     }
     set pin [get_pins -quiet $name]
-    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
-        && [llength [get_ports -quiet -of_objects $net]] == 0} {
-      incr floating
-    } elseif {$net eq "" && $pin ne ""} {
+    if {$pin eq ""} {
+      lappend missing $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net]] == 0)} {
       incr floating
     } else {
       lappend missing $name
