@@ -53,7 +53,7 @@ mkdir -p "$out" || exit 1
 # one session for each corner, because with several corners loaded the clock latencies mix
 run_corner() {
   local corner=$1 parasitics=$2 log=$3
-  CLOCK_CORNER=$corner CLOCK_DESIGN=$design CLOCK_SDC=$sdc CLOCK_SPEF=$parasitics \
+  CLOCK_CORNER=$corner CLOCK_DESIGN=$design CLOCK_SDC=$sdc CLOCK_SPEF=$parasitics CLOCK_WORK=$out \
     CLOCK_INSERTION_LIMIT=$insertion_limit CLOCK_SKEW_LIMIT=$skew_limit \
     openroad -no_init -exit -threads 2 scripts/clock_tree.tcl >"$log" 2>&1
 }

@@ -18,6 +18,7 @@ set sdc [setting CLOCK_SDC flow/constraints/func.sdc]
 set spef [setting CLOCK_SPEF $results/6_final.spef]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 2.7]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
+set work [setting CLOCK_WORK [pwd]]
 
 # the limits bind clk at the slow and fast corners, and typical is reported for information
 set limited_clock clk
@@ -60,7 +61,9 @@ if {[file extension $design] eq ".odb"} {
 }
 
 # parasitics
-# a SPEF is read with the divider it declares, which is '|' in sign-off's own copies of a flat layout
+# sign-off's copy of a flat layout's SPEF declares '|' as divider, because some names hold a slash. The
+# extraction escaped the slash in other names, which are then found only with '/', so such a file is read
+# from a copy that declares '/' again.
 proc read_parasitics {spef} {
   if {$spef eq "placement"} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -68,11 +71,23 @@ proc read_parasitics {spef} {
     return
   }
   set divider /
+  set escaped 0
   set file [open $spef]
-  while {[gets $file line] >= 0 && ![string match "*NAME_MAP*" $line]} {
+  while {[gets $file line] >= 0 && ![string match "*D_NET*" $line]} {
     regexp {^\*DIVIDER\s+(\S)} $line -> divider
+    if {[string first "\\/" $line] >= 0} {
+      set escaped 1
+    }
   }
   close $file
+  if {$divider eq "|" && $escaped} {
+    set copy [file join $::work [file rootname [file tail $spef]]_slash.spef]
+    if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
+      exec sed {0,/^\*DIVIDER |/s//*DIVIDER \//} $spef > $copy
+    }
+    set spef $copy
+    set divider /
+  }
   sta::set_path_divider $divider
   if {[catch {read_spef $spef} message]} {
     stop "reading $spef: $message"
