@@ -20,9 +20,13 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# the resizer builds new buffer trees from global routes, so the nets are routed globally once more, beside the
+# detailed wires that stay in place
 source $::env(FLOW_DIR)/global_route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+global_route
 global_route -start_incremental
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement
@@ -42,6 +46,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# the router can't read back its own off-grid jogs to the memory and port pins, so those nets are routed again too
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set edge 1
+    }
+  }
+  if {$edge} {
+    dict set touched [$net getName] $net
+  }
+}
 set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -50,7 +70,7 @@ dict for {name net} $touched {
     incr rerouted
   }
 }
-puts "eco: [dict size $touched] nets on changed cells, $rerouted routed nets cleared"
+puts "eco: [dict size $touched] nets on changed cells and pins, $rerouted routed nets cleared"
 global_route -end_incremental
 
 # detailed routing of the cleared and new nets
