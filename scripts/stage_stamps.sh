@@ -17,7 +17,7 @@ stage_inputs() {
     4) echo flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/constraints/implementation.sdc ;;
     5_1) echo flow/route.mk flow/global_route_layers.tcl flow/global_route_antennas.tcl ;;
     5_2) echo /dev/null ;;
-    5_3) echo flow/eco.tcl ;;
+    5_3) echo /dev/null ;;
     6) echo /dev/null ;;
   esac
 }
