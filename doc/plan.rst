@@ -45,6 +45,14 @@ partial-product bits for every pixel at one pixel every four cycles. ``LANES`` i
 SRAMs, clock gates, the clock multiplexer and the synchronisers sit behind the wrappers ``tdp_sram_256x48``,
 ``tdp_clock_gate``, ``tdp_clock_mux``, ``tdp_sync`` and ``tdp_reset_sync``.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit cc796f9. Its last change made the wide adders of the motion estimator modules of their
+own (``tdp_add``), because the first clock tree run left every violating path in them (run cts_02). The outline was
+fixed from the placed area at the same point. From the freeze on, a change to the design is made as an ECO on the
+frozen design's database, and ``make`` still rebuilds the frozen design from these sources.
+
 Rates and the lane period
 -------------------------
 
