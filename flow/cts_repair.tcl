@@ -34,6 +34,56 @@ foreach entry $::memory_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# clock nets over the fanout limit
+# the tree builder leaves some branch buffers with 16 loads, so each gets a twin beside the farther half of them,
+# driven from the same net
+set crowded {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > 8} {
+    lappend crowded [list $net $loads]
+  }
+}
+foreach entry $crowded {
+  lassign $entry net loads
+  set driver [[$net getFirstOutput] getInst]
+  set points {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set moved [lrange [lsort -integer -index $axis $points] [expr {[llength $points] / 2}] end]
+  set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_twin"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach point $moved {
+    lassign $point x y iterm
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  puts "clock net [$net getName] split, [llength $moved] of [llength $loads] loads to [$twin getName]"
+}
+
 # constraints on the built tree
 set ::clock_tree_built 1
 source $::env(IMPLEMENTATION_SDC)

@@ -3,7 +3,7 @@
 # detours of nets from the channel around the memories (up to three times their span)
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_antennas.tcl
 
 # detailed routing

@@ -15,7 +15,7 @@ stage_inputs() {
     3) echo flow/place.mk flow/scan_stitch.tcl flow/check_constraints.tcl flow/check_mode.tcl \
          flow/place_repair.tcl flow/constraints/shift.sdc ;;
     4) echo flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/constraints/implementation.sdc ;;
-    5_1) echo flow/route.mk flow/global_route_layers.tcl flow/global_route_antennas.tcl ;;
+    5_1) echo flow/route.mk flow/global_route_prepare.tcl flow/global_route_antennas.tcl ;;
     5_2) echo /dev/null ;;
     5_3) echo /dev/null ;;
     6) echo /dev/null ;;

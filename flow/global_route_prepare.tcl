@@ -5,3 +5,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# repair margins
+# detailed routing lengthens some nets from the channel around the memories beyond their global routes, and the
+# slow corner's extraction adds 12% to every capacitance, so global routing repairs with margins
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
+set ::env(SETUP_SLACK_MARGIN) 0.15
+set ::env(HOLD_SLACK_MARGIN) 0.1
