@@ -49,6 +49,8 @@ check-floorplan:
 layout-image:
 	LAYOUT_ODB=$(RESULTS)/3_5_place_dp.odb LAYOUT_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 1 scripts/layout_show.tcl
+	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_PNG=$(BUILD)/layout.png LAYOUT_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads 1 scripts/layout_show.tcl
 
 clean:
 	rm -rf $(FLOW_WORK)
