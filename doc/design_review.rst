@@ -47,8 +47,8 @@ Findings of the first review
      - Scan ports present only in the netlist break the abstract, the timing models and the pin order.
      - serious
      - ``scan_in[7:0]`` and ``scan_out[7:0]`` are RTL ports, placed from the first floorplan and listed as inserted.
-     - floorplan check of pin sides, order and chains on the placed database: pass. Scan shift simulation: not
-       built yet
+     - floorplan check of pin sides, order and chains on the placed database: pass. Scan shift simulation of the
+       final netlist of run full_03: all eight chains pass
    * - R6
      - A 110 um channel between the memory rows would be 85% full of capture, address and scan logic.
      - serious
@@ -92,17 +92,19 @@ Findings of the first review
      - An asynchronous reset assertion drops port outputs inside a neighbour's setup window.
      - minor
      - Port outputs change only on clock edges, also at reset assertion.
-     - testbench port checks on every clock edge and in reset: pass. Four-state reset simulation: not built yet
+     - testbench port checks on every clock edge and in reset: pass. Four-state reset simulation of the final
+       netlist of run full_03: every valid and ready output known and low through each reset, pass
    * - R14
      - Metal2 is also blocked over the memories.
      - minor
      - Vertical routing is carried in the gap between the memory columns, and the Metal5 straps are kept narrow.
-     - global-route congestion map: not run yet
+     - global routing of run full_03: no overflow, Metal2 and Metal3 at 55% and Metal4 at 15% of their derated
+       resources. Nets from the channel to the logic north of the memories detour by up to three times their span
    * - R15
      - The whole 3% static drop was given to the block.
      - minor
      - Block limit 2.0% from its TopMetal1 pins, 1.0% left to the chip.
-     - sign-off ``ir`` check: not run yet
+     - sign-off ``ir`` check of run full_03 with the workload's activity: 0.06% on VDD, pass
    * - R16
      - A flush of each frame's last row costs about 650 cycles a frame.
      - minor
@@ -146,8 +148,9 @@ Findings of the second review
      - serious
      - ``scan_mode`` stays high through shift and capture, and the ``shift`` constraints leave ``scan_en`` free, so
        that scan and functional paths, including those between the two clock domains, are timed on ``clk``.
-     - early sign-off of both modes' constraints: pass. Slack in ``shift``: not reported until the clock tree is
-       built
+     - early sign-off of both modes' constraints: pass. Slack in ``shift`` after routing (run full_03): setup met,
+       hold -2.14 ns and removal -2.38 ns at the ring ports, because the ring registers see ``clk`` late through the
+       clock multiplexer; open
    * - S5
      - The last row of each frame is solved with the next frame's configuration, since its windows are formed after
        the copy at pixel (0, 0).

@@ -54,3 +54,48 @@ before the clock tree is built.
      - not routed
      - not routed
      - 1,301,066 (65%)
+   * - `cts_01 <cts_01.rst>`_
+     - 8510cb5
+     - clock tree and setup and hold repair, buffers every 100 um
+     - -1.39
+     - not recorded
+     - placement estimate, met
+     - not routed
+     - not routed
+     - not recorded
+   * - `cts_02 <cts_02.rst>`_
+     - 8510cb5
+     - clock tree and repair, buffers every 200 um; global route without repair
+     - -0.94 (-1.58 at global route)
+     - -5.28 (-180.5 at global route)
+     - +0.05 (-0.38 at global route)
+     - none
+     - not routed
+     - not recorded
+   * - `route_02 <route_02.rst>`_
+     - 8510cb5
+     - detailed routing of cts_02; repair on the routed database stopped
+     - -1.69 (extracted, nominal)
+     - -40.1
+     - -0.16
+     - none
+     - 0
+     - 1,159,069 (60%)
+   * - `full_03 <full_03.rst>`_
+     - cc796f9 (frozen), flow c4bf41a
+     - GDS and a whole sign-off run; repair at global route
+     - -1.35 (sign-off)
+     - -48.6
+     - -0.043 (sign-off, fast)
+     - none
+     - 0 (router)
+     - 1,177,741 (61.3%)
+   * - `full_04 <full_04.rst>`_
+     - cc796f9 (frozen), flow 8937f8e
+     - GDS; sign-off without the function group, ``rtl`` and the decks; repair margins at global route
+     - -1.61 (sign-off)
+     - -43.6
+     - -0.142 (sign-off, slow)
+     - none
+     - 0 (router)
+     - 1,187,078 (61.6%)
