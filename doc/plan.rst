@@ -209,7 +209,13 @@ fanout limit of 8 binds the tree too and each leaf keeps one place for a memory 
 200 um along the trunks, where a segment's wire delay is small against a buffer's own delay. The memory clock pins
 are held back from the tree builder, which would give them a tree of their own clocked well ahead of the registers,
 and are then joined to the nearest leaf of the ungated register tree. ``ring_clk`` gets its own small tree behind the
-clock multiplexer.
+clock multiplexer. Branch buffers that the tree builder leaves with more than 8 loads are split in two.
+
+On the routed database of run full_03, with the flow's nominal extraction, ``clk`` reaches its sinks between 1.971
+and 2.534 ns at the slow corner (mean 2.241 ns, skew 0.562 ns) and between 0.905 and 1.226 ns at the fast corner
+(mean 1.032 ns, skew 0.321 ns). These are the figures to publish until the block is signed off. In ``shift`` the
+ring registers are clocked through the clock multiplexer, whose ``clk`` input hangs on the tree of the clock gates,
+and see the clock about 2.4 ns after the mean at the slow corner, which the shift mode's port checks reject.
 
 Port budgets
 ------------
