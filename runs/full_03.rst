@@ -50,6 +50,12 @@ static IR drop, VDD                         0.06%        2.0%
 utilisation after routing                   61.3%        54%
 ==========================================  ===========  =========
 
+The whole sign-off run took 2 hours 20 minutes, most of it in ``drc`` (8,362 s, the kit's extra rule sets in
+particular), and ended ``SIGNOFF FAIL``: 23 checks passed, and rtl, structure, crossings, slack, clocks, electrical
+and record failed. ``drc`` passed with density not checked, ``lvs`` passed with the memories as black boxes, and
+``ir`` gave 0.06% on VDD and 0.07% on VSS with the workload's activity. The record check failed because
+``runs/signoff.csv`` was never written with ``--record``.
+
 The ``rtl`` check found 239 registers of the MAC's carry-save stage and two of the motion estimator whose next states
 differ from the RTL from its random start states, while ``equiv`` (final against synthesised netlist) passes and the
 testbench passes on both netlists. The cause is not analysed. The crossings and structure checks failed for want of
