@@ -1,10 +1,17 @@
+# NUM_CORES is the sign-off command's job count. The flow's thread counts are pinned, so that a run repeats
+# exactly: synthesis through the clock tree at PLACE_CORES, global routing on and the ECO stage at ROUTE_CORES
+# (the counts of run full_05)
 NUM_CORES ?= 4
+PLACE_CORES ?= 4
+ROUTE_CORES ?= 8
 BUILD ?= $(CURDIR)/build
 FLOW_WORK ?= $(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/neuquen_tdp/base
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/neuquen_tdp/eco
 PLACED := $(RESULTS)/3_3_place_gp.odb
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+ORFS_ARGS = -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+ORFS = $(MAKE) $(ORFS_ARGS) NUM_CORES=$(PLACE_CORES)
+ORFS_ROUTE = $(MAKE) $(ORFS_ARGS) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan place place-timing cts route finish eco signoff views check-floorplan early layout-image clean stamps
 
@@ -37,31 +44,36 @@ cts: stamps
 	fi
 
 route: cts
-	$(ORFS) route
+	$(ORFS_ROUTE) route
 
 finish: cts
-	$(ORFS) finish
+	$(ORFS_ROUTE) finish
 
 # engineering change on the routed database into the flow variant eco: sizing, drive buffers and hold delay cells
-# on the failing paths, then incremental routing of the touched nets. It reads the sign-off command's parasitics of
-# the base database where they exist, and the flow's own extraction otherwise.
-SIGNOFF_PARASITICS := $(BUILD)/signoff/neuquen_tdp/parasitics
+# on the failing paths, then incremental routing of the touched nets. It reads the sign-off command's extraction
+# of the base database, made here with --only parasitics. It is redone when its stage stamp removed its results.
+BASE_SIGNOFF := $(BUILD)/signoff/neuquen_tdp.base
 ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/eco_config.mk WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco
+	NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco
 eco: finish
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  $(if $(wildcard $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef),ECO_SLOW_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef) \
-	  $(if $(wildcard $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef),ECO_FAST_SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef)
-	$(ECO) do-6_report do-gds
+	if [ ! -f $(ECO_RESULTS)/6_final.gds ] || [ ! -f $(ECO_RESULTS)/stage_eco.sha256 ]; then \
+	  signoff run signoff/neuquen_tdp.toml -D variant=base --only parasitics -j $(NUM_CORES) --out $(BASE_SIGNOFF) && \
+	  $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SLOW_SPEF=$(BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    ECO_FAST_SPEF=$(BASE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef && \
+	  $(ECO) do-6_report do-gds && \
+	  cp $(RESULTS)/stage_eco.sha256 $(ECO_RESULTS)/stage_eco.sha256; \
+	fi
 
-# the whole level from a clean checkout to GDS, then the sign-off command and the project's own checks
-signoff: finish
-	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+# the whole level from a clean checkout to GDS and the ECO stage, then the sign-off command and the project's own
+# checks on the ECO database
+signoff: eco
+	NUM_CORES=$(NUM_CORES) VARIANT=eco scripts/signoff.sh
 
 # hand-off views of the final database, with their manifest in runs/
 VIEWS ?= $(BUILD)/views
 views:
-	scripts/views/views.sh --database $(RESULTS) --views $(VIEWS) --work $(BUILD)/views_work
+	scripts/views/views.sh --database $(ECO_RESULTS) --views $(VIEWS) --work $(BUILD)/views_work
 
 early:
 	signoff run signoff/neuquen_tdp.toml -j $(NUM_CORES) --early $(PLACED) --out $(BUILD)/signoff/neuquen_tdp.early
@@ -72,7 +84,7 @@ check-floorplan:
 layout-image:
 	LAYOUT_ODB=$(RESULTS)/3_5_place_dp.odb LAYOUT_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 1 scripts/layout_show.tcl
-	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_PNG=$(BUILD)/layout.png LAYOUT_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_PNG=$(BUILD)/layout.png LAYOUT_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 1 scripts/layout_show.tcl
 
 clean:

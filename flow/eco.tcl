@@ -286,38 +286,46 @@ puts "eco: [dict size $nets] nets miss a limit ($clocks clock pins left alone), 
   sized up, [dict get $fixes driven] given a drive buffer, [dict get $fixes split] split"
 report_state "after slew and capacitance"
 
+# long wires on failing paths
+# a gate with no larger cell that drives a long routed wire on a failing path gets a drive buffer, and the paths
+# are sized after. repair_timing's own buffering on placement estimates strung buf_1 chains on such paths.
+proc drive_long_wires {} {
+  set long {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN)] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK" && [wire_capacitance $net] >= $::env(ECO_LONG_WIRE)
+          && [llength [larger_cells [get_cells -of_objects $pin]]] == 0
+          && ![[lindex [get_lib_cells [get_property [get_cells -of_objects $pin] ref_name]] 0] is_buffer]} {
+        dict set long [get_full_name $net] $net
+      }
+    }
+  }
+  dict for {name net} $long {
+    drive_wire $net
+  }
+  puts "eco: [dict size $long] long wires on failing paths given a drive buffer"
+}
+drive_long_wires
+report_state "after the first long wires"
+
 # setup, sized on the routed wires
 # repair_timing reads the changed nets of a routed design from global routes, which this database does not
 # hold for every pin (RSZ-0074, GRT-0703), so it runs only once the buffers above have left nets unrouted.
-# Without a source of estimates it keeps each resized net's extracted wire, and it adds no buffers.
+# Without a source of estimates it keeps each resized net's extracted wire, and it adds no buffers. A database
+# with no slew or capacitance miss gets its first unrouted nets from the drive buffers on long wires.
 if {[design_is_routed]} {
   error "eco: the design is still routed, so repair_timing would estimate from global routes"
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -skip_pin_swap -verbose
 report_state "after sizing for setup"
 
-# long wires on failing paths
-# a gate with no larger cell that drives a long routed wire on a failing path gets a drive buffer, and the paths
-# are sized again. repair_timing's own buffering on placement estimates strung buf_1 chains on such paths.
-set long {}
-foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_SETUP_MARGIN)] {
-  foreach pin [[$end path] pins] {
-    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK" && [wire_capacitance $net] >= $::env(ECO_LONG_WIRE)
-        && [llength [larger_cells [get_cells -of_objects $pin]]] == 0
-        && ![[lindex [get_lib_cells [get_property [get_cells -of_objects $pin] ref_name]] 0] is_buffer]} {
-      dict set long [get_full_name $net] $net
-    }
-  }
-}
-dict for {name net} $long {
-  drive_wire $net
-}
-puts "eco: [dict size $long] long wires on failing paths given a drive buffer"
+# long wires that are left on failing paths after sizing, and the paths sized again
+drive_long_wires
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -skip_pin_swap -verbose
 report_state "after the long wires"
 report_checks -path_delay max -group_path_count 10 -format end -digits 3

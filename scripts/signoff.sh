@@ -5,7 +5,10 @@ set -u
 cd "$(dirname "$0")/.."
 jobs=${NUM_CORES:-8}
 out=build/signoff/neuquen_tdp
-results=build/flow/results/ihp-sg13g2/neuquen_tdp/base
+# the final database is the ECO stage's (VARIANT=eco) unless VARIANT=base is given
+variant=${VARIANT:-eco}
+base=build/flow/results/ihp-sg13g2/neuquen_tdp/base
+results=build/flow/results/ihp-sg13g2/neuquen_tdp/$variant
 mkdir -p build/signoff
 
 pending=""
@@ -32,7 +35,7 @@ check() {
 }
 
 # sign-off command
-check signoff signoff run signoff/neuquen_tdp.toml -j "$jobs" --out "$out" --record
+check signoff signoff run signoff/neuquen_tdp.toml -D variant="$variant" -j "$jobs" --out "$out" --record
 
 # own checks
 # the clock tree is measured on the sign-off command's layout copy and per-corner parasitics
@@ -40,7 +43,7 @@ check scan_shift bash tests/scan/run.sh "$results/6_final.v"
 check reset_x bash tests/reset_x/run.sh "$results/6_final.v"
 check rtl_registers bash tests/rtl_registers/run.sh "$results/6_final.v"
 check clock_tree bash scripts/clock_tree.sh --signoff "$out"
-check utilisation env PLACED_ODB="$results/3_place.odb" FINAL_ODB="$results/6_final.odb" \
+check utilisation env PLACED_ODB="$base/3_place.odb" FINAL_ODB="$results/6_final.odb" \
   openroad -exit -no_init -threads 1 scripts/utilisation.tcl
 
 # hand-off views, which reuse the sign-off command's fresh parasitics, then two abutted instances timed with the

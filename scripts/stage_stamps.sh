@@ -20,10 +20,16 @@ stage_inputs() {
     5_2) echo flow/detail_route_decap.tcl ;;
     5_3) echo /dev/null ;;
     6) echo /dev/null ;;
+    eco) echo flow/eco_config.mk flow/eco.mk flow/eco.tcl ;;
   esac
 }
 
 stage_results() {
+  if [ "$1" = eco ]; then
+    # the ECO stage writes the flow variant eco beside the base results
+    echo "$(dirname "$results")"/eco/*
+    return
+  fi
   echo "$results"/${1}_*
   case $1 in
     1) echo "$results"/clock_period.txt "$results"/mem.json ;;
@@ -35,7 +41,7 @@ stage_results() {
 hash=""
 stale=0
 now=$(date +%s)
-for stage in 1 2 3 4 5_1 5_2 5_3 6; do
+for stage in 1 2 3 4 5_1 5_2 5_3 6 eco; do
   hash=$( (echo "$hash"; cat $(stage_inputs $stage)) | sha256sum | cut -c1-64)
   stamp=$results/stage_$stage.sha256
   if [ $stale -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then

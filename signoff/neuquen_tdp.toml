@@ -3,7 +3,7 @@ design = "design.json"
 
 # the routed design as the flow builds it (base), or after the ECO stage on it (eco)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/neuquen_tdp/base/1_2_yosys.v"

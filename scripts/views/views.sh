@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 design=neuquen_tdp
-database=build/flow/results/ihp-sg13g2/neuquen_tdp/base
+database=build/flow/results/ihp-sg13g2/neuquen_tdp/eco
 views=build/views
 work=build/views_work
 manifest=runs/views_manifest.txt
@@ -44,11 +44,14 @@ for tool in openroad sta yosys signoff sha256sum git "$python"; do
 done
 "$python" -c "import klayout.db" 2>/dev/null || fail "$python has no klayout module"
 [ -n "${PDK_ROOT:-}" ] && [ -n "${FLOW_HOME:-}" ] || fail "PDK_ROOT and FLOW_HOME must be set"
-for file in 6_final.odb 6_final.gds stage_6.sha256; do
+# the ECO stage's database holds its own stage stamp, the base database that of the last flow stage
+stamp_file=$database/stage_eco.sha256
+[ -f "$stamp_file" ] || stamp_file=$database/stage_6.sha256
+for file in 6_final.odb 6_final.gds "$(basename "$stamp_file")"; do
   [ -f "$database/$file" ] || fail "$database/$file is missing; run the flow to the GDS first"
 done
 odb=$database/6_final.odb
-stamp=$(cat "$database/stage_6.sha256")
+stamp=$(cat "$stamp_file")
 source_text="the final database with stage stamp ${stamp:0:12}${run:+ (run $run)}"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
