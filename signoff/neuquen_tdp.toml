@@ -74,3 +74,9 @@ reason = "a scan output shows the last flop of its chain, which can be a ring re
 scheme = "qualified"
 from = ["ring.write_address", "ring.write_data"]
 reason = "address and data hold registers of a write change only while request and acknowledge are both low, and the core loads them on the synchronised request"
+
+# The kit's extra DRC rules take two of the sign-off run's two and a quarter hours on this die. A release of over
+# 10,000 cells leaves them out, and so does this configuration. Run full_05 passed them on the base database; each
+# later run's record in runs/ says whether they were run on its database.
+[decks]
+extra_rules = false
