@@ -21,3 +21,7 @@ export ECO_LONG_WIRE = 0.05
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.05
 export ECO_DRIVE_BUFFER = sg13g2_buf_4
+# register clock pins over this slew at the slow corner get a buffer of their own: 0.18 ns there is about 142 ps at
+# the typical corner, against the limit of 150 ps
+export ECO_CLOCK_PIN_SLEW = 0.18
+export ECO_CLOCK_BUFFER = sg13g2_buf_4

@@ -286,6 +286,42 @@ puts "eco: [dict size $nets] nets miss a limit ($clocks clock pins left alone), 
   sized up, [dict get $fixes driven] given a drive buffer, [dict get $fixes split] split"
 report_state "after slew and capacitance"
 
+# register clock pins with a slow edge
+# the tree builder sizes its buffers by fanout, so a register far out on a leaf, or one on a trunk net, can see an
+# edge over the clock pin slew limit at the typical corner (150 ps), which this session judges at the slow corner,
+# where it reads about 1.27 times as long. Each such register, or group of them on one net, gets a buffer of its
+# own beside it, which leaves the net's other loads as they were.
+set clock_groups [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_PIN_SLEW)} {
+    dict lappend clock_groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_buffers 0
+dict for {name pins} $clock_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+  set buffer [insert_buffer -load_pins $pins -buffer_cell $::env(ECO_CLOCK_BUFFER) -location $location \
+    -buffer_name eco_clock -net_name eco_clock_net]
+  foreach side [get_nets -of_objects [get_pins -of_objects $buffer]] {
+    [sta::sta_to_db_net $side] setSigType CLOCK
+    est::estimate_parasitic_net $side
+  }
+  puts "eco: [llength $pins] clock pins on $name over $::env(ECO_CLOCK_PIN_SLEW) ns given a buffer at $location"
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers added"
+
 # long wires on failing paths
 # a gate with no larger cell that drives a long routed wire on a failing path gets a drive buffer, and the paths
 # are sized after. repair_timing's own buffering on placement estimates strung buf_1 chains on such paths.
@@ -362,6 +398,11 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -sk
 report_state "after repair_design"
 
 # hold at both corners
+# The shift mode drives every reset from rst_n and times its release against clk with the func mode's input
+# budget, which the func constraints leave out by their false hold path from rst_n. That path is timed here for
+# the repair alone, so that removal at the core reset synchroniser is repaired too; the constraints written with
+# the database are the source's.
+unset_path_exceptions -hold -from [get_ports rst_n]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_state "after hold repair"
 
