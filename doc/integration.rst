@@ -8,8 +8,9 @@ the instances from the hand-off views alone. It drives each instance's pixel lin
 results on the north edge and supplies the clocks, resets, test control and power. Ports, registers and link
 formats are specified in the document titled "Interface".
 
-Figures are named by the run that measured them. Run full_05 took the frozen RTL (commit cc796f9) to the GDS and
-through the whole sign-off, the clock tree measurement and the views.
+Figures are named by the run that measured them. Run full_07 (release 1.0, commit 8779247) took the frozen RTL
+(commit cc796f9) to the GDS and through the ECO stage, the whole sign-off, the clock tree measurement and the views
+with one ``make signoff`` from a clean checkout.
 
 Views
 -----
@@ -63,27 +64,27 @@ to the outer pins.
 The timing models are checked against the routed design in two ways, both run by ``make signoff``. Two instances
 abutted west to east, with both clock pins driven from one ideal source, are timed once with the models and once
 flat with both routed netlists and parasitics (``scripts/views/two_instance.sh``). Over the 67 boundary paths of
-run full_05 the models read at most 45.6 ps less setup slack than flat timing (``halo_east_out_ready`` of the west
+run full_07 the models read at most 45.8 ps less setup slack than flat timing (``halo_east_out_ready`` of the west
 instance, slow corner) and at most 41.4 ps more hold slack, against a limit of 50 ps. The worst boundary slack is
-3.005 ns for setup and 0.609 ns for hold at the slow corner with the models, and 0.245 ns for hold at the fast
-corner. The models' insertion delay from ``clk`` to the registers and memories equals the routed figure to 0.1 ps
+3.001 ns for setup and 0.737 ns for hold at the slow corner with the models, and 0.289 ns for hold at the fast
+corner. The models' insertion delay from ``clk`` to the registers and memories equals the routed figure to 1.7 ps
 at every corner (``scripts/views/insertion.sh``).
 
-.. list-table:: Insertion delay from the ``clk`` pin in the models, run full_05 (ns)
+.. list-table:: Insertion delay from the ``clk`` pin in the models, run full_07 (ns)
    :header-rows: 1
 
    * - Corner
      - Earliest sink
      - Latest sink
    * - slow, 1.08 V, 125 C
-     - 1.607
-     - 2.364
+     - 1.609
+     - 2.368
    * - typical, 1.20 V, 25 C
-     - 1.049
-     - 1.551
+     - 1.050
+     - 1.556
    * - fast, 1.32 V, -40 C
-     - 0.732
-     - 1.117
+     - 0.734
+     - 1.121
 
 These figures include the 5% derates and start at the pin. The arrival tables under Clock tree start at the
 driver that the constraints put ahead of the pin (``sg13g2_buf_4``), which adds 0.22 to 0.25 ns at the slow corner.
@@ -173,7 +174,7 @@ sink whose registers see the edge one block insertion delay later, so the chip b
 block's mean arrival and not against the pin. The specification limits the block's insertion delay to 2.7 ns and
 its skew to 0.6 ns at each corner.
 
-.. list-table:: ``clk`` arrival at the block's sinks (ns), run full_05
+.. list-table:: ``clk`` arrival at the block's sinks (ns), run full_07
    :header-rows: 1
 
    * - Corner
@@ -182,22 +183,22 @@ its skew to 0.6 ns at each corner.
      - Latest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 2.023
-     - 2.318
-     - 2.610
-     - 0.587
+     - 2.024
+     - 2.320
+     - 2.614
+     - 0.590
    * - typical, 1.20 V, 25 C
-     - 1.294
-     - 1.485
-     - 1.686
-     - 0.392
+     - 1.295
+     - 1.487
+     - 1.691
+     - 0.396
    * - fast, 1.32 V, -40 C
-     - 0.883
-     - 1.018
-     - 1.190
-     - 0.307
+     - 0.884
+     - 1.019
+     - 1.194
+     - 0.310
 
-The figures were measured by ``scripts/clock_tree.sh`` on the final database of run full_05 with the sign-off
+The figures were measured by ``scripts/clock_tree.sh`` on the final database of run full_07 with the sign-off
 command's parasitics of each corner (maximum RC at the slow corner, minimum at the fast corner), over 7,802 sinks
 including the four memory clock pins. These parasitics are the parasitics view, so the chip's timing with the
 netlist and parasitics views sees the same arrivals, and the constraints views count the port budgets from the
@@ -207,7 +208,7 @@ mean.
 the ring clock multiplexer. The chip balances the four ``ring_clk`` pins in the same way, because the abutted ring
 paths are timed on it.
 
-.. list-table:: ``ring_clk`` arrival at the block's sinks (ns), run full_05
+.. list-table:: ``ring_clk`` arrival at the block's sinks (ns), run full_07
    :header-rows: 1
 
    * - Corner
@@ -216,19 +217,19 @@ paths are timed on it.
      - Latest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 1.157
-     - 1.175
-     - 1.271
+     - 1.163
+     - 1.178
+     - 1.277
      - 0.114
    * - typical, 1.20 V, 25 C
-     - 0.734
-     - 0.749
-     - 0.819
+     - 0.740
+     - 0.752
+     - 0.825
      - 0.085
    * - fast, 1.32 V, -40 C
-     - 0.489
-     - 0.504
-     - 0.557
+     - 0.495
+     - 0.507
+     - 0.563
      - 0.068
 
 These were measured on the same database and parasitics as the ``clk`` table, over 84 sinks.
@@ -259,7 +260,7 @@ straps therefore run east to west across the array and are joined to each stripe
 
 The static drop of 3% per rail is shared. The block's limit is 2.0% from its TopMetal1 pins to the cells
 (24 mV at 1.2 V), and the chip's grid may drop at most 1.0% (12 mV at 1.2 V) from its supply to those pins. The
-sign-off run of full_05 measured 0.08% (0.92 mV) on ``VDD`` and 0.08% (0.95 mV) on ``VSS``, static, with ideal
+sign-off run of full_07 measured 0.08% (0.92 mV) on ``VDD`` and 0.08% (0.95 mV) on ``VSS``, static, with ideal
 supplies at the pins and the activity of the sustained workload. The same run gave 48.74 mW for one instance at the
 typical corner on that workload, glitch power left out, which is about 41 mA at 1.2 V.
 
@@ -277,7 +278,7 @@ chain    input            output            input (um)     output (um)     flops
 7        ``scan_in[7]``   ``scan_out[7]``   696            1,233.6         980
 =======  ===============  ================  =============  ==============  ======
 
-The chain lengths are those of the scan shift simulation of run full_05, which shifted all eight chains at 40 ns
+The chain lengths are those of the scan shift simulation of runs full_05 and full_07, which shifted all eight chains at 40 ns
 without a mismatch. The chains are shifted on ``clk`` at 25 MHz (40 ns), so one load of the longest chain takes
 986 cycles, about 39.4 us.
 
@@ -437,8 +438,9 @@ chip must balance the four instances' mean arrivals of both clocks as closely as
 Not signed off
 --------------
 
-The block is not signed off. The whole sign-off of run full_05 ended ``SIGNOFF OPEN`` (25 checks passed, DRC and
-LVS among them), and the open items are listed below with their figures.
+The block is not signed off. Release 1.0 is the final database of run full_07: the routed database of the flow
+(the same as that of run full_05) after the ECO stage, which closed setup and hold. The whole sign-off of full_07 is
+given in its record with its verdict; the open items are listed below with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -447,24 +449,22 @@ LVS among them), and the open items are listed below with their figures.
    * - Item
      - Figure
      - Run
-   * - setup, ``func``, slow corner
-     - -1.286 ns, 33 of 15,927 endpoints, TNS -11.05 ns, in one cone of the gradient unit whose weak gates drive
-       long nets
-     - full_05
-   * - hold, ``func`` and ``shift``, fast corner
-     - -0.044 ns at 5 scan data inputs of the gradient unit
-     - full_05
    * - removal, ``shift``, fast corner
-     - -0.004 ns from ``rst_n`` to the core reset synchroniser, 2 endpoints
-     - full_05
+     - -0.0015 ns from ``rst_n`` to the core reset synchroniser, 2 endpoints
+     - full_07
    * - clock pin slew, typical corner
-     - 161 ps on 3 register clock pins of the ring reset synchroniser against 150 ps
-     - full_05
+     - 162.0 ps on 3 register clock pins (``gradient/centre_in[34]`` on a trunk net of the gradient unit's clock, and
+       the two stages of the ring reset synchroniser) against 150 ps
+     - full_07
    * - registers against the RTL
      - the sign-off command's check reports 267 of 8,274 registers, the MAC stage registers behind the lane
        registers that synthesis merged; it cannot be told of merged registers, and the project's own check
        (``tests/rtl_registers``) finds every flop of lane 0 equal to the RTL
-     - full_05
+     - full_07
 
-DRC passed without the density rules, and LVS passed with the memories as black boxes. Figures of the timing
-models and of the two abutted instances come from the views of run full_05 (see Views).
+Setup in ``func`` at the slow corner is met with +0.107 ns and hold with +0.045 ns at the fast corner. DRC passed
+with the kit's main rules in full_07 and with its main and extra rules on the same database in run full_06, in
+neither case with the density rules; LVS passed with the memories as black boxes. The ECO stage of a later commit
+closes the removal and clock slew items on the same routed database (run eco_06, timing and electrical checks only);
+it is not part of release 1.0. Figures of the timing models and of the two abutted instances come from the views
+of run full_07 (see Views).

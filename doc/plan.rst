@@ -239,11 +239,12 @@ input whose hold slack is under 0.25 ns at either corner after the common hold r
 setup slack leaves room for one, because extraction moved the memory inputs' hold by more than the common margin
 (-0.142 ns at sign-off in run full_04).
 
-On the routed database of run full_05, with the sign-off command's parasitics of each corner, ``clk`` reaches its
-7,802 sinks (registers and memory clock pins) between 2.023 and 2.610 ns at the slow corner (mean 2.318 ns, skew
-0.587 ns), between 1.294 and 1.686 ns at the typical corner (mean 1.485 ns, skew 0.392 ns) and between 0.883 and
-1.190 ns at the fast corner (mean 1.018 ns, skew 0.307 ns). ``ring_clk`` reaches its 84 sinks between 1.157 and
-1.271 ns at the slow corner. In ``shift`` the ring registers lie within the port skew limit of the core registers
+On the final database of run full_07 (release 1.0: the routed database after the ECO stage), with the sign-off
+command's parasitics of each corner, ``clk`` reaches its 7,802 sinks (registers and memory clock pins) between 2.024
+and 2.614 ns at the slow corner (mean 2.320 ns, skew 0.590 ns), between 1.295 and 1.691 ns at the typical corner
+(mean 1.487 ns, skew 0.396 ns) and between 0.884 and 1.194 ns at the fast corner (mean 1.019 ns, skew 0.310 ns).
+``ring_clk`` reaches its 84 sinks between 1.163 and 1.277 ns at the slow corner. The skew of 0.590 ns leaves 10 ps
+under the limit of 0.6 ns at the slow corner. In ``shift`` the ring registers lie within the port skew limit of the core registers
 at every corner, so no scan link between the two needs a lockup latch.
 
 Port budgets

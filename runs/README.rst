@@ -126,3 +126,40 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, density not checked)
      - 1,187,741 (61.7%)
+   * - `eco_05 <eco_05.rst>`_
+     - cc796f9 (frozen), flow f7e3c1d
+     - ECO stage on the routed database of full_05; timing and electrical checks of the sign-off command
+     - +0.107 (sign-off)
+     - 0
+     - +0.045 (sign-off, fast); removal -0.0015 in ``shift``
+     - none
+     - not run
+     - not recorded
+   * - `full_06 <full_06.rst>`_
+     - cc796f9 (frozen), flow f7e3c1d
+     - ``make signoff`` from a clean checkout, with the ECO stage; stale pending rows failed the verdict
+     - +0.107 (sign-off)
+     - 0
+     - +0.045 (sign-off, fast); removal -0.0015 in ``shift``
+     - none
+     - 0 (sign-off DRC with the extra rules, density not checked)
+     - 1,189,151 (61.7%)
+   * - `full_07 <full_07.rst>`_
+     - cc796f9 (frozen), flow 8779247 (release 1.0)
+     - ``make signoff`` from a clean checkout, with the ECO stage; SIGNOFF OPEN
+     - +0.107 (sign-off)
+     - 0
+     - +0.045 (sign-off, fast); removal -0.0015 in ``shift``
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,189,151 (61.7%)
+   * - `eco_06 <eco_06.rst>`_
+     - cc796f9 (frozen), flow ae9d423
+     - ECO stage with clock pin buffers and the shift removal on the routed database of full_05; whole sign-off
+       on the finished build
+     - +0.101 (sign-off)
+     - 0
+     - +0.046 (sign-off, worst of both modes)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - not recorded

@@ -43,5 +43,12 @@ slew, capacitance, fanout misses            0             0             0
 ==========================================  ============  ============  ============
 
 The two pending rows that nothing fails under were removed with this change, so ``signoff/pending`` now holds only
-the ``rtl`` row. Not run on the eco_06 database: DRC, LVS, IR drop, power, the function group and the project's own
-checks; a whole ``make signoff`` from a clean checkout of the commit that carries these steps has not been made.
+the ``rtl`` row. A whole sign-off then ran on the eco_06 database with commit ae9d423 (``VARIANT=eco
+scripts/signoff.sh NUM_CORES=4`` on the finished build, not from a clean checkout, the kit's extra DRC rules left
+out as that commit's configuration says)::
+
+   SIGNOFF OPEN neuquen_tdp (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, rebuilt, levels,
+   faults, record
+
+DRC (main rules, 1,411 s, density not checked), LVS, IR drop, power and the function group passed. A whole ``make
+signoff`` from a clean checkout of a commit that carries these steps has not been made.
