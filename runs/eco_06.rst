@@ -50,5 +50,10 @@ out as that commit's configuration says)::
    SIGNOFF OPEN neuquen_tdp (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, rebuilt, levels,
    faults, record
 
-DRC (main rules, 1,411 s, density not checked), LVS, IR drop, power and the function group passed. A whole ``make
+DRC (main rules, 1,411 s, density not checked), LVS, IR drop, power and the function group passed. Of the
+project's own checks that followed, scan shift, four-state reset, RTL registers, clock tree, utilisation, the two
+abutted instances and the insertion delay passed; the views step failed only at its manifest, on the ECO
+database's stage stamp, which commit 6d7a44a mends. The clock buffers moved the ``clk`` skew at the slow corner to
+0.591 ns (2.023 to 2.614 ns, 9 ps under the limit) and the ring reset synchroniser's ``ring_clk`` arrival to
+1.383 ns, the latest of that tree (skew 0.219 ns at the slow corner, no limit of its own in the specification). A whole ``make
 signoff`` from a clean checkout of a commit that carries these steps has not been made.
