@@ -55,5 +55,5 @@ project's own checks that followed, scan shift, four-state reset, RTL registers,
 abutted instances and the insertion delay passed; the views step failed only at its manifest, on the ECO
 database's stage stamp, which commit 6d7a44a mends. The clock buffers moved the ``clk`` skew at the slow corner to
 0.591 ns (2.023 to 2.614 ns, 9 ps under the limit) and the ring reset synchroniser's ``ring_clk`` arrival to
-1.383 ns, the latest of that tree (skew 0.219 ns at the slow corner, no limit of its own in the specification). A whole ``make
+1.383 ns, the latest of that tree (0.219 ns over its earliest sink at the slow corner); the sign-off command's clocks check passed. A whole ``make
 signoff`` from a clean checkout of a commit that carries these steps has not been made.
