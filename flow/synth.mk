@@ -8,4 +8,6 @@ export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export REMOVE_ABC_BUFFERS = 1
+# a flop for each RTL register, merged with none, and the FSM pass kept off a register that is no state machine
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
 

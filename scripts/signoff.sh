@@ -42,6 +42,7 @@ check signoff signoff run signoff/neuquen_tdp.toml -D variant="$variant" -j "$jo
 check scan_shift bash tests/scan/run.sh "$results/6_final.v"
 check reset_x bash tests/reset_x/run.sh "$results/6_final.v"
 check rtl_registers bash tests/rtl_registers/run.sh "$results/6_final.v"
+check constant_bits bash tests/constant_bits/run.sh
 check clock_tree bash scripts/clock_tree.sh --signoff "$out"
 check utilisation env PLACED_ODB="$base/3_place.odb" FINAL_ODB="$results/6_final.odb" \
   openroad -exit -no_init -threads 1 scripts/utilisation.tcl

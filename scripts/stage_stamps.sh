@@ -9,7 +9,7 @@ mkdir -p "$results"
 
 stage_inputs() {
   case $1 in
-    1) echo rtl/*.sv flow/config.mk flow/synth.mk flow/constraints/func.sdc ;;
+    1) echo rtl/*.sv flow/config.mk flow/synth.mk flow/synth_registers.tcl flow/constraints/func.sdc ;;
     2) echo flow/floorplan.mk flow/tracks.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_replace.tcl \
          flow/check_grid.tcl ;;
     3) echo flow/place.mk flow/scan_stitch.tcl \

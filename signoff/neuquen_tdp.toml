@@ -27,6 +27,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched to the RTL's scan ports after global placement"
 
+[[retimed]]
+registers = ["gradient.motion.scaled_sum[40]", "gradient.motion.scaled_sum[41]", "gradient.motion.scaled_sum[42]",
+  "gradient.motion.scaled_sum[43]", "gradient.motion.scaled_sum[44]"]
+reason = "the top five bits of the motion estimator's carry-save sum have the next state 1 for every operand (a SAT proof on the RTL, tests/constant_bits), which synthesis finds only after mapping and removes, while the RTL keeps them as registers"
+
 [[allow]]
 what = "constant_output"
 names = ["result_data[57]", "result_data[58]", "result_data[59]", "result_data[60]", "result_data[61]",

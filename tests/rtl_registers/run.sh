@@ -39,14 +39,10 @@ done
 mkdir -p $work || { echo "RTL REGISTERS FAIL: cannot create $work"; exit 1; }
 echo "netlist: $netlist"
 
-# RTL registers without a flop of their own, each with the register or constant in its place and the reason
-# Synthesis merged every copy into a register that holds the same value in every cycle from reset, and removed the
-# constant bits. The testbench ties each entry before the edge and counts the trials in which it disagrees after it.
+# RTL registers without a flop of their own, each with the constant in its place and the reason. Synthesis keeps a
+# flop for every other register (flow/synth_registers.tcl) and removes those whose next state is constant. The
+# testbench ties each entry before the edge and counts the trials in which it disagrees after it.
 cat > $work/unmatched.txt <<'EOF'
-issue_multiplicand[0] issue_target[0]  exactly the Newton steps take the seed multiplicand and write the reciprocal
-issue_newton          issue_target[0]  exactly the Newton steps write the reciprocal
-issue_multiplier[0]   issue_addend[0]  exactly the Newton error steps take the mantissa multiplier and the unit addend
-write_newton          write_target[0]  issue_newton one cycle later, as write_target[0] is issue_target[0]
 seed[9]               1'b1             every seed table entry lies between 513 and 1020
 mac.stage_sum[40]     1'b1             the carry-save tree gives 1 in its top sum bit for every operand
 mac.stage_carry[0]    1'b0             a carry word has no bit 0
@@ -105,8 +101,8 @@ if [ $self_test -eq 0 ]; then
   exit 1
 fi
 
-# self-test: with one merged copy left free, the trials must end in a verdict and find flops that differ
-free="issue_multiplier[0]"
+# self-test: with one removed constant register left free, the trials must end in a verdict and find flops that differ
+free="mac.stage_sum[40]"
 simulate _free "+free=$free"
 status=$?
 differing=$(sed -n 's/^flops differing \([0-9]*\) of .*/\1/p' $work/sim_free.log)
