@@ -163,3 +163,22 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, main rules, density not checked)
      - not recorded
+   * - `full_08 <full_08.rst>`_
+     - cc796f9 (frozen), flow 5c5c3a5
+     - ``make signoff`` from a clean checkout, with the ECO stage of ae9d423; SIGNOFF OPEN, only ``rtl`` open
+     - +0.101 (sign-off)
+     - 0
+     - +0.046 (sign-off, worst of both modes)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,189,172 (61.7%)
+   * - `synth_01 <synth_01.rst>`_
+     - cc796f9 (frozen), flow f47d6fd
+     - synthesis only, with the sign-off command's ``rtl`` check on the synthesised netlist: 267 differing
+       registers, then 30, 5 and none
+     - not timed
+     - not timed
+     - not judged
+     - not routed
+     - not routed
+     - synthesis 1,143,797 (7,929 flops)
