@@ -25,3 +25,7 @@ export ECO_DRIVE_BUFFER = sg13g2_buf_4
 # the typical corner, against the limit of 150 ps
 export ECO_CLOCK_PIN_SLEW = 0.18
 export ECO_CLOCK_BUFFER = sg13g2_buf_4
+# such pins on one net share a buffer only where they lie within this many um (x plus y) of each other
+export ECO_CLOCK_CLUSTER = 40
+# a failing path with this many buffers that repair_timing strung loses them
+export ECO_CHAIN_BUFFERS = 8

@@ -291,6 +291,8 @@ report_state "after slew and capacitance"
 # edge over the clock pin slew limit at the typical corner (150 ps), which this session judges at the slow corner,
 # where it reads about 1.27 times as long. Each such register, or group of them on one net, gets a buffer of its
 # own beside it, which leaves the net's other loads as they were.
+# Pins on one net within ECO_CLOCK_CLUSTER um of each other share a buffer: one buffer for the pins of a trunk net
+# that lie hundreds of um apart drove a wire as long as before and left them over the limit (run full_09's first ECO).
 set clock_groups [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if {![get_property $pin is_register_clock]} {
@@ -300,27 +302,109 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict lappend clock_groups [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
+set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
 set clock_buffers 0
 dict for {name pins} $clock_groups {
-  set sum_x 0
-  set sum_y 0
+  # clusters in the order of the pins, each around its first pin
+  set clusters {}
   foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+    lassign [pin_location $pin] x y
+    set placed 0
+    for {set k 0} {$k < [llength $clusters]} {incr k} {
+      lassign [lindex $clusters $k] cx cy members
+      if {abs($x - $cx) + abs($y - $cy) <= $::env(ECO_CLOCK_CLUSTER)} {
+        lset clusters $k [list $cx $cy [concat $members [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list $pin]]
+    }
   }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
-  set buffer [insert_buffer -load_pins $pins -buffer_cell $::env(ECO_CLOCK_BUFFER) -location $location \
-    -buffer_name eco_clock -net_name eco_clock_net]
-  foreach side [get_nets -of_objects [get_pins -of_objects $buffer]] {
-    [sta::sta_to_db_net $side] setSigType CLOCK
-    est::estimate_parasitic_net $side
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $members {
+      lassign [pin_location $pin] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set buffer [insert_buffer -load_pins $members -buffer_cell $::env(ECO_CLOCK_BUFFER) -location $location \
+      -buffer_name eco_clock -net_name eco_clock_net]
+    foreach side [get_nets -of_objects [get_pins -of_objects $buffer]] {
+      [sta::sta_to_db_net $side] setSigType CLOCK
+      est::estimate_parasitic_net $side
+    }
+    puts "eco: [llength $members] clock pins on $name over $::env(ECO_CLOCK_PIN_SLEW) ns given a buffer at $location"
+    incr clock_buffers
   }
-  puts "eco: [llength $pins] clock pins on $name over $::env(ECO_CLOCK_PIN_SLEW) ns given a buffer at $location"
-  incr clock_buffers
 }
 puts "eco: $clock_buffers clock buffers added"
+
+# buffer chains on failing paths
+# repair_timing at global routing can string dozens of buffers on one path and then fail on it: in run full_09 a
+# path of the gradient unit ran through 43 of them (5.1 ns) to a miss of 0.11 ns. A failing path with
+# ECO_CHAIN_BUFFERS or more of them loses them all, and the paths are buffered and sized again below.
+set chain_cells [dict create]
+set chain_drivers [dict create]
+proc close_chain {driver buffers} {
+  if {[llength $buffers] >= $::env(ECO_CHAIN_BUFFERS)} {
+    foreach name $buffers {
+      dict set ::chain_cells $name 1
+    }
+    dict set ::chain_drivers $driver 1
+  }
+}
+set ::chain_cells $chain_cells
+set ::chain_drivers $chain_drivers
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)] {
+  set driver ""
+  set buffers {}
+  foreach pin [[$end path] pins] {
+    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set leaf [lindex [split [get_full_name $cell] /] end]
+    if {$driver ne "" && [string match rebuffer* $leaf]
+        && [[lindex [get_lib_cells [get_property $cell ref_name]] 0] is_buffer]} {
+      lappend buffers [get_full_name $cell]
+    } else {
+      close_chain $driver $buffers
+      set driver [get_full_name $pin]
+      set buffers {}
+    }
+  }
+  close_chain $driver $buffers
+}
+set chain_cells $::chain_cells
+set chain_drivers $::chain_drivers
+set names [dict keys $chain_cells]
+if {[llength $names] > 0} {
+  # remove_buffers with an empty or unmatched list strips every buffer, so the count is checked on both sides
+  set count_before [llength [$block getInsts]]
+  if {[llength [get_cells $names]] != [llength $names]} {
+    error "eco: buffer chain cells not found"
+  }
+  remove_buffers {*}$names
+  set removed [expr {$count_before - [llength [$block getInsts]]}]
+  if {$removed != [llength $names]} {
+    error "eco: remove_buffers took $removed cells for [llength $names] chain buffers"
+  }
+  foreach driver [dict keys $chain_drivers] {
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver]]
+  }
+}
+puts "eco: [llength $names] chain buffers removed after [dict size $chain_drivers] drivers"
+report_state "after the buffer chains"
 
 # long wires on failing paths
 # a gate with no larger cell that drives a long routed wire on a failing path gets a drive buffer, and the paths

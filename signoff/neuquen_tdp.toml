@@ -69,13 +69,6 @@ from = ["config_reset_sync.synced"]
 reason = "the configuration reset, released in the core domain, also clears the ring side's handshake registers"
 
 [[crossing]]
-scheme = "other"
-from = ["ring.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a scan output shows the last flop of its chain, which can be a ring register; it is read only in shift, where the ring registers run on clk, and the chip leaves it unread in func"
-
-[[crossing]]
 scheme = "qualified"
 from = ["ring.write_address", "ring.write_data"]
 reason = "address and data hold registers of a write change only while request and acknowledge are both low, and the core loads them on the synchronised request"
