@@ -29,3 +29,5 @@ export ECO_CLOCK_BUFFER = sg13g2_buf_4
 export ECO_CLOCK_CLUSTER = 40
 # a failing path with this many buffers that repair_timing strung loses them
 export ECO_CHAIN_BUFFERS = 8
+# and the net left in its place may span this many um (x plus y), since it is not estimated before routing
+export ECO_CHAIN_SPAN = 50

@@ -399,8 +399,21 @@ if {[llength $names] > 0} {
   if {$removed != [llength $names]} {
     error "eco: remove_buffers took $removed cells for [llength $names] chain buffers"
   }
+  # The joined net is not estimated: its global route no longer reaches the moved pins (GRT-0703). It stays
+  # without wire parasitics until it is routed and extracted, which holds for a chain whose ends lie close
+  # together, as in run full_09 (7 um), and a chain whose ends lie farther apart than ECO_CHAIN_SPAN stops here.
   foreach driver [dict keys $chain_drivers] {
-    est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver]]
+    set pin [get_pins $driver]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x0 y0
+    set span 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+      set span [expr {max($span, (abs($x - $x0) + abs($y - $y0)) / double($::dbu))}]
+    }
+    puts "eco: chain at $driver removed, its loads within [format %.1f $span] um"
+    if {$span > $::env(ECO_CHAIN_SPAN)} {
+      error "eco: the net at $driver spans $span um once its chain is removed, over $::env(ECO_CHAIN_SPAN) um"
+    }
   }
 }
 puts "eco: [llength $names] chain buffers removed after [dict size $chain_drivers] drivers"
