@@ -27,6 +27,11 @@ export ECO_CLOCK_PIN_SLEW = 0.18
 export ECO_CLOCK_BUFFER = sg13g2_buf_4
 # such pins on one net share a buffer only where they lie within this many um (x plus y) of each other
 export ECO_CLOCK_CLUSTER = 40
+# a clock gate whose registers are reached after this many ns at the slow corner moves its clock pin to the clock
+# net of another gate that arrives this much earlier and has fewer loads than the kit's fanout limit
+export ECO_CLOCK_LATEST = 2.55
+export ECO_GATE_GAIN = 0.15
+export ECO_CLOCK_FANOUT = 8
 # a failing path with this many buffers that repair_timing strung loses them
 export ECO_CHAIN_BUFFERS = 8
 # and the net left in its place may span this many um (x plus y), since it is not estimated before routing

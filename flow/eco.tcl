@@ -348,6 +348,132 @@ dict for {name pins} $clock_groups {
 }
 puts "eco: $clock_buffers clock buffers added"
 
+# clock gates on late leaves
+# The tree builder hung some clock gates on a leaf that arrives up to 0.3 ns after the leaves of their siblings
+# (run full_09: four gates of the configuration unit on clknet_leaf_1_clk at 2.20 ns, where the others see 1.91
+# ns), and the registers behind them ended the tree 0.1 ns past the skew limit. A gate whose registers are reached
+# after ECO_CLOCK_LATEST ns at the slow corner moves its clock pin to the clock net of another gate that arrives at
+# least ECO_GATE_GAIN ns earlier: the nearest such net with fewer than ECO_CLOCK_FANOUT loads.
+proc clock_pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    error "eco: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {1e9 * [$path arrival]}]
+}
+proc input_iterms {net} {
+  lmap it [$net getITerms] {expr {[$it isOutputSignal] ? [continue] : $it}}
+}
+proc output_net {inst} {
+  foreach it [$inst getITerms] {
+    if {[$it isOutputSignal]} {
+      return [$it getNet]
+    }
+  }
+  return NULL
+}
+proc is_clock_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+proc is_antenna {inst} {
+  string match sg13g2_antenna* [[$inst getMaster] getName]
+}
+proc clock_loads {net} {
+  llength [lmap it [input_iterms $net] {expr {[is_antenna [$it getInst]] ? [continue] : $it}}]
+}
+# the latest arrival at the registers and memories below a clock net, through its buffers
+proc branch_latest {net} {
+  set latest 0.0
+  foreach it [input_iterms $net] {
+    set inst [$it getInst]
+    if {[is_antenna $inst]} {
+      continue
+    }
+    if {[is_clock_buffer $inst]} {
+      set out [output_net $inst]
+      if {$out ne "NULL"} {
+        set latest [expr {max($latest, [branch_latest $out])}]
+      }
+    } else {
+      set latest [expr {max($latest, [clock_pin_arrival [get_pins [$inst getName]/[[$it getMTerm] getName]]])}]
+    }
+  }
+  return $latest
+}
+sta::worst_slack_cmd max
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+    set pin [get_pins [$inst getName]/CLK]
+    lassign [$inst getLocation] x y
+    lappend gates [list $inst [clock_pin_arrival $pin] [[$inst findITerm CLK] getNet] $x $y]
+  }
+}
+set moved {}
+foreach gate $gates {
+  lassign $gate inst arrival net x y
+  set latest [branch_latest [output_net $inst]]
+  if {$latest <= $::env(ECO_CLOCK_LATEST)} {
+    continue
+  }
+  set best ""
+  set best_distance 0
+  foreach other $gates {
+    lassign $other other_inst other_arrival other_net other_x other_y
+    if {$other_arrival > $arrival - $::env(ECO_GATE_GAIN) || [clock_loads $other_net] >= $::env(ECO_CLOCK_FANOUT)} {
+      continue
+    }
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "eco: clock gate [$inst getName] reaches its registers at [format %.3f $latest] ns, and no clock net is free for it"
+    continue
+  }
+  lassign $best other_inst other_arrival other_net
+  set pin [get_pins [$inst getName]/CLK]
+  set net_name [$net getName]
+  set old_net [get_nets -of_objects $pin]
+  set new_net [get_nets -of_objects [get_pins [$other_inst getName]/CLK]]
+  disconnect_pin $old_net $pin
+  connect_pin $new_net $pin
+  # a net whose global route misses a pin now (GRT-0703) keeps no wire parasitics until it is extracted
+  foreach changed [list $old_net $new_net] {
+    if {[catch {est::estimate_parasitic_net $changed} message]} {
+      puts "eco: [get_full_name $changed] not estimated: $message"
+    }
+  }
+  # a leaf left without loads goes with its buffer, which frees a load on the net above it
+  if {[llength [input_iterms $net]] == 0} {
+    set driver [get_cells -of_objects [get_pins -of_objects $old_net -filter "direction == output"]]
+    if {[llength $driver] != 1 || ![is_clock_buffer [sta::sta_to_db_inst $driver]]} {
+      error "eco: clock net $net_name has no loads left and no clock buffer to take out"
+    }
+    set name [get_full_name $driver]
+    set above [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    disconnect_pin $above [get_pins -of_objects $driver -filter "direction == input"]
+    delete_instance $driver
+    delete_net $old_net
+    if {[catch {est::estimate_parasitic_net $above} message]} {
+      puts "eco: [get_full_name $above] not estimated: $message"
+    }
+    puts "eco: clock buffer $name taken out with its empty leaf"
+  }
+  lappend moved [list $inst $latest]
+  puts "eco: clock gate [$inst getName] moved from $net_name ([format %.3f $arrival] ns) to\
+    [$other_net getName] ([format %.3f $other_arrival] ns), [format %.0f [expr {$best_distance / double($::dbu)}]] um away"
+}
+sta::worst_slack_cmd max
+foreach entry $moved {
+  lassign $entry inst latest
+  puts "eco: registers behind [$inst getName] reached at [format %.3f [branch_latest [output_net $inst]]] ns, from\
+    [format %.3f $latest] ns"
+}
+puts "eco: [llength $moved] clock gates moved to an earlier clock net"
+
 # buffer chains on failing paths
 # repair_timing at global routing can string dozens of buffers on one path and then fail on it: in run full_09 a
 # path of the gradient unit ran through 43 of them (5.1 ns) to a miss of 0.11 ns. A failing path with
