@@ -182,3 +182,13 @@ before the clock tree is built.
      - not routed
      - not routed
      - synthesis 1,143,797 (7,929 flops)
+   * - `full_09 <full_09.rst>`_
+     - cc796f9 (frozen), flow f47d6fd
+     - ``make signoff`` from a clean checkout, with a flop for every RTL register; SIGNOFF FAIL (crossings, slack,
+       clocks), ``rtl`` passed; own clock tree check failed (skew 0.706 ns)
+     - -0.114 (sign-off)
+     - -0.11
+     - +0.050 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,196,297 (62.0%)
