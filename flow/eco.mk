@@ -34,5 +34,5 @@ export ECO_GATE_GAIN = 0.15
 export ECO_CLOCK_FANOUT = 8
 # a failing path with this many buffers that repair_timing strung loses them
 export ECO_CHAIN_BUFFERS = 8
-# and the net left in its place may span this many um (x plus y), since it is not estimated before routing
+# and the loads that it drove may lie this many um (x plus y) from the gate that drives them once it is gone
 export ECO_CHAIN_SPAN = 50

@@ -400,6 +400,10 @@ proc branch_latest {net} {
   }
   return $latest
 }
+proc placement_estimate {net} {
+  est::set_parasitics_src placement
+  est::estimate_parasitic_net $net
+}
 sta::worst_slack_cmd max
 set gates {}
 foreach inst [$block getInsts] {
@@ -440,12 +444,10 @@ foreach gate $gates {
   set new_net [get_nets -of_objects [get_pins [$other_inst getName]/CLK]]
   disconnect_pin $old_net $pin
   connect_pin $new_net $pin
-  # a net whose global route misses a pin now (GRT-0703) keeps no wire parasitics until it is extracted
-  foreach changed [list $old_net $new_net] {
-    if {[catch {est::estimate_parasitic_net $changed} message]} {
-      puts "eco: [get_full_name $changed] not estimated: $message"
-    }
-  }
+  # the global route of a net that gained a pin misses it, and a timing update would stop on it (GRT-0703), so
+  # both nets are estimated from placement until they are extracted, and so is every net that a later step changes
+  placement_estimate $old_net
+  placement_estimate $new_net
   # a leaf left without loads goes with its buffer, which frees a load on the net above it
   if {[llength [input_iterms $net]] == 0} {
     set driver [get_cells -of_objects [get_pins -of_objects $old_net -filter "direction == output"]]
@@ -457,9 +459,7 @@ foreach gate $gates {
     disconnect_pin $above [get_pins -of_objects $driver -filter "direction == input"]
     delete_instance $driver
     delete_net $old_net
-    if {[catch {est::estimate_parasitic_net $above} message]} {
-      puts "eco: [get_full_name $above] not estimated: $message"
-    }
+    placement_estimate $above
     puts "eco: clock buffer $name taken out with its empty leaf"
   }
   lappend moved [list $inst $latest]
@@ -478,71 +478,95 @@ puts "eco: [llength $moved] clock gates moved to an earlier clock net"
 # repair_timing at global routing can string dozens of buffers on one path and then fail on it: in run full_09 a
 # path of the gradient unit ran through 43 of them (5.1 ns) to a miss of 0.11 ns. A failing path with
 # ECO_CHAIN_BUFFERS or more of them loses them all, and the paths are buffered and sized again below.
-set chain_cells [dict create]
-set chain_drivers [dict create]
-proc close_chain {driver buffers} {
-  if {[llength $buffers] >= $::env(ECO_CHAIN_BUFFERS)} {
-    foreach name $buffers {
-      dict set ::chain_cells $name 1
-    }
-    dict set ::chain_drivers $driver 1
-  }
-}
-set ::chain_cells $chain_cells
-set ::chain_drivers $chain_drivers
+# remove_buffers stops on the incremental global routing's stale routes (GRT-0703), so the loads at the end of each
+# chain move to the net of the gate ahead of it, and the buffers are deleted; that net is estimated from placement.
+set chains {}
 foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_SETUP_MARGIN)] {
   set driver ""
   set buffers {}
-  foreach pin [[$end path] pins] {
-    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+  # the path lists its pins from the endpoint back to the startpoint
+  foreach pin [concat [lreverse [[$end path] pins]] [list ""]] {
+    if {$pin ne "" && ([get_property $pin direction] ne "output" || [$pin is_top_level_port])} {
       continue
     }
-    set cell [get_cells -of_objects $pin]
-    set leaf [lindex [split [get_full_name $cell] /] end]
-    if {$driver ne "" && [string match rebuffer* $leaf]
-        && [[lindex [get_lib_cells [get_property $cell ref_name]] 0] is_buffer]} {
-      lappend buffers [get_full_name $cell]
-    } else {
-      close_chain $driver $buffers
-      set driver [get_full_name $pin]
-      set buffers {}
+    if {$pin ne ""} {
+      set cell [get_cells -of_objects $pin]
+      set leaf [lindex [split [get_full_name $cell] /] end]
+      if {$driver ne "" && [string match rebuffer* $leaf]
+          && [[lindex [get_lib_cells [get_property $cell ref_name]] 0] is_buffer]} {
+        lappend buffers [get_full_name $cell]
+        continue
+      }
     }
-  }
-  close_chain $driver $buffers
-}
-set chain_cells $::chain_cells
-set chain_drivers $::chain_drivers
-set names [dict keys $chain_cells]
-if {[llength $names] > 0} {
-  # remove_buffers with an empty or unmatched list strips every buffer, so the count is checked on both sides
-  set count_before [llength [$block getInsts]]
-  if {[llength [get_cells $names]] != [llength $names]} {
-    error "eco: buffer chain cells not found"
-  }
-  remove_buffers {*}$names
-  set removed [expr {$count_before - [llength [$block getInsts]]}]
-  if {$removed != [llength $names]} {
-    error "eco: remove_buffers took $removed cells for [llength $names] chain buffers"
-  }
-  # The joined net is not estimated: its global route no longer reaches the moved pins (GRT-0703). It stays
-  # without wire parasitics until it is routed and extracted, which holds for a chain whose ends lie close
-  # together, as in run full_09 (7 um), and a chain whose ends lie farther apart than ECO_CHAIN_SPAN stops here.
-  foreach driver [dict keys $chain_drivers] {
-    set pin [get_pins $driver]
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x0 y0
-    set span 0.0
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
-      set span [expr {max($span, (abs($x - $x0) + abs($y - $y0)) / double($::dbu))}]
+    if {[llength $buffers] >= $::env(ECO_CHAIN_BUFFERS)} {
+      lappend chains [list $driver $buffers]
     }
-    puts "eco: chain at $driver removed, its loads within [format %.1f $span] um"
-    if {$span > $::env(ECO_CHAIN_SPAN)} {
-      error "eco: the net at $driver spans $span um once its chain is removed, over $::env(ECO_CHAIN_SPAN) um"
-    }
+    set buffers {}
+    set driver [expr {$pin eq "" ? "" : [get_full_name $pin]}]
   }
 }
-puts "eco: [llength $names] chain buffers removed after [dict size $chain_drivers] drivers"
+set removed 0
+set taken [dict create]
+foreach chain $chains {
+  lassign $chain driver buffers
+  # a buffer on two failing paths is taken with the first chain that holds it
+  if {[llength [lmap name $buffers {expr {[dict exists $taken $name] ? $name : [continue]}}]] > 0} {
+    continue
+  }
+  set driver_pin [get_pins $driver]
+  set driver_net [get_nets -of_objects $driver_pin]
+  # every load on the chain's nets but the chain's own buffers moves to the net of the gate ahead of the chain,
+  # since a buffer passes its input on unchanged
+  set chain_insts [lmap name $buffers {sta::sta_to_db_inst [get_cells $name]}]
+  set inner [lmap inst $chain_insts {output_net $inst}]
+  set loads {}
+  foreach net $inner {
+    foreach iterm [input_iterms $net] {
+      if {[lsearch -exact $chain_insts [$iterm getInst]] < 0 && ![is_antenna [$iterm getInst]]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] getLocation] x0 y0
+  set span 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set span [expr {max($span, (abs($x - $x0) + abs($y - $y0)) / double($::dbu))}]
+  }
+  if {$span > $::env(ECO_CHAIN_SPAN)} {
+    error "eco: the loads of the chain at $driver lie $span um from it, over $::env(ECO_CHAIN_SPAN) um"
+  }
+  set driver_db_net [sta::sta_to_db_net $driver_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driver_db_net
+  }
+  set inner_names [lmap net $inner {$net getName}]
+  foreach name $buffers {
+    delete_instance [get_cells $name]
+    dict set taken $name 1
+    incr removed
+  }
+  # the nets between the buffers go too, with any antenna diode left on them
+  foreach name $inner_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![is_antenna [$iterm getInst]]} {
+        error "eco: net $name of a removed chain still has [[$iterm getInst] getName]"
+      }
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+  placement_estimate $driver_net
+  puts "eco: [llength $buffers] chain buffers after $driver taken out, its [llength $loads] loads such as\
+    [[[lindex $loads 0] getInst] getName] within [format %.1f $span] um"
+}
+puts "eco: $removed chain buffers taken out"
 report_state "after the buffer chains"
 
 # long wires on failing paths
