@@ -192,3 +192,13 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, main rules, density not checked)
      - 1,196,297 (62.0%)
+   * - `eco_09 <eco_09.rst>`_
+     - cc796f9 (frozen), flow 9e990c1
+     - ECO stage with clock gate moves and buffer chains taken out, on the routed database of full_09; whole
+       sign-off on the ECO database; SIGNOFF FAIL (slack)
+     - -0.078 (sign-off)
+     - -0.15
+     - +0.048 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,195,383 (62.0%)
