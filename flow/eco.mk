@@ -18,7 +18,9 @@ export ECO_TARGET_CAPACITANCE = 0.24
 # a routed wire from 50 fF on, about 300 um, gets a drive buffer where a gate with no larger cell drives it on a
 # failing path
 export ECO_LONG_WIRE = 0.05
-export ECO_SETUP_MARGIN = 0.1
+# the setup margin covers the nets that the stage changes, which it estimates from placement until they are
+# extracted: at 0.1 ns one path read +0.106 ns here and -0.078 ns at sign-off (run eco_09); 0.25 met it (run eco_10)
+export ECO_SETUP_MARGIN = 0.25
 export ECO_HOLD_MARGIN = 0.05
 export ECO_DRIVE_BUFFER = sg13g2_buf_4
 # register clock pins over this slew at the slow corner get a buffer of their own: 0.18 ns there is about 142 ps at
