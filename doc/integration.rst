@@ -10,7 +10,8 @@ formats are specified in the document titled "Interface".
 
 Figures are named by the run that measured them. Run full_07 (release 1.0, commit 8779247) took the frozen RTL
 (commit cc796f9) to the GDS and through the ECO stage, the whole sign-off, the clock tree measurement and the views
-with one ``make signoff`` from a clean checkout.
+with one ``make signoff`` from a clean checkout. Runs full_10 and eco_10 give the clock tree figures of the final
+database and its sign-off (see Not handed over).
 
 Views
 -----
@@ -174,7 +175,7 @@ sink whose registers see the edge one block insertion delay later, so the chip b
 block's mean arrival and not against the pin. The specification limits the block's insertion delay to 2.7 ns and
 its skew to 0.6 ns at each corner.
 
-.. list-table:: ``clk`` arrival at the block's sinks (ns), run full_07
+.. list-table:: ``clk`` arrival at the block's sinks (ns), run full_10
    :header-rows: 1
 
    * - Corner
@@ -183,23 +184,23 @@ its skew to 0.6 ns at each corner.
      - Latest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 2.024
-     - 2.320
-     - 2.614
-     - 0.590
+     - 1.981
+     - 2.261
+     - 2.500
+     - 0.519
    * - typical, 1.20 V, 25 C
-     - 1.295
-     - 1.487
-     - 1.691
-     - 0.396
+     - 1.270
+     - 1.446
+     - 1.606
+     - 0.336
    * - fast, 1.32 V, -40 C
-     - 0.884
-     - 1.019
-     - 1.194
-     - 0.310
+     - 0.870
+     - 0.989
+     - 1.115
+     - 0.245
 
-The figures were measured by ``scripts/clock_tree.sh`` on the final database of run full_07 with the sign-off
-command's parasitics of each corner (maximum RC at the slow corner, minimum at the fast corner), over 7,802 sinks
+The figures were measured by ``scripts/clock_tree.sh`` on the final database of run full_10 with the sign-off
+command's parasitics of each corner (maximum RC at the slow corner, minimum at the fast corner), over 7,845 sinks
 including the four memory clock pins. These parasitics are the parasitics view, so the chip's timing with the
 netlist and parasitics views sees the same arrivals, and the constraints views count the port budgets from the
 mean.
@@ -208,7 +209,7 @@ mean.
 the ring clock multiplexer. The chip balances the four ``ring_clk`` pins in the same way, because the abutted ring
 paths are timed on it.
 
-.. list-table:: ``ring_clk`` arrival at the block's sinks (ns), run full_07
+.. list-table:: ``ring_clk`` arrival at the block's sinks (ns), run full_10
    :header-rows: 1
 
    * - Corner
@@ -217,19 +218,19 @@ paths are timed on it.
      - Latest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 1.163
-     - 1.178
-     - 1.277
-     - 0.114
+     - 1.021
+     - 1.035
+     - 1.121
+     - 0.100
    * - typical, 1.20 V, 25 C
-     - 0.740
-     - 0.752
-     - 0.825
-     - 0.085
+     - 0.642
+     - 0.655
+     - 0.722
+     - 0.080
    * - fast, 1.32 V, -40 C
-     - 0.495
-     - 0.507
-     - 0.563
+     - 0.420
+     - 0.434
+     - 0.488
      - 0.068
 
 These were measured on the same database and parasitics as the ``clk`` table, over 84 sinks.
@@ -267,20 +268,20 @@ typical corner on that workload, glitch power left out, which is about 41 mA at 
 Scan and test control
 ---------------------
 
-All 7,882 flops of the block are scan flops, stitched by location after placement into eight chains. Chain n runs from
+All 7,925 scan flops of the block (run full_10) are stitched by location after placement into eight chains. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. The order of the flops in each chain is the one in the netlist view. The order of
 the scan ports on the south edge is kept from one release to the next, because the chip's test wiring follows it.
 
 =======  ===============  ================  =============  ==============  ======
 chain    input            output            input (um)     output (um)     flops
 =======  ===============  ================  =============  ==============  ======
-0 to 6   ``scan_in[n]``   ``scan_out[n]``   662.4 + 4.8n   1,200 + 4.8n    986
-7        ``scan_in[7]``   ``scan_out[7]``   696            1,233.6         980
+0 to 6   ``scan_in[n]``   ``scan_out[n]``   662.4 + 4.8n   1,200 + 4.8n    991
+7        ``scan_in[7]``   ``scan_out[7]``   696            1,233.6         988
 =======  ===============  ================  =============  ==============  ======
 
-The chain lengths are those of the scan shift simulation of runs full_05 and full_07, which shifted all eight chains at 40 ns
+The chain lengths are those of the scan shift simulation of runs full_09 and full_10, which shifted all eight chains at 40 ns
 without a mismatch. The chains are shifted on ``clk`` at 25 MHz (40 ns), so one load of the longest chain takes
-986 cycles, about 39.4 us.
+991 cycles, about 39.6 us.
 
 ================  =========================================================================================
 pin               function
@@ -435,12 +436,18 @@ any, shift     22 ns             18 ns            40 ns     40 ns
 The halo leaves 0.03 ns and the ring nothing for a difference between the mean arrivals of two neighbours, so the
 chip must balance the four instances' mean arrivals of both clocks as closely as its tree allows.
 
-Not signed off
---------------
+Not handed over
+---------------
 
-The block is not signed off. Release 1.0 is the final database of run full_07: the routed database of the flow
-(the same as that of run full_05) after the ECO stage, which closed setup and hold. The whole sign-off of full_07 is
-given in its record with its verdict; the open items are listed below with their figures.
+The sign-off command gives SIGNOFF PASS on the ECO database of run eco_10 (commit cf1980b's ECO stage on the routed
+database that run full_10 built from commit 9e990c1): setup +0.155 ns at the slow corner, hold +0.048 ns at the fast
+corner, clock pin slew at most 131.5 ps at the typical corner, ``clk`` skew 0.518 ns at the slow corner, DRC with the
+kit's main rules (density not checked) and LVS with the memories as black boxes. A ``make signoff`` from a clean
+checkout of cf1980b has not been run. The views of that database have not been built: in run full_10, whose ECO
+stage made the same clock gate moves, the views step stopped because a clock buffer (``delaybuf_98_clk``) was left
+driving a net without loads, so no timing models were written and the two-instance and insertion checks did not
+run. The figures of the timing models and of the two abutted instances under Views are those of run full_07.
+Release 1.0 (commit 8779247, run full_07) is the last release.
 
 .. list-table::
    :header-rows: 1
@@ -449,22 +456,10 @@ given in its record with its verdict; the open items are listed below with their
    * - Item
      - Figure
      - Run
-   * - removal, ``shift``, fast corner
-     - -0.0015 ns from ``rst_n`` to the core reset synchroniser, 2 endpoints
-     - full_07
-   * - clock pin slew, typical corner
-     - 162.0 ps on 3 register clock pins (``gradient/centre_in[34]`` on a trunk net of the gradient unit's clock, and
-       the two stages of the ring reset synchroniser) against 150 ps
-     - full_07
-   * - registers against the RTL
-     - the sign-off command's check reports 267 of 8,274 registers, the MAC stage registers behind the lane
-       registers that synthesis merged; it cannot be told of merged registers, and the project's own check
-       (``tests/rtl_registers``) finds every flop of lane 0 equal to the RTL
-     - full_07
-
-Setup in ``func`` at the slow corner is met with +0.107 ns and hold with +0.045 ns at the fast corner. DRC passed
-with the kit's main rules in full_07 and with its main and extra rules on the same database in run full_06, in
-neither case with the density rules; LVS passed with the memories as black boxes. The ECO stage of a later commit
-closes the removal and clock slew items on the same routed database (run eco_06, timing and electrical checks only);
-it is not part of release 1.0. Figures of the timing models and of the two abutted instances come from the views
-of run full_07 (see Views).
+   * - views of the final database
+     - not built: the SPEF check found one driver on a net without parasitics, ``delaybuf_98_clk/X``
+     - full_10
+   * - two abutted instances, model insertion delay
+     - not run on the final database for want of models; last met in run full_08 (45.8 ps setup, 41.4 ps hold,
+       insertion 1.8 ps)
+     - full_10, full_08

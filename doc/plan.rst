@@ -239,12 +239,15 @@ input whose hold slack is under 0.25 ns at either corner after the common hold r
 setup slack leaves room for one, because extraction moved the memory inputs' hold by more than the common margin
 (-0.142 ns at sign-off in run full_04).
 
-On the final database of run full_07 (release 1.0: the routed database after the ECO stage), with the sign-off
-command's parasitics of each corner, ``clk`` reaches its 7,802 sinks (registers and memory clock pins) between 2.024
-and 2.614 ns at the slow corner (mean 2.320 ns, skew 0.590 ns), between 1.295 and 1.691 ns at the typical corner
-(mean 1.487 ns, skew 0.396 ns) and between 0.884 and 1.194 ns at the fast corner (mean 1.019 ns, skew 0.310 ns).
-``ring_clk`` reaches its 84 sinks between 1.163 and 1.277 ns at the slow corner. The skew of 0.590 ns leaves 10 ps
-under the limit of 0.6 ns at the slow corner. In ``shift`` the ring registers lie within the port skew limit of the core registers
+On the ECO database of run full_10 (the routed database after the ECO stage of commit 9e990c1), with the
+sign-off command's parasitics of each corner, ``clk`` reaches its 7,845 sinks (registers and memory clock pins)
+between 1.981 and 2.500 ns at the slow corner (mean 2.261 ns, skew 0.519 ns), between 1.270 and 1.606 ns at the
+typical corner (skew 0.336 ns) and between 0.870 and 1.115 ns at the fast corner (skew 0.245 ns). Before the ECO
+stage the tree builder had hung seven clock gates of the configuration unit on two leaves that arrive up to 0.29 ns
+after those of the other gates, and the skew at the slow corner read 0.706 ns (run full_09); the ECO stage moves
+such gates to an earlier clock net. Run eco_10, the ECO stage of commit cf1980b on the same routed database, gives
+0.518 ns at the slow corner. ``ring_clk`` reaches its 84 sinks between 1.021 and 1.121 ns at the slow
+corner. In ``shift`` the ring registers lie within the port skew limit of the core registers
 at every corner, so no scan link between the two needs a lockup latch.
 
 Port budgets

@@ -202,3 +202,22 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, main rules, density not checked)
      - 1,195,383 (62.0%)
+   * - `full_10 <full_10.rst>`_
+     - cc796f9 (frozen), flow 9e990c1 (clone laid from a1966ff, brought to 9e990c1 before the ECO stage)
+     - ``make signoff``; SIGNOFF FAIL (setup on 2 endpoints); own views check failed on a clock buffer left without
+       loads
+     - -0.078 (sign-off)
+     - -0.15
+     - +0.048 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,195,383 (62.0%)
+   * - `eco_10 <eco_10.rst>`_
+     - cc796f9 (frozen), flow cf1980b (ECO setup margin 0.25 ns)
+     - ECO stage on the routed database of full_09 and full_10 (equal), whole sign-off: SIGNOFF PASS
+     - +0.155 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,196,076 (62.0%)
