@@ -3,11 +3,11 @@ eco_10: the ECO stage with a setup margin of 0.25 ns, SIGNOFF PASS
 
 The ECO stage of commit 9e990c1 with ``ECO_SETUP_MARGIN=0.25`` on make's command line, which is what commit cf1980b
 sets in ``flow/eco.mk``, run on a copy of run full_09's routed base database and its sign-off extraction (``make eco
-NUM_CORES=8``), then the whole sign-off command with ``--record`` on its ECO database, ``scripts/clock_tree.sh`` and
-the scan shift simulation. That base database equals full_10's byte for byte (``cmp``), and the stage inputs of
+NUM_CORES=8``), then the whole sign-off command with ``--record`` on its ECO database, ``scripts/clock_tree.sh``, the
+scan shift simulation and the register comparison of a lane against the RTL. That base database equals full_10's byte for byte (``cmp``), and the stage inputs of
 cf1980b before the ECO stage hash the same as full_10's, so a clean checkout of cf1980b builds the same base. A
 ``make signoff`` from a clean checkout of cf1980b has not been run, and neither the views nor the two-instance,
-insertion, four-state reset and RTL register checks were run on this database.
+insertion and four-state reset checks were run on this database.
 
 What the ECO stage did
 ----------------------
@@ -54,6 +54,9 @@ placed cells, cell area 1,196,076 um2, utilisation 62.02% after routing, 3,333,7
    slow     clk         7845       1.982     2.261      2.500     0.518
    typical  clk         7845       1.271     1.446      1.606     0.335
    fast     clk         7845       0.870     0.989      1.115     0.245
+
+The scan shift simulation passed (``SCAN PASS: 8 chains of 991/991/991/991/991/991/991/988 flops, mismatches
+0/0/0/0/0/0/0/0``), and so did the lane comparison (``RTL REGISTERS PASS: flops differing 0 of 406``).
 
 ==========================================  ==============  ==============  ==============
 figure                                      full_09         eco_09/full_10  eco_10
