@@ -404,6 +404,45 @@ proc placement_estimate {net} {
   est::set_parasitics_src placement
   est::estimate_parasitic_net $net
 }
+# the tree builder's dummy loads (clkload*) hang on a clock net with their outputs open, to balance it
+proc is_dummy_load {inst} {
+  if {![string match clkload* [$inst getName]]} {
+    return 0
+  }
+  return [expr {[output_net $inst] eq "NULL"}]
+}
+# the loads of a clock net that take the clock on: neither antenna diodes nor dummy loads
+proc clock_users {net} {
+  lmap it [input_iterms $net] {
+    expr {[is_antenna [$it getInst]] || [is_dummy_load [$it getInst]] ? [continue] : $it}
+  }
+}
+# A clock net (an STA net) that clocks nothing goes, with its diodes, its dummy loads and the buffer that drives
+# it. That buffer was a load of the net above, which goes the same way if nothing else is left on it, and so on up
+# the tree to a net that still clocks something. Each net that loses a load is estimated from placement.
+proc take_out_empty_branch {net} {
+  while {[llength [clock_users [sta::sta_to_db_net $net]]] == 0} {
+    set name [get_full_name $net]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[llength $driver] != 1 || ![is_clock_buffer [sta::sta_to_db_inst $driver]]} {
+      error "eco: clock net $name has no loads left and no clock buffer to take out"
+    }
+    set driver_name [get_full_name $driver]
+    set input [get_pins -of_objects $driver -filter "direction == input"]
+    set above [get_nets -of_objects $input]
+    set extras [lmap it [input_iterms [sta::sta_to_db_net $net]] {$it getInst}]
+    foreach inst $extras {
+      odb::dbInst_destroy $inst
+    }
+    disconnect_pin $above $input
+    delete_instance $driver
+    delete_net $net
+    placement_estimate $above
+    puts "eco: clock buffer $driver_name taken out with its net $name, which clocked nothing\
+      ([llength $extras] diodes and dummy loads with it)"
+    set net $above
+  }
+}
 sta::worst_slack_cmd max
 set gates {}
 foreach inst [$block getInsts] {
@@ -424,6 +463,10 @@ foreach gate $gates {
   set best_distance 0
   foreach other $gates {
     lassign $other other_inst other_arrival other_net other_x other_y
+    # a gate that has moved is no target, since its entry gives the net that it left, which may be gone
+    if {[lsearch -exact [lmap entry $moved {lindex $entry 0}] $other_inst] >= 0} {
+      continue
+    }
     if {$other_arrival > $arrival - $::env(ECO_GATE_GAIN) || [clock_loads $other_net] >= $::env(ECO_CLOCK_FANOUT)} {
       continue
     }
@@ -448,20 +491,8 @@ foreach gate $gates {
   # both nets are estimated from placement until they are extracted, and so is every net that a later step changes
   placement_estimate $old_net
   placement_estimate $new_net
-  # a leaf left without loads goes with its buffer, which frees a load on the net above it
-  if {[llength [input_iterms $net]] == 0} {
-    set driver [get_cells -of_objects [get_pins -of_objects $old_net -filter "direction == output"]]
-    if {[llength $driver] != 1 || ![is_clock_buffer [sta::sta_to_db_inst $driver]]} {
-      error "eco: clock net $net_name has no loads left and no clock buffer to take out"
-    }
-    set name [get_full_name $driver]
-    set above [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
-    disconnect_pin $above [get_pins -of_objects $driver -filter "direction == input"]
-    delete_instance $driver
-    delete_net $old_net
-    placement_estimate $above
-    puts "eco: clock buffer $name taken out with its empty leaf"
-  }
+  # a clock net left with no load but antenna diodes and the tree builder's dummy loads goes with its buffer
+  take_out_empty_branch $old_net
   lappend moved [list $inst $latest]
   puts "eco: clock gate [$inst getName] moved from $net_name ([format %.3f $arrival] ns) to\
     [$other_net getName] ([format %.3f $other_arrival] ns), [format %.0f [expr {$best_distance / double($::dbu)}]] um away"
@@ -476,7 +507,7 @@ puts "eco: [llength $moved] clock gates moved to an earlier clock net"
 
 # buffer chains on failing paths
 # repair_timing at global routing can string dozens of buffers on one path and then fail on it: in run full_09 a
-# path of the gradient unit ran through 43 of them (5.1 ns) to a miss of 0.11 ns. A failing path with
+# path of the gradient unit ran through 44 of them (5.1 ns) to a miss of 0.11 ns. A failing path with
 # ECO_CHAIN_BUFFERS or more of them loses them all, and the paths are buffered and sized again below.
 # remove_buffers stops on the incremental global routing's stale routes (GRT-0703), so the loads at the end of each
 # chain move to the net of the gate ahead of it, and the buffers are deleted; that net is estimated from placement.
