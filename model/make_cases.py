@@ -322,11 +322,14 @@ class Case:
         self.packet(self.position(row, column), address, data, hop=hop)
 
     def frame(self, speed=1, saturate=0.0, levels=False, neighbours=True, missing=(), restarts=(), late=(),
-              patches=(), ahead=()):
+              patches=(), ahead=(), discarded=(), prompt=(), stale=()):
         # restarts: (side, row, column) where that neighbour is reset alone and sends its restart word; it sends
         # no more rows of this frame and counts its next frame, our next one, as parity 0; late: (side, row) whose
         # record comes 300 cycles after its usual time, after the own row has ended; ahead: sides whose neighbour
-        # runs a row ahead and offers the record of row r + 1 from the start of row r, while row r's is still held
+        # runs a row ahead and offers the record of row r + 1 from the start of row r, while row r's is still held;
+        # discarded and prompt: sides that leave edge mode at this frame's start, whose neighbour's record of row 0
+        # comes whole before pixel (0, 0), or from the cycle after it; stale: sides whose neighbour offers one more
+        # record of row 0 once this frame's last pixel has been taken, as from a neighbour gone on to its next frame
         if self.commit:
             self.working = copy.deepcopy(self.shadow)
             self.commit = False
@@ -352,6 +355,9 @@ class Case:
         for side, row, _ in restarts:
             if not (config.west_edge if side == 0 else config.east_edge):
                 lost += [(side, r, "restart") for r in range(row, rows)]
+        # the previous frame's edge mode discards that record, and the side then waits for no row of this frame
+        for side in discarded:
+            lost += [(side, r, "discarded") for r in range(rows)]
         for side, row, _ in lost:
             for r in range(max(row - 1, 0), min(row + 2, rows)):
                 west_missing, east_missing = mismatches.get((0, r), (False, False))
@@ -377,6 +383,10 @@ class Case:
                     # the end of its own row 0, so that record comes early, as from a neighbour ahead of us
                     if r == 0 and not edge and self.previous_edges is not None and self.previous_edges[side]:
                         trigger = self.frame_first + 10
+                        if side in discarded:
+                            trigger = self.frame_first
+                        elif side in prompt:
+                            trigger = self.frame_first + 1
                     if side in ahead and not edge:
                         trigger = self.frame_first + (1 if r == 0 else (r - 1) * COLUMNS + 2)
                     link = self.west if side == 0 else self.east
@@ -400,8 +410,13 @@ class Case:
                                      False, False))
                     # the east record of row 0 comes in the cycle after pixel (0, 0) is taken, as from a neighbour
                     # that starts the frame in the same cycle
-                    prompt = side == 1 and r == 0 and not edge
-                    link.append((trigger, halo_record(pixel, row, parity, spare), prompt, (side, r) in late))
+                    at_once = r == 0 and not edge and (side == 1 or side in prompt)
+                    link.append((trigger, halo_record(pixel, row, parity, spare), at_once, (side, r) in late))
+            for side in stale:
+                link = self.west if side == 0 else self.east
+                pixel = west[0][COLUMNS - 1] if side == 0 else east[0][0]
+                parity = self.parity ^ self.neighbour_parity[side] ^ 1
+                link.append((self.frame_first + rows * COLUMNS, halo_record(pixel, 0, parity, 0), False, False))
         self.restart_due = False
         self.previous_edges = (config.west_edge, config.east_edge)
         for side, _, _ in restarts:
@@ -727,6 +742,34 @@ def generate(directory):
     case.flush()
     cases.append(case)
 
+    # Both sides leave edge mode at a frame start. The west neighbour's record of row 0 of that frame comes whole
+    # while the stream is stopped for the write, and the edge mode discards it, so the west rows of the frame are
+    # missing. The east neighbour's header of row 0 is taken in the cycle after pixel (0, 0), which the new frame's
+    # mode judges, so the east side keeps that record and uses it.
+    case = Case("edge_switch", 19)
+    case.halo_garbage = True
+    case.initial(registers(rows=3, edge=3, prior=1024, threshold=300))
+    case.frame(speed=1)
+    case.stopped_writes([(EDGE, 0), (COMMIT, 0)])
+    case.frame(speed=1, discarded=(0,), prompt=(1,))
+    case.frame(speed=1)
+    case.flush()
+    cases.append(case)
+
+    # The west neighbour offers one more record of row 0 after the last pixel of a halo frame, which the block
+    # takes by that frame's mode and holds while edge mode is written for the next frame. Edge mode drops it, so
+    # when the side leaves edge mode a frame later it uses the neighbour's new row 0, and every frame is exact.
+    case = Case("edge_record", 20)
+    case.initial(registers(rows=3, edge=0, prior=1024, threshold=300))
+    case.frame(speed=1, stale=(0,))
+    case.stopped_writes([(EDGE, 3), (COMMIT, 0)])
+    case.frame(speed=1)
+    case.stopped_writes([(EDGE, 0), (COMMIT, 0)])
+    case.frame(speed=1)
+    case.frame(speed=1)
+    case.flush()
+    cases.append(case)
+
     generate_pair(directory)
     for case in cases:
         case.write(directory)
@@ -769,7 +812,9 @@ def generate_pair(directory):
         writes += [(ROWS, settings.rows), (EDGE, int(settings.west_edge) | 2 * int(settings.east_edge)),
                    (PRIOR, settings.prior), (THRESHOLD, settings.threshold), (COMMIT, 0)]
         config += [(hop << 24) | (address << 16) | data for address, data in writes]
-    info = [len(west_pixels), 5 * size, common_reset, len(east_pixels), east_reset, 3 * size, 5 * size, len(config)]
+    # a run may hold the east's pixels back after its reset until some time after the west's next frame start
+    info = [len(west_pixels), 5 * size, common_reset, len(east_pixels), east_reset, 3 * size, 5 * size, len(config),
+            3 * size]
 
     def dump(name, words, digits):
         with open(os.path.join(directory, "pair_%s.hex" % name), "w") as handle:

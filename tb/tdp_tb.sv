@@ -699,7 +699,8 @@ module tdp_tb;
     random_state = 32'h9E3779B9 ^ seed;
 
     case (test)
-      "smoke", "workload", "saturated", "config_midframe", "core_reset", "ring_reset", "ahead", "start_write": ;
+      "smoke", "workload", "saturated", "config_midframe", "core_reset", "ring_reset", "ahead", "start_write",
+      "edge_switch", "edge_record": ;
       "frames": scan_mode = 1'b1;
       "backpressure": long_backpressure = 1'b1;
       "halo_delay": halo_delay_max = 400;

@@ -20,15 +20,17 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
-# three seeds give three patterns of stalls and back-pressure
+# three seeds give three patterns of stalls and back-pressure, and the fourth run resumes the east instance's
+# pixels after its reset 25,000 cycles after the west's next frame start, about two of the west's frames
 failed=0
-for seed in 1 2 3; do
-  $out/bench +seed=$seed +period_ns=7.27 > $out/seed_$seed.log 2>&1
-  if [ "$(grep -v '^- ' $out/seed_$seed.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $out/seed_$seed.log; then
-    echo "seed $seed: $(grep '^two instances' $out/seed_$seed.log)"
+for run in "+seed=1" "+seed=2" "+seed=3" "+seed=4 +resume_wait=25000"; do
+  log=$out/$(echo "$run" | tr -d '+' | tr ' =' '__').log
+  $out/bench $run +period_ns=7.27 > $log 2>&1
+  if [ "$(grep -v '^- ' $log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $log; then
+    echo "$run: $(grep '^two instances' $log)"
   else
-    echo "seed $seed failed:"
-    grep -m 5 "BENCH FAIL" $out/seed_$seed.log
+    echo "$run failed:"
+    grep -m 5 "BENCH FAIL" $log
     failed=1
   fi
 done

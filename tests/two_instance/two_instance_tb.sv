@@ -154,13 +154,15 @@ module two_instance_tb;
   logic [63:0] west_results [MAX_PIXELS];
   logic [63:0] east_results [MAX_PIXELS];
   logic [31:0] config_writes [64];
-  logic [31:0] info [8];
+  logic [31:0] info [9];
   int          pixel_total [2];
   int          pixel_index [2] = '{0, 0};
   int          result_index [2] = '{0, 0};
   int          spacing [2] = '{0, 0};
   bit          taken [2] = '{1'b0, 1'b0};
   bit          streaming = 1'b0;
+  bit [1:0]    held = '0;
+  int          resume_wait = -1;
   longint      last_progress = 0;
 
   function automatic logic [95:0] pixel(int side, int index);
@@ -204,9 +206,9 @@ module two_instance_tb;
 
   always @(negedge clk) begin
     for (int side = 0; side < 2; side++) begin
-      if (pixel_valid[side] && !taken[side] && random_below(16) != 0) begin
+      if (pixel_valid[side] && !taken[side] && !held[side] && random_below(16) != 0) begin
         pixel_data[side] <= pixel(side, pixel_index[side]);
-      end else if (streaming && pixel_index[side] < pixel_total[side] && spacing[side] == 0
+      end else if (streaming && !held[side] && pixel_index[side] < pixel_total[side] && spacing[side] == 0
                    && random_below(6) != 0) begin
         pixel_valid[side] <= 1'b1;
         pixel_data[side] <= pixel(side, pixel_index[side]);
@@ -309,6 +311,7 @@ module two_instance_tb;
   initial begin
     int writes;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("resume_wait=%d", resume_wait));
     random_state = 32'h9E3779B9 ^ seed;
     $readmemh("tests/cases/pair_west_pixels.hex", west_pixels);
     $readmemh("tests/cases/pair_east_pixels.hex", east_pixels);
@@ -341,7 +344,19 @@ module two_instance_tb;
 
     // the east instance alone in mid-frame, then both together
     wait_pixels(EAST, int'(info[4]));
+    held[EAST] = (resume_wait >= 0);
     core_reset(2'b10, 0, int'(info[5]));
+
+    // with resume_wait the east's pixels resume that many cycles after the west's next frame start
+    fork
+      if (held[EAST]) begin
+        wait_pixels(WEST, int'(info[8]));
+        repeat (resume_wait) @(posedge clk);
+        $display("east pixels resume at cycle %0d, west at pixel %0d", cycle, pixel_index[WEST]);
+        held[EAST] = 1'b0;
+      end
+    join_none
+
     wait_pixels(WEST, int'(info[2]));
     core_reset(2'b11, int'(info[1]), int'(info[6]));
 

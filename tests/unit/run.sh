@@ -79,6 +79,31 @@ if [ "$status" -ne 0 ]; then
   failed=1
 fi
 
+# top-level bench runs beyond the sign-off command's twelve
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+rtl="rtl/tdp_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/tdp_pkg.sv$')"
+mkdir -p "$root/top"
+if verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --top-module tdp_tb -Mdir "$root/top/obj" -o top $rtl \
+    "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" tb/tdp_tb.sv \
+    > "$root/top/build.log" 2>&1; then
+  for test in edge_switch edge_record; do
+    "$root/top/obj/top" +test=$test > "$root/top/$test.log" 2>&1
+    status=$?
+    first=$(grep -m 1 -E "^(BENCH FAIL|%Error)" "$root/top/$test.log")
+    if [ "$status" -eq 0 ] && [ -z "$first" ] && grep -q "^BENCH PASS" "$root/top/$test.log"; then
+      echo "pass  top +test=$test"
+    else
+      echo "FAIL  top +test=$test: ${first:-exit status $status, no pass line}"
+      failed=1
+    fi
+  done
+else
+  echo "FAIL  top build: $(grep -m 1 "%Error" "$root/top/build.log")"
+  failed=1
+fi
+
 echo "time $(( $(date +%s) - start )) s"
 if [ "$failed" -eq 0 ]; then
   echo PASS
