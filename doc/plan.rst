@@ -50,10 +50,20 @@ SRAMs, clock gates, the clock multiplexer and the synchronisers sit behind the w
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit cc796f9. Its last change made the wide adders of the motion estimator modules of their
-own (``tdp_add``), because the first clock tree run left every violating path in them (run cts_02). The outline was
-fixed from the placed area at the same point. From the freeze on, a change to the design is made as an ECO on the
-frozen design's database, and ``make`` still rebuilds the frozen design from these sources.
+The RTL was frozen at commit cc796f9. Its last change before the freeze made the wide adders of the motion estimator
+modules of their own (``tdp_add``), because the first clock tree run left every violating path in them (run cts_02).
+The outline was fixed from the placed area at the same point, and it stays fixed.
+
+One change to the halo receiver followed the freeze, because two directed testbench runs of the halo link failed on
+the frozen RTL (``edge_switch`` and ``edge_record``, run by ``tests/unit/run.sh``). A side judged a word taken in the
+cycle of pixel (0, 0) by the previous frame's edge mode, so a header of row 0 taken in that cycle at a switch from
+edge to halo mode was dropped, and the frame's rows on that side were flagged as missing. A record held from halo mode
+also survived a frame in edge mode and was used for row 0 once the side left it, which left that side one row behind
+and flagged from then on. ``tdp_halo`` now judges each word by the frame of the last pixel taken with it and drops a
+held record at each row end in edge mode. The design was rebuilt from synthesis with the change, and ``make signoff``
+reran the testbench on the RTL and the netlists, mutants and coverage, and the two-instance simulation was rerun with
+the unit testbenches. Any later change to the design is made as an ECO on the routed database, and ``make`` still
+rebuilds the design from these sources.
 
 Rates and the lane period
 -------------------------

@@ -50,10 +50,8 @@ module tdp_halo (
   logic       running;
   logic [1:0] edge_mode;
   logic       ready_bank;
-  logic       word_bank;
   logic       frame_late;
   logic [1:0] ready_edge;
-  logic [1:0] word_edge;
   logic [1:0] in_valid;
   logic [1:0][27:0] in_data;
   logic [1:0] in_ready;
@@ -67,19 +65,17 @@ module tdp_halo (
   logic [1:0][2:0] good;
   logic [1:0] restart_pending;
 
-  // the bank of a new frame loads an edge after the window steps to the frame's first pixel, so
-  // ready and the words, which are judged a cycle after they are taken, use the bank selected one
-  // and two cycles earlier, which is always loaded
+  // the bank of a new frame loads an edge after the window steps to the frame's first pixel. a word
+  // is judged a cycle after it is taken, by the frame of the last pixel taken with it, so ready and
+  // the words both use the bank selected a cycle earlier, which is loaded by then
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       ready_bank <= 1'b0;
-      word_bank <= 1'b0;
       frame_late <= 1'b0;
     end else begin
       running <= 1'b1;
       ready_bank <= row_bank;
-      word_bank <= ready_bank;
       frame_late <= frame_begin;
     end
   end
@@ -87,7 +83,6 @@ module tdp_halo (
   // side 0 is west, side 1 is east
   assign edge_mode = {edge_east[row_bank], edge_west[row_bank]};
   assign ready_edge = {edge_east[ready_bank], edge_west[ready_bank]};
-  assign word_edge = {edge_east[word_bank], edge_west[word_bank]};
 
   // register every input word at its port before decoding it, because the input budget leaves no
   // time for the tap subtraction
@@ -149,6 +144,7 @@ module tdp_halo (
     logic        offset;
     logic        first_row;
     logic        consume;
+    logic        drop;
     logic        restart_load;
     logic        edge_before;
     logic        frame_check;
@@ -165,17 +161,17 @@ module tdp_halo (
     assign accept = in_valid[side];
     assign word = in_data[side];
     assign restart_word = accept && (word[27:24] == RESTART);
-    assign header_word = accept && !word_edge[side] && (word[27:24] == HEADER);
+    assign header_word = accept && !ready_edge[side] && (word[27:24] == HEADER);
     assign header_collect = !seeking || (!awaiting && (word[8:0] == 9'd0));
     assign data_word = collecting && (word[27:24] == {DATA, word_index});
-    assign record_done = accept && !word_edge[side] && data_word && (word_index == 2'd3);
-    assign record_full_next = record_done || (record_full && !consume);
+    assign record_done = accept && !ready_edge[side] && data_word && (word_index == 2'd3);
+    assign record_full_next = record_done || (record_full && !consume && !drop);
 
     always_comb begin
       collecting_next = collecting;
       word_index_next = word_index;
       if (accept) begin
-        if (word_edge[side]) begin
+        if (ready_edge[side]) begin
           collecting_next = 1'b0;
         end else if (word[27:24] == HEADER) begin
           collecting_next = header_collect;
@@ -199,7 +195,7 @@ module tdp_halo (
                         (!record_full_next && !(in_ready[side] && last_next)));
     end
 
-    record_not_overrun: assert property (@(posedge clk) !(accept && record_full && !word_edge[side]));
+    record_not_overrun: assert property (@(posedge clk) !(accept && record_full && !ready_edge[side]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -256,7 +252,7 @@ module tdp_halo (
         if (restart_word) begin
           announced <= 1'b0;
         end
-        if (restart_word && !announced && !word_edge[side]) begin
+        if (restart_word && !announced && !ready_edge[side]) begin
           restart_pending[side] <= 1'b1;
         end else if (restart_load) begin
           restart_pending[side] <= 1'b0;
@@ -306,6 +302,9 @@ module tdp_halo (
     assign first_row = (take_row == 9'd0);
     assign available[side] = dummy || (seeking ? (record_full || !first_row || !started) : record_full);
     assign consume = take[side] && !dummy && record_full && (!seeking || first_row);
+    // a record held from halo mode is never used in edge mode and must not outlive it, or it would be
+    // taken for row 0 once the side leaves edge mode
+    assign drop = take[side] && edge_mode[side];
     assign match = (record_row == take_row) && ((record_parity ^ offset) == take_parity);
 
     tdp_clock_gate rows_gate (
