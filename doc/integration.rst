@@ -330,7 +330,11 @@ At power-up the chip brings the four instances up in this order:
 
 The first frame then uses the committed set. A later core reset of one instance alone is recovered by the restart
 words on its halo links, and the readout should resume that instance at the first frame that its neighbours start
-after the reset (see the document titled "Interface", section Restart of a neighbour).
+after the reset (see the document titled "Interface", section Restart of a neighbour). If it resumes later, its
+neighbours wait at the end of their row 0 of that frame until its row 0 arrives. The two-instance simulation resumes
+the reset instance 25,000 cycles after its neighbour's next frame start and passes. A readout that feeds every
+instance in step, and so holds the neighbours' pixels until the reset instance catches up, must therefore resume the
+reset instance with that frame, or the array stops.
 
 Pixel and result links
 ----------------------
