@@ -8,10 +8,9 @@ the instances from the hand-off views alone. It drives each instance's pixel lin
 results on the north edge and supplies the clocks, resets, test control and power. Ports, registers and link
 formats are specified in the document titled "Interface".
 
-Figures are named by the run that measured them. Run full_07 (release 1.0, commit 8779247) took the frozen RTL
-(commit cc796f9) to the GDS and through the ECO stage, the whole sign-off, the clock tree measurement and the views
-with one ``make signoff`` from a clean checkout. Runs full_10 and eco_10 give the clock tree figures of the final
-database and its sign-off (see Not handed over).
+Figures are named by the run that measured them. Run full_13 (release 1.1, commit 9a4fdae) took the RTL to the
+GDS and through the ECO stage, the whole sign-off, the clock tree measurement and the views with one
+``make signoff`` from a clean checkout (see Sign-off status).
 
 Views
 -----
@@ -65,30 +64,31 @@ to the outer pins.
 The timing models are checked against the routed design in two ways, both run by ``make signoff``. Two instances
 abutted west to east, with both clock pins driven from one ideal source, are timed once with the models and once
 flat with both routed netlists and parasitics (``scripts/views/two_instance.sh``). Over the 67 boundary paths of
-run full_07 the models read at most 45.8 ps less setup slack than flat timing (``halo_east_out_ready`` of the west
-instance, slow corner) and at most 41.4 ps more hold slack, against a limit of 50 ps. The worst boundary slack is
-3.001 ns for setup and 0.737 ns for hold at the slow corner with the models, and 0.289 ns for hold at the fast
-corner. The models' insertion delay from ``clk`` to the registers and memories equals the routed figure to 1.7 ps
-at every corner (``scripts/views/insertion.sh``).
+run full_13 the models read at most 37.5 ps less setup slack than flat timing (``halo_east_out_ready`` of the west
+instance, slow corner) and at most 34.1 ps more hold slack, against a limit of 50 ps. The worst boundary slack is
+2.889 ns for setup and 0.938 ns for hold at the slow corner with the models, and 0.353 ns for hold at the fast
+corner. The models' insertion delay from ``clk`` to the registers and memories equals the routed figure to 0.1 ps
+at every corner, and that from ``ring_clk`` to 1.9 ps (``scripts/views/insertion.sh``).
 
-.. list-table:: Insertion delay from the ``clk`` pin in the models, run full_07 (ns)
+.. list-table:: Insertion delay from the ``clk`` pin in the models, run full_13 (ns)
    :header-rows: 1
 
    * - Corner
      - Earliest sink
      - Latest sink
    * - slow, 1.08 V, 125 C
-     - 1.609
-     - 2.368
+     - 1.479
+     - 2.207
    * - typical, 1.20 V, 25 C
-     - 1.050
-     - 1.556
+     - 0.972
+     - 1.455
    * - fast, 1.32 V, -40 C
-     - 0.734
-     - 1.121
+     - 0.676
+     - 1.020
 
-These figures include the 5% derates and start at the pin. The arrival tables under Clock tree start at the
-driver that the constraints put ahead of the pin (``sg13g2_buf_4``), which adds 0.22 to 0.25 ns at the slow corner.
+These figures include the 5% derates and start at the pin. The arrival tables under Clock tree carry no derates and
+start at the driver that the constraints put ahead of the pin (``sg13g2_buf_4``), so at the slow corner they read
+0.27 to 0.30 ns later.
 
 Array
 -----
@@ -111,7 +111,7 @@ ring output                        east   Metal3  2.52         899.64 to 919.8  
 
 Offsets are measured along the edge from the south-west corner to the centre of the pin, and every pin is 0.3 um
 wide and 0.8 um deep. ``clk`` is at 960 um, the middle of the south edge. The full table of pins and supply shapes
-is the document titled "Pin order", generated from the final database of run full_05.
+is the document titled "Pin order", generated from the final database of run full_13.
 
 Each east pin lies at the offset of its west partner, on the same layer and with the same shape. The pairs are
 ``halo_east_out_*`` with ``halo_west_in_*``, ``halo_east_in_*`` with ``halo_west_out_*`` and ``ring_out_*`` with
@@ -175,7 +175,7 @@ sink whose registers see the edge one block insertion delay later, so the chip b
 block's mean arrival and not against the pin. The specification limits the block's insertion delay to 2.7 ns and
 its skew to 0.6 ns at each corner.
 
-.. list-table:: ``clk`` arrival at the block's sinks (ns), run full_10
+.. list-table:: ``clk`` arrival at the block's sinks (ns), run full_13
    :header-rows: 1
 
    * - Corner
@@ -184,23 +184,23 @@ its skew to 0.6 ns at each corner.
      - Latest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 1.981
-     - 2.261
-     - 2.500
-     - 0.519
+     - 1.931
+     - 2.236
+     - 2.502
+     - 0.572
    * - typical, 1.20 V, 25 C
-     - 1.270
-     - 1.446
-     - 1.606
-     - 0.336
+     - 1.234
+     - 1.423
+     - 1.615
+     - 0.380
    * - fast, 1.32 V, -40 C
-     - 0.870
-     - 0.989
-     - 1.115
-     - 0.245
+     - 0.833
+     - 0.967
+     - 1.106
+     - 0.272
 
-The figures were measured by ``scripts/clock_tree.sh`` on the final database of run full_10 with the sign-off
-command's parasitics of each corner (maximum RC at the slow corner, minimum at the fast corner), over 7,845 sinks
+The figures were measured by ``scripts/clock_tree.sh`` on the final database of run full_13 with the sign-off
+command's parasitics of each corner (maximum RC at the slow corner, minimum at the fast corner), over 7,844 sinks
 including the four memory clock pins. These parasitics are the parasitics view, so the chip's timing with the
 netlist and parasitics views sees the same arrivals, and the constraints views count the port budgets from the
 mean.
@@ -209,7 +209,7 @@ mean.
 the ring clock multiplexer. The chip balances the four ``ring_clk`` pins in the same way, because the abutted ring
 paths are timed on it.
 
-.. list-table:: ``ring_clk`` arrival at the block's sinks (ns), run full_10
+.. list-table:: ``ring_clk`` arrival at the block's sinks (ns), run full_13
    :header-rows: 1
 
    * - Corner
@@ -218,20 +218,20 @@ paths are timed on it.
      - Latest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 1.021
-     - 1.035
-     - 1.121
-     - 0.100
+     - 1.213
+     - 1.232
+     - 1.443
+     - 0.230
    * - typical, 1.20 V, 25 C
-     - 0.642
-     - 0.655
-     - 0.722
-     - 0.080
+     - 0.763
+     - 0.776
+     - 0.906
+     - 0.142
    * - fast, 1.32 V, -40 C
-     - 0.420
-     - 0.434
-     - 0.488
-     - 0.068
+     - 0.505
+     - 0.517
+     - 0.602
+     - 0.096
 
 These were measured on the same database and parasitics as the ``clk`` table, over 84 sinks.
 
@@ -261,25 +261,25 @@ straps therefore run east to west across the array and are joined to each stripe
 
 The static drop of 3% per rail is shared. The block's limit is 2.0% from its TopMetal1 pins to the cells
 (24 mV at 1.2 V), and the chip's grid may drop at most 1.0% (12 mV at 1.2 V) from its supply to those pins. The
-sign-off run of full_07 measured 0.08% (0.92 mV) on ``VDD`` and 0.08% (0.95 mV) on ``VSS``, static, with ideal
-supplies at the pins and the activity of the sustained workload. The same run gave 48.74 mW for one instance at the
-typical corner on that workload, glitch power left out, which is about 41 mA at 1.2 V.
+sign-off run of full_13 measured 0.12% (1.41 mV) on ``VDD`` and 0.30% (3.62 mV) on ``VSS``, static, with ideal
+supplies at the pins and the activity of the sustained workload. The same run gave 48.35 mW for one instance at the
+typical corner on that workload, glitch power left out, which is about 40 mA at 1.2 V.
 
 Scan and test control
 ---------------------
 
-All 7,925 scan flops of the block (run full_10) are stitched by location after placement into eight chains. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The order of the flops in each chain is the one in the netlist view. The order of
+All 7,924 scan flops of the block (run full_13) are stitched by location after placement into eight chains. Chain
+n runs from ``scan_in[n]`` to ``scan_out[n]``. The order of the flops in each chain is the one in the netlist view. The order of
 the scan ports on the south edge is kept from one release to the next, because the chip's test wiring follows it.
 
 =======  ===============  ================  =============  ==============  ======
 chain    input            output            input (um)     output (um)     flops
 =======  ===============  ================  =============  ==============  ======
 0 to 6   ``scan_in[n]``   ``scan_out[n]``   662.4 + 4.8n   1,200 + 4.8n    991
-7        ``scan_in[7]``   ``scan_out[7]``   696            1,233.6         988
+7        ``scan_in[7]``   ``scan_out[7]``   696            1,233.6         987
 =======  ===============  ================  =============  ==============  ======
 
-The chain lengths are those of the scan shift simulation of runs full_09 and full_10, which shifted all eight chains at 40 ns
+The chain lengths are those of the scan shift simulation of run full_13, which shifted all eight chains at 40 ns
 without a mismatch. The chains are shifted on ``clk`` at 25 MHz (40 ns), so one load of the longest chain takes
 991 cycles, about 39.6 us.
 
@@ -440,30 +440,35 @@ any, shift     22 ns             18 ns            40 ns     40 ns
 The halo leaves 0.03 ns and the ring nothing for a difference between the mean arrivals of two neighbours, so the
 chip must balance the four instances' mean arrivals of both clocks as closely as its tree allows.
 
-Not handed over
+Sign-off status
 ---------------
 
-The sign-off command gives SIGNOFF PASS on the ECO database of run eco_10 (commit cf1980b's ECO stage on the routed
-database that run full_10 built from commit 9e990c1): setup +0.155 ns at the slow corner, hold +0.048 ns at the fast
-corner, clock pin slew at most 131.5 ps at the typical corner, ``clk`` skew 0.518 ns at the slow corner, DRC with the
-kit's main rules (density not checked) and LVS with the memories as black boxes. A ``make signoff`` from a clean
-checkout of cf1980b has not been run. The views of that database have not been built: in run full_10, whose ECO
-stage made the same clock gate moves, the views step stopped because a clock buffer (``delaybuf_98_clk``) was left
-driving a net without loads, so no timing models were written and the two-instance and insertion checks did not
-run. The figures of the timing models and of the two abutted instances under Views are those of run full_07.
-Release 1.0 (commit 8779247, run full_07) is the last release.
+The block is signed off. Run full_13 (release 1.1, commit 9a4fdae) gives SIGNOFF PASS with setup +0.029 ns at the
+slow corner, hold +0.046 ns at the fast corner, clock pin slew at most 125.9 ps at the typical corner and ``clk``
+skew 0.572 ns at the slow corner, and every check of the project's own passes on the same database. The sign-off
+leaves these items out or estimates them, and the chip team should know them.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 55 15
 
    * - Item
-     - Figure
+     - What was left out
      - Run
-   * - views of the final database
-     - not built: the SPEF check found one driver on a net without parasitics, ``delaybuf_98_clk/X``
-     - full_10
-   * - two abutted instances, model insertion delay
-     - not run on the final database for want of models; last met in run full_08 (45.8 ps setup, 41.4 ps hold,
-       insertion 1.8 ps)
-     - full_10, full_08
+   * - DRC
+     - the kit's main rules ran, the extra rules and density did not; the extra rules last passed on the database of
+       run full_06 (frozen RTL, before the halo change and the ECO stage's later steps)
+     - full_13, full_06
+   * - memories
+     - DRC and LVS treat the four memories as black boxes, and the kit's memory views are taken as they are
+     - full_13
+   * - power
+     - the activity comes from a simulation without cell delays, so glitch power is left out of the 48.35 mW
+     - full_13
+   * - registers against the RTL
+     - 196 of 25,166 compare points of the ``rtl`` check rest on 20,000 random cycles, not on a proof
+     - full_13
+   * - parasitics
+     - the kit's extraction rules are nominal, and the corners' maximum and minimum RC are its capacitance times 1.12
+       and 0.88
+     - full_13

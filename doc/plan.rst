@@ -60,10 +60,11 @@ cycle of pixel (0, 0) by the previous frame's edge mode, so a header of row 0 ta
 edge to halo mode was dropped, and the frame's rows on that side were flagged as missing. A record held from halo mode
 also survived a frame in edge mode and was used for row 0 once the side left it, which left that side one row behind
 and flagged from then on. ``tdp_halo`` now judges each word by the frame of the last pixel taken with it and drops a
-held record at each row end in edge mode. The design was rebuilt from synthesis with the change, and ``make signoff``
-reran the testbench on the RTL and the netlists, mutants and coverage, and the two-instance simulation was rerun with
-the unit testbenches. Any later change to the design is made as an ECO on the routed database, and ``make`` still
-rebuilds the design from these sources.
+held record at each row end in edge mode. The design was rebuilt from synthesis with the change (run full_13),
+whose ``make signoff`` reran the testbench on the RTL and the netlists, mutants and coverage. The test command on a
+clean checkout of commit 87cc0cc, which holds the same RTL, reran the two-instance simulation and the unit
+testbenches. Any later change to the design is made as an ECO on the routed database, and ``make`` still rebuilds
+the design from these sources.
 
 Rates and the lane period
 -------------------------
@@ -249,15 +250,15 @@ input whose hold slack is under 0.25 ns at either corner after the common hold r
 setup slack leaves room for one, because extraction moved the memory inputs' hold by more than the common margin
 (-0.142 ns at sign-off in run full_04).
 
-On the ECO database of run full_10 (the routed database after the ECO stage of commit 9e990c1), with the
-sign-off command's parasitics of each corner, ``clk`` reaches its 7,845 sinks (registers and memory clock pins)
-between 1.981 and 2.500 ns at the slow corner (mean 2.261 ns, skew 0.519 ns), between 1.270 and 1.606 ns at the
-typical corner (skew 0.336 ns) and between 0.870 and 1.115 ns at the fast corner (skew 0.245 ns). Before the ECO
-stage the tree builder had hung seven clock gates of the configuration unit on two leaves that arrive up to 0.29 ns
-after those of the other gates, and the skew at the slow corner read 0.706 ns (run full_09); the ECO stage moves
-such gates to an earlier clock net. Run eco_10, the ECO stage of commit cf1980b on the same routed database, gives
-0.518 ns at the slow corner. ``ring_clk`` reaches its 84 sinks between 1.021 and 1.121 ns at the slow
-corner. In ``shift`` the ring registers lie within the port skew limit of the core registers
+On the ECO database of run full_13 (commit 9a4fdae), with the sign-off command's parasitics of each corner, ``clk``
+reaches its 7,844 sinks (registers and memory clock pins) between 1.931 and 2.502 ns at the slow corner (mean 2.236
+ns, skew 0.572 ns), between 1.234 and 1.615 ns at the typical corner (skew 0.380 ns) and between 0.833 and 1.106 ns
+at the fast corner (skew 0.272 ns). The tree builder can hang a clock gate on a leaf that arrives well after those of
+the other gates (run full_09: seven gates of the configuration unit 0.29 ns late, skew 0.706 ns at the slow corner),
+so the ECO stage moves such gates to an earlier clock net, and in full_13 it moved one gate of the gradient unit,
+whose registers it brought from 2.565 to 2.212 ns. The clock nets are routed on the default rule, because global
+routing could not place the tree builder's wider rule over the memories (run full_12). ``ring_clk`` reaches its 84
+sinks between 1.213 and 1.443 ns at the slow corner. In ``shift`` the ring registers lie within the port skew limit of the core registers
 at every corner, so no scan link between the two needs a lockup latch.
 
 Port budgets

@@ -221,3 +221,32 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, main rules, density not checked)
      - 1,196,076 (62.0%)
+   * - `eco_11 <eco_11.rst>`_
+     - cc796f9 (frozen), flow ee48228 (emptied clock branches taken out)
+     - ECO stage on the routed database of full_10, whole sign-off and every own check: SIGNOFF PASS, views,
+       two-instance timing and insertion pass
+     - +0.181 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,195,933 (62.0%)
+   * - `full_12 <full_12.rst>`_
+     - 6412944 (halo receiver change)
+     - ``make signoff`` from a clean checkout, stopped at global routing (GRT-0116 after repair, clock nets with
+       the tree builder's non-default rule)
+     - not timed
+     - not timed
+     - not judged
+     - 2 edges over by one track
+     - not routed
+     - not reached
+   * - `full_13 <full_13.rst>`_
+     - 6412944 (halo receiver change), flow 9a4fdae (clock nets on the default rule)
+     - ``make signoff`` from a clean checkout, release 1.1: SIGNOFF PASS, every own check passes
+     - +0.029 (sign-off); -0.759 before the ECO stage
+     - 0
+     - +0.046 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,193,013 (61.9%)
