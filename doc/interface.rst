@@ -256,10 +256,14 @@ Each side has an edge mode bit (see Registers). A side in edge mode sends no wor
 core reset, uses its own edge column in place of the halo, sets flag bit 2 or 3 on the results of that edge column,
 and accepts and discards every word offered to it, so that a neighbour can never block on it. It never answers a
 restart word, and it drops a record that it holds from halo mode at each of its row ends, so that such a record is
-never used once the side leaves edge mode. Words arriving on a side are judged by the edge mode of the frame of the last pixel taken, so a word
-from a neighbour that starts the same frame in the same cycle is judged by that frame's mode. The two instances on
-either side of one boundary must use the same mode on it and the same rows per frame, so such a change is committed
-while the pixel stream is stopped or during a core reset. The outer sides of the chip must be in edge mode, with
+never used once the side leaves edge mode.
+
+Words arriving on a side are judged by the edge mode of the frame of the last pixel taken. A word taken in the same
+cycle as pixel (0, 0) counts as taken after that pixel, so it is judged by the new frame's mode, and for a side that
+leaves edge mode at that frame start it comes after the frame start. A word from a neighbour that starts the same
+frame in the same cycle is therefore judged by that frame's mode. The two instances on either side of one boundary
+must use the same mode on it and the same rows per frame, so such a change is committed while the pixel stream is
+stopped or during a core reset. The outer sides of the chip must be in edge mode, with
 ``halo_*_in_valid`` tied low and ``halo_*_out_ready`` tied high there.
 
 The halo inputs are not ready during a core reset. After a configuration reset they stay not ready until the first
