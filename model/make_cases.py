@@ -328,8 +328,9 @@ class Case:
         # record comes 300 cycles after its usual time, after the own row has ended; ahead: sides whose neighbour
         # runs a row ahead and offers the record of row r + 1 from the start of row r, while row r's is still held;
         # discarded and prompt: sides that leave edge mode at this frame's start, whose neighbour's record of row 0
-        # comes whole before pixel (0, 0), or from the cycle after it; stale: sides whose neighbour offers one more
-        # record of row 0 once this frame's last pixel has been taken, as from a neighbour gone on to its next frame
+        # comes whole before pixel (0, 0), or from the cycle after it, as does a restart at (0, 0) on a prompt side;
+        # stale: sides whose neighbour offers one more record of row 0 once this frame's last pixel has been taken,
+        # as from a neighbour gone on to its next frame
         if self.commit:
             self.working = copy.deepcopy(self.shadow)
             self.commit = False
@@ -392,7 +393,8 @@ class Case:
                     link = self.west if side == 0 else self.east
                     restart = [(row, column) for restart_side, row, column in restarts if restart_side == side]
                     if restart and r == restart[0][0]:
-                        link.append((self.position(*restart[0]), [HALO_RESTART], False, False))
+                        at_once = side in prompt and restart[0] == (0, 0)
+                        link.append((self.position(*restart[0]) + int(at_once), [HALO_RESTART], at_once, False))
                         if not edge:
                             (self.west_out if side == 0 else self.east_out).append(HALO_RESTART)
                     if restart and r >= restart[0][0]:
@@ -765,6 +767,19 @@ def generate(directory):
     case.stopped_writes([(EDGE, 3), (COMMIT, 0)])
     case.frame(speed=1)
     case.stopped_writes([(EDGE, 0), (COMMIT, 0)])
+    case.frame(speed=1)
+    case.frame(speed=1)
+    case.flush()
+    cases.append(case)
+
+    # Both sides leave edge mode at the second frame's start, and the west neighbour is reset alone at that frame
+    # start. Its restart word is taken in the cycle after pixel (0, 0), so the new frame's halo mode judges it and
+    # the west side answers it. No west row of that frame comes, and the next frame counts as parity 0 on that link.
+    case = Case("edge_restart", 22)
+    case.initial(registers(rows=3, edge=3, prior=1024, threshold=300))
+    case.frame(speed=1)
+    case.stopped_writes([(EDGE, 0), (COMMIT, 0)])
+    case.frame(speed=1, restarts=((0, 0, 0),), prompt=(0,))
     case.frame(speed=1)
     case.frame(speed=1)
     case.flush()

@@ -700,7 +700,7 @@ module tdp_tb;
 
     case (test)
       "smoke", "workload", "saturated", "config_midframe", "core_reset", "ring_reset", "ahead", "start_write",
-      "edge_switch", "edge_record": ;
+      "edge_switch", "edge_record", "edge_restart": ;
       "frames": scan_mode = 1'b1;
       "backpressure": long_backpressure = 1'b1;
       "halo_delay": halo_delay_max = 400;

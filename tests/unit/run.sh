@@ -88,7 +88,7 @@ if verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno
     "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" tb/tdp_tb.sv \
     > "$root/top/build.log" 2>&1; then
-  for test in edge_switch edge_record; do
+  for test in edge_switch edge_record edge_restart; do
     "$root/top/obj/top" +test=$test > "$root/top/$test.log" 2>&1
     status=$?
     first=$(grep -m 1 -E "^(BENCH FAIL|%Error)" "$root/top/$test.log")
