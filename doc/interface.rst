@@ -259,12 +259,12 @@ restart word, and it drops a record that it holds from halo mode at each of its 
 never used once the side leaves edge mode.
 
 Words arriving on a side are judged by the edge mode of the frame of the last pixel taken. A word taken in the same
-cycle as pixel (0, 0) counts as taken after that pixel, so it is judged by the new frame's mode, and for a side that
-leaves edge mode at that frame start it comes after the frame start. A word from a neighbour that starts the same
-frame in the same cycle is therefore judged by that frame's mode. The two instances on either side of one boundary
-must use the same mode on it and the same rows per frame, so such a change is committed while the pixel stream is
-stopped or during a core reset. The outer sides of the chip must be in edge mode, with
-``halo_*_in_valid`` tied low and ``halo_*_out_ready`` tied high there.
+cycle as pixel (0, 0) still belongs to the previous frame, and a word taken in any later cycle belongs to the new one.
+A word from a neighbour that starts the same frame in the same cycle comes at least a cycle later, so it is judged by
+that frame's mode. The same boundary decides whether a restart word was taken before or after a frame start (see
+Restart of a neighbour). The two instances on either side of one boundary must use the same mode on it and the same
+rows per frame, so such a change is committed while the pixel stream is stopped or during a core reset. The outer
+sides of the chip must be in edge mode, with ``halo_*_in_valid`` tied low and ``halo_*_out_ready`` tied high there.
 
 The halo inputs are not ready during a core reset. After a configuration reset they stay not ready until the first
 frame start, so that no word is judged by the reset edge mode before the first frame's configuration is in force.

@@ -54,17 +54,25 @@ The RTL was frozen at commit cc796f9. Its last change before the freeze made the
 modules of their own (``tdp_add``), because the first clock tree run left every violating path in them (run cts_02).
 The outline was fixed from the placed area at the same point, and it stays fixed.
 
-One change to the halo receiver followed the freeze, because two directed testbench runs of the halo link failed on
-the frozen RTL (``edge_switch`` and ``edge_record``, run by ``tests/unit/run.sh``). A side judged a word taken in the
-cycle of pixel (0, 0) by the previous frame's edge mode, so a header of row 0 taken in that cycle at a switch from
-edge to halo mode was dropped, and the frame's rows on that side were flagged as missing. A record held from halo mode
-also survived a frame in edge mode and was used for row 0 once the side left it, which left that side one row behind
-and flagged from then on. ``tdp_halo`` now judges each word by the frame of the last pixel taken with it and drops a
-held record at each row end in edge mode. The design was rebuilt from synthesis with the change (run full_13),
-whose ``make signoff`` reran the testbench on the RTL and the netlists, mutants and coverage. The test command on a
-clean checkout of commit 87cc0cc, which holds the same RTL, reran the two-instance simulation and the unit
-testbenches. Any later change to the design is made as an ECO on the routed database, and ``make`` still rebuilds
-the design from these sources.
+Two changes to the halo receiver followed the freeze. The first came because two directed testbench runs of the halo
+link failed on the frozen RTL (``edge_switch`` and ``edge_record``, run by ``tests/unit/run.sh``). A side judged a
+word taken in the cycle after pixel (0, 0) by the previous frame's edge mode, so a header of row 0 taken in that
+cycle at a switch from edge to halo mode was dropped, and the frame's rows on that side were flagged as missing. A
+record held from halo mode also survived a frame in edge mode and was used for row 0 once the side left it, which
+left that side one row behind and flagged from then on. ``tdp_halo`` now judges each word by the frame of the last
+pixel taken with it and drops a held record at each row end in edge mode. The design was rebuilt from synthesis with
+the change (run full_13), whose ``make signoff`` reran the testbench on the RTL and the netlists, mutants and
+coverage. The test command on a clean checkout of commit 87cc0cc, which holds the same RTL, reran the two-instance
+simulation and the unit testbenches. This is release 1.1.
+
+The second came because a third directed run, ``edge_restart``, failed on that RTL. A restart word taken in the cycle
+after pixel (0, 0) was counted as taken before the frame start, so the side waited at the end of row 0 of that frame
+for a row that the reset neighbour sends a frame later, and the array stopped. The same word also kept the side from
+noting that the frame had left edge mode, so the next frame, which must wait for its row 0, did not. ``tdp_halo`` now
+counts such a word as taken after the frame start, except in the first frame after an own core reset, and notes the
+edge mode of every frame. The design was rebuilt from synthesis with this change as well (run full_14). Any later
+change to the design is made as an ECO on the routed database, and ``make`` still rebuilds the design from these
+sources.
 
 Rates and the lane period
 -------------------------

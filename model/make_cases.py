@@ -775,12 +775,13 @@ def generate(directory):
     # Both sides leave edge mode at the second frame's start, and the west neighbour is reset alone at that frame
     # start. Its restart word is taken in the cycle after pixel (0, 0), so the new frame's halo mode judges it and
     # the west side answers it. No west row of that frame comes, and the next frame counts as parity 0 on that link.
+    # That frame started after the restart word, so the west side waits for its row 0, which comes late.
     case = Case("edge_restart", 22)
     case.initial(registers(rows=3, edge=3, prior=1024, threshold=300))
     case.frame(speed=1)
     case.stopped_writes([(EDGE, 0), (COMMIT, 0)])
     case.frame(speed=1, restarts=((0, 0, 0),), prompt=(0,))
-    case.frame(speed=1)
+    case.frame(speed=1, late=((0, 0),))
     case.frame(speed=1)
     case.flush()
     cases.append(case)

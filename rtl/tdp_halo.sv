@@ -148,6 +148,7 @@ module tdp_halo (
     logic        restart_load;
     logic        edge_before;
     logic        frame_check;
+    logic        frame_restart;
     logic [2:0]  send_index;
     logic        out_transfer;
     logic        header_clock;
@@ -222,20 +223,25 @@ module tdp_halo (
         offset <= 1'b0;
         edge_before <= 1'b0;
         frame_check <= 1'b0;
+        frame_restart <= 1'b0;
         restart_pending[side] <= 1'b1;
       end else begin
         // the bank of a new frame is loaded on the edge after frame_start, which can be the edge of
         // frame_begin, so leaving edge mode is judged a cycle later. frame_late keeps the frame
         // start in step with the registered words
-        frame_check <= frame_late && !restart_word;
+        frame_check <= frame_late;
+        frame_restart <= frame_late && restart_word;
         if (frame_check) begin
           edge_before <= edge_mode[side];
         end
+
+        // a restart word registered with the frame start was taken after pixel (0, 0), so that
+        // frame started before it, except in the first frame after an own reset
         if (restart_word) begin
           seeking <= 1'b1;
           awaiting <= 1'b0;
-          started <= frame_late || (started && awaiting);
-        end else if (frame_check && edge_before && !edge_mode[side] && !awaiting) begin
+          started <= awaiting && (frame_late || started);
+        end else if (frame_check && !frame_restart && edge_before && !edge_mode[side] && !awaiting) begin
           seeking <= 1'b1;
           started <= 1'b0;
         end else begin
