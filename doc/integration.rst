@@ -443,10 +443,17 @@ chip must balance the four instances' mean arrivals of both clocks as closely as
 Sign-off status
 ---------------
 
-The block is signed off. Run full_13 (release 1.1, commit 9a4fdae) gives SIGNOFF PASS with setup +0.029 ns at the
-slow corner, hold +0.046 ns at the fast corner, clock pin slew at most 125.9 ps at the typical corner and ``clk``
-skew 0.572 ns at the slow corner, and every check of the project's own passes on the same database. The sign-off
-leaves these items out or estimates them, and the chip team should know them.
+Release 1.1 is signed off. Run full_13 (commit 9a4fdae) gives SIGNOFF PASS with setup +0.029 ns at the slow corner,
+hold +0.046 ns at the fast corner, clock pin slew at most 125.9 ps at the typical corner and ``clk`` skew 0.572 ns at
+the slow corner, and every check of the project's own passes on the same database.
+
+Release 1.1 has one known functional weakness. If the neighbour on a side is reset alone so that its restart word
+arrives in the cycle after pixel (0, 0) of a frame at which that side leaves edge mode, the side waits at the end of
+row 0 for a row that the neighbour sends a frame later, and the pixel stream stops (directed run ``edge_restart``).
+It needs a lone core reset of the neighbour whose restart word arrives in exactly that cycle of a frame that changes
+the edge mode, which the power-up order above does not produce. Commit 9445cad corrects it in the RTL, and its database has not been signed off yet.
+
+The sign-off leaves these items out or estimates them, and the chip team should know them.
 
 .. list-table::
    :header-rows: 1
@@ -456,9 +463,9 @@ leaves these items out or estimates them, and the chip team should know them.
      - What was left out
      - Run
    * - DRC
-     - the kit's main rules ran, the extra rules and density did not; the extra rules last passed on the database of
-       run full_06 (frozen RTL, before the halo change and the ECO stage's later steps)
-     - full_13, full_06
+     - the sign-off ran the kit's main rules; the extra rules passed on the same GDS in a run of ``drc`` alone after
+       it; density was not checked
+     - full_13
    * - memories
      - DRC and LVS treat the four memories as black boxes, and the kit's memory views are taken as they are
      - full_13

@@ -70,9 +70,9 @@ after pixel (0, 0) was counted as taken before the frame start, so the side wait
 for a row that the reset neighbour sends a frame later, and the array stopped. The same word also kept the side from
 noting that the frame had left edge mode, so the next frame, which must wait for its row 0, did not. ``tdp_halo`` now
 counts such a word as taken after the frame start, except in the first frame after an own core reset, and notes the
-edge mode of every frame. The design was rebuilt from synthesis with this change as well (run full_14). Any later
-change to the design is made as an ECO on the routed database, and ``make`` still rebuilds the design from these
-sources.
+edge mode of every frame. The design was rebuilt from synthesis with this change (run full_14), and the ECO stage
+stopped on that routed database, so release 1.1 remains the signed-off design. Any later change to the design is made
+as an ECO on the routed database, and ``make`` still rebuilds the design from these sources.
 
 Rates and the lane period
 -------------------------

@@ -250,3 +250,13 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, main rules, density not checked)
      - 1,193,013 (61.9%)
+   * - `full_14 <full_14.rst>`_
+     - 9445cad (second halo receiver change)
+     - ``make signoff`` from a clean checkout, GDS of the base variant, then the ECO stage stopped on signal 11 in
+       the parasitics estimator; not signed off
+     - -0.981 (sign-off extraction, before the ECO stage)
+     - not recorded
+     - 3 endpoints miss (before the ECO stage)
+     - none
+     - 0 (router)
+     - not reached

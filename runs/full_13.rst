@@ -67,6 +67,13 @@ Sign-off
    PASS  ir           2 of 2 items passed
          drop/VSS 0.30125 % (at most 2), 3.62 mV at clkbuf_6_8_0_clk_regs (944.88, 199.95)
 
+After the run, ``drc`` alone ran again on the same GDS with the kit's extra rules switched on in a scratch copy of the
+configuration (``--only drc``, its own output folder)::
+
+   PASS  drc          3 of 3 items passed, 4291 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
+         note: density was not checked
+
 The worst setup path runs from ``gradient/centre_in[94]`` to ``gradient/weight_zero[3]`` (``runs/full_13_paths.txt``
 holds the five worst paths of ``clk``).
 

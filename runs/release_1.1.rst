@@ -72,3 +72,16 @@ Open items
 None is listed. What the sign-off leaves out (the kit's extra DRC rules, density, the inside of the memories, glitch
 power, 196 compare points of the ``rtl`` check resting on random cycles) is named in the integration notes, section
 Sign-off status.
+
+After the release
+-----------------
+
+A third directed run of the halo link, ``edge_restart`` (commit 2b530f5), fails on the RTL of release 1.1. A restart
+word from a neighbour reset alone, taken in the cycle after pixel (0, 0) of a frame at which the side leaves edge
+mode, is counted as taken before that frame's start, so the side waits at the end of row 0 for a row that the
+neighbour sends only a frame later, and the pixel stream stops (watchdog at pixel 640). Commit 9445cad changes the
+halo receiver and passes the run. It is not part of release 1.1, and its ``make signoff`` from a clean checkout (run
+full_14) stopped in the ECO stage, so release 1.1 remains the last signed-off database.
+
+After the release, ``drc`` alone ran on the release's GDS with the kit's extra rules switched on and passed
+(``runs/full_13.rst``).
