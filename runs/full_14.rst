@@ -24,7 +24,10 @@ been inserted and their nets estimated first. That difference is the only one se
 cause. The stage was run twice more on the same routed database with a trial change to ``flow/eco.tcl``, neither of
 which is committed: once with the first net estimated with the session's own source before the source is switched
 to placement, and once with ``rsz::resize_slack_preamble`` ahead of the clock gate step. Both stopped at the same
-place with the same trace. The net being estimated when it stops was not identified.
+place with the same trace. A further run with traces in the estimate step (not committed) shows that the first
+estimate stops: that of ``clknet_leaf_1_clk``, a routed leaf left with three clock gate pins and its buffer after the
+clock pin of ``configuration/edge_gate/gate`` moved to ``clknet_leaf_2_clk``. Run full_13 estimated a routed leaf in
+the same way without a fault, after the clock pin buffers. The fault itself was not traced further.
 
 The design of commit 9445cad is therefore not signed off. Release 1.1 (run full_13, commit 9a4fdae) remains the last
 signed-off database, and the next step is to find the net and the cause of the crash, then run ``make signoff`` of
