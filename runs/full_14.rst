@@ -27,7 +27,8 @@ to placement, and once with ``rsz::resize_slack_preamble`` ahead of the clock ga
 place with the same trace. A further run with traces in the estimate step (not committed) shows that the first
 estimate stops: that of ``clknet_leaf_1_clk``, a routed leaf left with three clock gate pins and its buffer after the
 clock pin of ``configuration/edge_gate/gate`` moved to ``clknet_leaf_2_clk``. Run full_13 estimated a routed leaf in
-the same way without a fault, after the clock pin buffers. The fault itself was not traced further.
+the same way without a fault, after the clock pin buffers. With that net's routed wire destroyed before the estimate,
+the stage stopped in the same way. The fault itself was not traced further.
 
 The design of commit 9445cad is therefore not signed off. Release 1.1 (run full_13, commit 9a4fdae) remains the last
 signed-off database, and the next step is to find the net and the cause of the crash, then run ``make signoff`` of
