@@ -77,6 +77,11 @@ proc report_state {title} {
   puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints\
     fail, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over"
 }
+# the estimator learns the block only in a whole-design estimate or a repair command, and est::estimate_parasitic_net
+# does neither: the first net estimated before any insert_buffer stopped the session on signal 11 (run full_14, where
+# no register clock pin needed a buffer ahead of the clock gate move). A detailed_routing estimate sets up the block
+# and changes no parasitics; the figures below are read after it.
+est::estimate_parasitics_cmd detailed_routing ""
 report_state "routed database"
 
 # cells and connections before the repair
