@@ -7,6 +7,57 @@ source $::env(FLOW_DIR)/global_route_prepare.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# the parasitics estimator
+# It learns the block in the first repair command of a session, such as insert_buffer, and est::estimate_parasitic_net
+# alone does not set it up: a session whose first estimate came before any insert_buffer stopped on signal 11 (run
+# full_14, where no register clock pin needed a buffer ahead of the clock gate move). A whole-design estimate sets it
+# up too, but leaves the netlist watched, so that the next repair command stops on the nets edited meanwhile
+# (EST-0104). So one buffer is inserted ahead of a load of a two-pin net and taken out again before the parasitics
+# are read, and the net must end with the pins it began with. Its name and its cells' names are plain, so that the
+# timer's commands take them as they are.
+proc two_pin_net {} {
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || ![regexp {^[A-Za-z0-9_]+$} [$net getName]]
+        || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set plain [lmap it [$net getITerms] {expr {[regexp {^[A-Za-z0-9_]+$} [[$it getInst] getName]] ? $it : [continue]}}]
+    if {[llength $plain] != 2} {
+      continue
+    }
+    set masters [lmap it [$net getITerms] {[$it getInst] getMaster}]
+    if {[lsearch -exact [lmap m $masters {$m isCore}] 0] >= 0
+        || [llength [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]] != 1
+        || [llength [lmap m $masters {expr {[string match sg13g2_antenna* [$m getName]] ? $m : [continue]}}]] > 0} {
+      continue
+    }
+    return $net
+  }
+  error "eco: no two-pin net to set up the parasitics estimator on"
+}
+set setup_net [two_pin_net]
+set setup_name [$setup_net getName]
+set setup_pins [lsort [lmap it [$setup_net getITerms] {$it getName}]]
+set setup_load [lindex [lmap it [$setup_net getITerms] {expr {[$it isOutputSignal] ? [continue] : $it}}] 0]
+set setup_load_pin [get_pins [[$setup_load getInst] getName]/[[$setup_load getMTerm] getName]]
+set setup_count [llength [$block getInsts]]
+set setup_buffer [insert_buffer -load_pins $setup_load_pin -buffer_cell $::env(ECO_DRIVE_BUFFER) \
+  -buffer_name eco_setup -net_name eco_setup_net]
+set setup_side [get_nets -of_objects $setup_load_pin]
+disconnect_pin $setup_side $setup_load_pin
+connect_pin [get_nets $setup_name] $setup_load_pin
+foreach pin [get_pins -of_objects $setup_side] {
+  disconnect_pin $setup_side $pin
+}
+delete_instance $setup_buffer
+delete_net $setup_side
+if {[$block findNet $setup_name] eq "NULL"
+    || [lsort [lmap it [[$block findNet $setup_name] getITerms] {$it getName}]] ne $setup_pins
+    || [llength [$block getInsts]] != $setup_count} {
+  error "eco: net $setup_name did not end as it began after the estimator's setup buffer"
+}
+puts "eco: parasitics estimator set up with a buffer on $setup_name, taken out again"
+
 # parasitics of the routed wires
 # sign-off's files declare '|' as divider and spell plainly the slashes that the clock tree escapes in its
 # names, so those names are spelt plainly for this session and given back before the database is written.
@@ -77,11 +128,6 @@ proc report_state {title} {
   puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints\
     fail, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over"
 }
-# the estimator learns the block only in a whole-design estimate or a repair command, and est::estimate_parasitic_net
-# does neither: the first net estimated before any insert_buffer stopped the session on signal 11 (run full_14, where
-# no register clock pin needed a buffer ahead of the clock gate move). A detailed_routing estimate sets up the block
-# and changes no parasitics; the figures below are read after it.
-est::estimate_parasitics_cmd detailed_routing ""
 report_state "routed database"
 
 # cells and connections before the repair
