@@ -8,7 +8,7 @@ the instances from the hand-off views alone. It drives each instance's pixel lin
 results on the north edge and supplies the clocks, resets, test control and power. Ports, registers and link
 formats are specified in the document titled "Interface".
 
-Figures are named by the run that measured them. Run full_13 (release 1.1, commit 9a4fdae) took the RTL to the
+Figures are named by the run that measured them. Run full_15 (release 1.2, commit 78c4cf8) took the RTL to the
 GDS and through the ECO stage, the whole sign-off, the clock tree measurement and the views with one
 ``make signoff`` from a clean checkout (see Sign-off status).
 
@@ -64,31 +64,31 @@ to the outer pins.
 The timing models are checked against the routed design in two ways, both run by ``make signoff``. Two instances
 abutted west to east, with both clock pins driven from one ideal source, are timed once with the models and once
 flat with both routed netlists and parasitics (``scripts/views/two_instance.sh``). Over the 67 boundary paths of
-run full_13 the models read at most 37.5 ps less setup slack than flat timing (``halo_east_out_ready`` of the west
-instance, slow corner) and at most 34.1 ps more hold slack, against a limit of 50 ps. The worst boundary slack is
-2.889 ns for setup and 0.938 ns for hold at the slow corner with the models, and 0.353 ns for hold at the fast
+run full_15 the models read at most 38.2 ps less setup slack than flat timing (``halo_east_out_ready`` of the west
+instance, slow corner) and at most 34.7 ps more hold slack, against a limit of 50 ps. The worst boundary slack is
+3.002 ns for setup and 0.829 ns for hold at the slow corner with the models, and 0.308 ns for hold at the fast
 corner. The models' insertion delay from ``clk`` to the registers and memories equals the routed figure to 0.1 ps
-at every corner, and that from ``ring_clk`` to 1.9 ps (``scripts/views/insertion.sh``).
+at every corner, and that from ``ring_clk`` to 1.1 ps (``scripts/views/insertion.sh``).
 
-.. list-table:: Insertion delay from the ``clk`` pin in the models, run full_13 (ns)
+.. list-table:: Insertion delay from the ``clk`` pin in the models, run full_15 (ns)
    :header-rows: 1
 
    * - Corner
      - Earliest sink
      - Latest sink
    * - slow, 1.08 V, 125 C
-     - 1.479
-     - 2.207
+     - 1.648
+     - 2.250
    * - typical, 1.20 V, 25 C
-     - 0.972
-     - 1.455
+     - 1.077
+     - 1.459
    * - fast, 1.32 V, -40 C
-     - 0.676
-     - 1.020
+     - 0.751
+     - 1.011
 
 These figures include the 5% derates and start at the pin. The arrival tables under Clock tree carry no derates and
 start at the driver that the constraints put ahead of the pin (``sg13g2_buf_4``), so at the slow corner they read
-0.27 to 0.30 ns later.
+0.23 to 0.25 ns later.
 
 Array
 -----
@@ -111,7 +111,7 @@ ring output                        east   Metal3  2.52         899.64 to 919.8  
 
 Offsets are measured along the edge from the south-west corner to the centre of the pin, and every pin is 0.3 um
 wide and 0.8 um deep. ``clk`` is at 960 um, the middle of the south edge. The full table of pins and supply shapes
-is the document titled "Pin order", generated from the final database of run full_13.
+is the document titled "Pin order", generated from the final database of run full_15.
 
 Each east pin lies at the offset of its west partner, on the same layer and with the same shape. The pairs are
 ``halo_east_out_*`` with ``halo_west_in_*``, ``halo_east_in_*`` with ``halo_west_out_*`` and ``ring_out_*`` with
@@ -175,7 +175,7 @@ sink whose registers see the edge one block insertion delay later, so the chip b
 block's mean arrival and not against the pin. The specification limits the block's insertion delay to 2.7 ns and
 its skew to 0.6 ns at each corner.
 
-.. list-table:: ``clk`` arrival at the block's sinks (ns), run full_13
+.. list-table:: ``clk`` arrival at the block's sinks (ns), run full_15
    :header-rows: 1
 
    * - Corner
@@ -184,23 +184,23 @@ its skew to 0.6 ns at each corner.
      - Latest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 1.931
-     - 2.236
-     - 2.502
-     - 0.572
+     - 2.073
+     - 2.276
+     - 2.501
+     - 0.429
    * - typical, 1.20 V, 25 C
-     - 1.234
-     - 1.423
-     - 1.615
-     - 0.380
+     - 1.325
+     - 1.452
+     - 1.594
+     - 0.270
    * - fast, 1.32 V, -40 C
-     - 0.833
-     - 0.967
-     - 1.106
-     - 0.272
+     - 0.901
+     - 0.990
+     - 1.082
+     - 0.180
 
-The figures were measured by ``scripts/clock_tree.sh`` on the final database of run full_13 with the sign-off
-command's parasitics of each corner (maximum RC at the slow corner, minimum at the fast corner), over 7,844 sinks
+The figures were measured by ``scripts/clock_tree.sh`` on the final database of run full_15 with the sign-off
+command's parasitics of each corner (maximum RC at the slow corner, minimum at the fast corner), over 7,846 sinks
 including the four memory clock pins. These parasitics are the parasitics view, so the chip's timing with the
 netlist and parasitics views sees the same arrivals, and the constraints views count the port budgets from the
 mean.
@@ -209,7 +209,7 @@ mean.
 the ring clock multiplexer. The chip balances the four ``ring_clk`` pins in the same way, because the abutted ring
 paths are timed on it.
 
-.. list-table:: ``ring_clk`` arrival at the block's sinks (ns), run full_13
+.. list-table:: ``ring_clk`` arrival at the block's sinks (ns), run full_15
    :header-rows: 1
 
    * - Corner
@@ -218,20 +218,20 @@ paths are timed on it.
      - Latest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 1.213
-     - 1.232
-     - 1.443
-     - 0.230
+     - 1.242
+     - 1.255
+     - 1.450
+     - 0.207
    * - typical, 1.20 V, 25 C
-     - 0.763
      - 0.776
-     - 0.906
-     - 0.142
+     - 0.783
+     - 0.902
+     - 0.126
    * - fast, 1.32 V, -40 C
-     - 0.505
+     - 0.511
      - 0.517
-     - 0.602
-     - 0.096
+     - 0.593
+     - 0.082
 
 These were measured on the same database and parasitics as the ``clk`` table, over 84 sinks.
 
@@ -261,14 +261,14 @@ straps therefore run east to west across the array and are joined to each stripe
 
 The static drop of 3% per rail is shared. The block's limit is 2.0% from its TopMetal1 pins to the cells
 (24 mV at 1.2 V), and the chip's grid may drop at most 1.0% (12 mV at 1.2 V) from its supply to those pins. The
-sign-off run of full_13 measured 0.12% (1.41 mV) on ``VDD`` and 0.30% (3.62 mV) on ``VSS``, static, with ideal
-supplies at the pins and the activity of the sustained workload. The same run gave 48.35 mW for one instance at the
-typical corner on that workload, glitch power left out, which is about 40 mA at 1.2 V.
+sign-off run of full_15 measured 0.10% (1.17 mV) on ``VDD`` and 0.07% (0.85 mV) on ``VSS``, static, with ideal
+supplies at the pins and the activity of the sustained workload. The same run gave 48.94 mW for one instance at the
+typical corner on that workload, glitch power left out, which is about 41 mA at 1.2 V.
 
 Scan and test control
 ---------------------
 
-All 7,924 scan flops of the block (run full_13) are stitched by location after placement into eight chains. Chain
+All 7,926 scan flops of the block (run full_15) are stitched by location after placement into eight chains. Chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The order of the flops in each chain is the one in the netlist view. The order of
 the scan ports on the south edge is kept from one release to the next, because the chip's test wiring follows it.
 
@@ -276,10 +276,10 @@ the scan ports on the south edge is kept from one release to the next, because t
 chain    input            output            input (um)     output (um)     flops
 =======  ===============  ================  =============  ==============  ======
 0 to 6   ``scan_in[n]``   ``scan_out[n]``   662.4 + 4.8n   1,200 + 4.8n    991
-7        ``scan_in[7]``   ``scan_out[7]``   696            1,233.6         987
+7        ``scan_in[7]``   ``scan_out[7]``   696            1,233.6         989
 =======  ===============  ================  =============  ==============  ======
 
-The chain lengths are those of the scan shift simulation of run full_13, which shifted all eight chains at 40 ns
+The chain lengths are those of the scan shift simulation of run full_15, which shifted all eight chains at 40 ns
 without a mismatch. The chains are shifted on ``clk`` at 25 MHz (40 ns), so one load of the longest chain takes
 991 cycles, about 39.6 us.
 
@@ -443,15 +443,16 @@ chip must balance the four instances' mean arrivals of both clocks as closely as
 Sign-off status
 ---------------
 
-Release 1.1 is signed off. Run full_13 (commit 9a4fdae) gives SIGNOFF PASS with setup +0.029 ns at the slow corner,
-hold +0.046 ns at the fast corner, clock pin slew at most 125.9 ps at the typical corner and ``clk`` skew 0.572 ns at
+Release 1.2 is signed off. Run full_15 (commit 78c4cf8) gives SIGNOFF PASS with setup +0.111 ns at the slow corner,
+hold +0.056 ns at the fast corner, clock pin slew at most 130.4 ps at the typical corner and ``clk`` skew 0.429 ns at
 the slow corner, and every check of the project's own passes on the same database.
 
-Release 1.1 has one known functional weakness. If the neighbour on a side is reset alone so that its restart word
-arrives in the cycle after pixel (0, 0) of a frame at which that side leaves edge mode, the side waits at the end of
-row 0 for a row that the neighbour sends a frame later, and the pixel stream stops (directed run ``edge_restart``).
-It needs a lone core reset of the neighbour whose restart word arrives in exactly that cycle of a frame that changes
-the edge mode, which the power-up order above does not produce. Commit 9445cad corrects it in the RTL, and its database has not been signed off yet.
+Release 1.1 (run full_13, commit 9a4fdae) has one known functional weakness, which release 1.2 corrects. If the
+neighbour on a side is reset alone so that its restart word arrives in the cycle after pixel (0, 0) of a frame at which
+that side leaves edge mode, the side waits at the end of row 0 for a row that the neighbour sends a frame later, and
+the pixel stream stops (directed run ``edge_restart``). It needs a lone core reset of the neighbour whose restart word
+arrives in exactly that cycle of a frame that changes the edge mode, which the power-up order above does not produce.
+An array built from release 1.1 should not reset one instance alone.
 
 The sign-off leaves these items out or estimates them, and the chip team should know them.
 
@@ -463,19 +464,19 @@ The sign-off leaves these items out or estimates them, and the chip team should 
      - What was left out
      - Run
    * - DRC
-     - the sign-off ran the kit's main rules; the extra rules passed on the same GDS in a run of ``drc`` alone after
-       it; density was not checked
-     - full_13
+     - the sign-off ran the kit's main rules; the extra rules were not run on this GDS (they passed on release 1.1's
+       GDS in a run of ``drc`` alone, full_13); density was not checked
+     - full_15
    * - memories
      - DRC and LVS treat the four memories as black boxes, and the kit's memory views are taken as they are
-     - full_13
+     - full_15
    * - power
-     - the activity comes from a simulation without cell delays, so glitch power is left out of the 48.35 mW
-     - full_13
+     - the activity comes from a simulation without cell delays, so glitch power is left out of the 48.94 mW
+     - full_15
    * - registers against the RTL
-     - 196 of 25,166 compare points of the ``rtl`` check rest on 20,000 random cycles, not on a proof
-     - full_13
+     - 195 of 25,172 compare points of the ``rtl`` check rest on 20,000 random cycles, not on a proof
+     - full_15
    * - parasitics
      - the kit's extraction rules are nominal, and the corners' maximum and minimum RC are its capacitance times 1.12
        and 0.88
-     - full_13
+     - full_15

@@ -71,8 +71,11 @@ for a row that the reset neighbour sends a frame later, and the array stopped. T
 noting that the frame had left edge mode, so the next frame, which must wait for its row 0, did not. ``tdp_halo`` now
 counts such a word as taken after the frame start, except in the first frame after an own core reset, and notes the
 edge mode of every frame. The design was rebuilt from synthesis with this change (run full_14), and the ECO stage
-stopped on that routed database, so release 1.1 remains the signed-off design. Any later change to the design is made
-as an ECO on the routed database, and ``make`` still rebuilds the design from these sources.
+stopped on that routed database on a fault of the parasitics estimator, which commit 05bc4ea avoids. The clock tree of
+that database also came out about 0.35 ns later than that of run full_13 (run eco_14), which commit 78c4cf8 corrects
+in the tree step. The design was rebuilt once more from a clean checkout of 78c4cf8 and signed off (run full_15).
+This is release 1.2. Any later change to the design is made as an ECO on the routed database, and ``make`` still
+rebuilds the design from these sources.
 
 Rates and the lane period
 -------------------------
@@ -244,7 +247,10 @@ must agree with it within 50 ps.
 The tree builder gives the clock gates and the clock multiplexer a tree of their own and builds a tree below each
 gate, balanced against the tree of the ungated registers. Leaf clusters hold at most 7 sinks, because the kit's
 fanout limit of 8 binds the tree too and each leaf keeps one place for a memory clock pin. Buffers stand every
-200 um along the trunks, where a segment's wire delay is small against a buffer's own delay. The memory clock pins
+200 um along the trunks, where a segment's wire delay is small against a buffer's own delay. The clock gates are
+clustered four to a leaf buffer within 250 um, about one trunk segment: with the tree builder's own bound of 1,193 um
+the gates' tree of run full_14 came out slower, the ungated registers were delayed to match it, and every sink
+arrived about 0.35 ns later (run eco_14). The memory clock pins
 are held back from the tree builder, which would give them a tree of their own clocked well ahead of the registers,
 and are then joined to the nearest leaf of the ungated register tree. ``ring_clk`` gets its own small tree behind the
 clock multiplexer. Branch buffers that the tree builder leaves with more than 8 loads are split in two.
@@ -258,16 +264,18 @@ input whose hold slack is under 0.25 ns at either corner after the common hold r
 setup slack leaves room for one, because extraction moved the memory inputs' hold by more than the common margin
 (-0.142 ns at sign-off in run full_04).
 
-On the ECO database of run full_13 (commit 9a4fdae), with the sign-off command's parasitics of each corner, ``clk``
-reaches its 7,844 sinks (registers and memory clock pins) between 1.931 and 2.502 ns at the slow corner (mean 2.236
-ns, skew 0.572 ns), between 1.234 and 1.615 ns at the typical corner (skew 0.380 ns) and between 0.833 and 1.106 ns
-at the fast corner (skew 0.272 ns). The tree builder can hang a clock gate on a leaf that arrives well after those of
+On the ECO database of run full_15 (commit 78c4cf8), with the sign-off command's parasitics of each corner, ``clk``
+reaches its 7,846 sinks (registers and memory clock pins) between 2.073 and 2.501 ns at the slow corner (mean 2.276
+ns, skew 0.429 ns), between 1.325 and 1.594 ns at the typical corner (skew 0.270 ns) and between 0.901 and 1.082 ns
+at the fast corner (skew 0.180 ns). The tree builder can hang a clock gate on a leaf that arrives well after those of
 the other gates (run full_09: seven gates of the configuration unit 0.29 ns late, skew 0.706 ns at the slow corner),
-so the ECO stage moves such gates to an earlier clock net, and in full_13 it moved one gate of the gradient unit,
-whose registers it brought from 2.565 to 2.212 ns. The clock nets are routed on the default rule, because global
-routing could not place the tree builder's wider rule over the memories (run full_12). ``ring_clk`` reaches its 84
-sinks between 1.213 and 1.443 ns at the slow corner. In ``shift`` the ring registers lie within the port skew limit of the core registers
-at every corner, so no scan link between the two needs a lockup latch.
+so the ECO stage moves such gates to an earlier clock net; in full_13 it moved one gate, and in full_15, with the
+gates clustered within 250 um, none. Moving many gates does not mend a late tree: on full_14's tree it moved 85, and
+hold, repaired on the moved nets' placement estimates, missed at sign-off (run eco_14). The clock nets are routed on
+the default rule, because global routing could not place the tree builder's wider rule over the memories (run
+full_12). ``ring_clk`` reaches its 84 sinks between 1.242 and 1.450 ns at the slow corner. In ``shift`` the ring
+registers lie within the port skew limit of the core registers at every corner, so no scan link between the two needs
+a lockup latch.
 
 Port budgets
 ------------

@@ -260,3 +260,22 @@ before the clock tree is built.
      - none
      - 0 (router)
      - not reached
+   * - `eco_14 <eco_14.rst>`_
+     - 9445cad, ECO stage of 05bc4ea on full_14's routed database
+     - ECO stage and whole sign-off: SIGNOFF FAIL on hold after 85 clock gate moves; the clock tree check fails
+       (skew 0.972 ns); the tree step's macro clusters found as the cause
+     - +0.020 (sign-off)
+     - 0
+     - 95 endpoints miss, -0.114 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,202,575 (62.3%)
+   * - `full_15 <full_15.rst>`_
+     - 9445cad, flow 78c4cf8 (clock gates clustered within 250 um)
+     - ``make signoff`` from a clean checkout, release 1.2: SIGNOFF PASS, every own check passes
+     - +0.111 (sign-off); -0.874 before the ECO stage
+     - 0
+     - +0.056 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,190,854 (61.8%)

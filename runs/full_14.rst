@@ -44,3 +44,12 @@ final report, GDS         3 min
 base extraction           2 min
 ECO stage                 stopped after 3 min
 ========================  ============
+
+After the run
+-------------
+
+The cause was found afterwards: ``est::estimate_parasitic_net`` reads a block that the estimator learns only in a
+whole-design estimate or a repair command, and no such command came first on this database. Commit 05bc4ea sets the
+estimator up before the parasitics are read, and the stage then ran on this database (run eco_14), which also showed
+that its clock tree came out about 0.35 ns late. Commit 78c4cf8 corrects the tree step, and run full_15 signed the
+design off.

@@ -85,3 +85,5 @@ full_14) stopped in the ECO stage, so release 1.1 remains the last signed-off da
 
 After the release, ``drc`` alone ran on the release's GDS with the kit's extra rules switched on and passed
 (``runs/full_13.rst``).
+
+Release 1.2 (commit 78c4cf8, ``runs/release_1.2.rst``) carries commit 9445cad and is signed off (run full_15).
