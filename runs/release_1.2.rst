@@ -50,6 +50,15 @@ build after the run, in the run's clone::
 The clone lay outside the folder that holds the locked limits, so ``lock`` had nothing to compare there.
 ``signoff lock`` in the project's own checkout of the same limits file gave LOCK PASS.
 
+The test command
+----------------
+
+``bash .ci/run`` on a clean clone of commit 78c4cf8, under ``env -i`` with an empty HOME, ended with exit status 0
+after 6 minutes 16 seconds: the lock, the design checks, the testbench, mutants, coverage, the two-instance
+simulation, the unit testbenches with the directed halo runs ``edge_switch``, ``edge_record`` and ``edge_restart``,
+placement and the floorplan check. The same command on a clean clone of the commit that records this release
+(4f0d1fb) also ended with exit status 0.
+
 Views
 -----
 
