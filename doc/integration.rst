@@ -464,8 +464,8 @@ The sign-off leaves these items out or estimates them, and the chip team should 
      - What was left out
      - Run
    * - DRC
-     - the sign-off ran the kit's main rules; the extra rules were not run on this GDS (they passed on release 1.1's
-       GDS in a run of ``drc`` alone, full_13); density was not checked
+     - the sign-off ran the kit's main rules; the extra rules passed on the same GDS in a run of ``drc`` alone after
+       it; density was not checked
      - full_15
    * - memories
      - DRC and LVS treat the four memories as black boxes, and the kit's memory views are taken as they are

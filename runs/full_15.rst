@@ -78,8 +78,14 @@ Sign-off
    hold/shift/fast_1p32V_m40C   0.055841 ns, ring_reset_sync/meta$_DFF_PN0_/Q to window/line_store/column_bottom[32]$_DFF_P_/SCD
    slew/func/typ_1p20V_25C      130.44 ps (at most 150), gradient/gradient_magnitude[17]$_DFF_P_/CLK
 
-``runs/full_15_paths.txt`` holds the five worst setup paths of ``clk`` in ``func`` at the slow corner. The kit's extra
-DRC rules were not run on this GDS.
+``runs/full_15_paths.txt`` holds the five worst setup paths of ``clk`` in ``func`` at the slow corner.
+
+After the run, ``drc`` alone ran again on the same GDS with the kit's extra rules switched on in a scratch copy of the
+configuration (``--only drc``, its own output folder)::
+
+   PASS  drc          3 of 3 items passed, 3817 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
+         note: density was not checked
 
 Own checks
 ----------

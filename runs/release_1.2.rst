@@ -79,6 +79,9 @@ Changes since release 1.1
 * The tree step clusters the clock gates within 250 um (commit 78c4cf8), after full_14's tree came out about 0.35 ns
   later than full_13's (run eco_14).
 
+After the release, ``drc`` alone ran on the release's GDS with the kit's extra rules switched on and passed
+(``runs/full_15.rst``).
+
 Open items
 ----------
 
