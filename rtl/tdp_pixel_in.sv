@@ -1,4 +1,6 @@
-module tdp_pixel_in (
+module tdp_pixel_in
+  import tdp_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -45,7 +47,7 @@ module tdp_pixel_in (
   logic       flush_pending;
   logic       flushing;
   logic       flush_due;
-  logic [1:0] spacing;
+  logic [INTERVAL_WIDTH-1:0] spacing;
 
   logic [7:0] column_next;
   logic [8:0] row_next;
@@ -53,13 +55,13 @@ module tdp_pixel_in (
   logic       row_wait_next;
   logic       flushing_next;
   logic       step_valid_next;
-  logic [1:0] spacing_next;
+  logic [INTERVAL_WIDTH-1:0] spacing_next;
   logic       ready_next;
   logic       step_clock;
   logic       data_clock;
 
   assign accept = pixel_in_valid && pixel_in_ready;
-  assign generate_flush = flushing && !step_valid && (spacing == 2'd0);
+  assign generate_flush = flushing && !step_valid && (spacing == '0);
   assign advance = accept || generate_flush;
   assign row_end = (column == LAST_COLUMN);
   assign frame_end = row_end && (row == rows_per_frame - 9'd1);
@@ -101,9 +103,9 @@ module tdp_pixel_in (
       flushing_next = 1'b1;
     end
     step_valid_next = (step_valid && !step_ready) || advance;
-    spacing_next = advance ? 2'd3 : ((spacing != 2'd0) ? spacing - 2'd1 : 2'd0);
+    spacing_next = advance ? INTERVAL_WIDTH'(INTERVAL - 1) : ((spacing != '0) ? spacing - 1'b1 : '0);
 
-    ready_next = running && !flushing_next && !step_valid_next && (spacing_next == 2'd0);
+    ready_next = running && !flushing_next && !step_valid_next && (spacing_next == '0);
     if ((column_next == 8'd0) && (row_wait_next || west_busy)) begin
       ready_next = 1'b0;
     end

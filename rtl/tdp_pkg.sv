@@ -7,6 +7,18 @@ package tdp_pkg;
   localparam int ROW_WIDTH = 9;
   localparam int ROWS_RESET = 480;
 
+  // front-end initiation interval: the longest that leaves the lanes the only limit, so that a row of COLUMNS
+  // pixels plus the row-start wait fits in the lanes' row time
+  localparam int LANE_PERIOD = 36;
+  localparam int ROW_START_WAIT = 24;
+
+  function automatic int front_interval(input int lanes);
+    return (COLUMNS * LANE_PERIOD / lanes - ROW_START_WAIT) / COLUMNS;
+  endfunction
+
+  localparam int INTERVAL = front_interval(LANES);
+  localparam int INTERVAL_WIDTH = $clog2(INTERVAL);
+
   // pixel link
   localparam int TAP_WIDTH = 12;
   localparam int TAPS = 4;

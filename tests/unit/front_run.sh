@@ -9,7 +9,7 @@ mkdir -p "$build"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
   --top-module tdp_front_tb -Mdir "$build/obj" -o front_tb \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
-  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" rtl/tdp_clock_gate.sv \
+  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" rtl/tdp_pkg.sv rtl/tdp_clock_gate.sv \
   rtl/tdp_sram_256x48.sv rtl/tdp_line_store.sv rtl/tdp_halo.sv rtl/tdp_window.sv rtl/tdp_pixel_in.sv \
   tests/unit/tdp_front_tb.sv > "$build/build.log" 2>&1
 
