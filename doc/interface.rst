@@ -186,8 +186,9 @@ subframe   tap 0  tap 1  tap 2  tap 3
 1          59:48  71:60  83:72  95:84
 =========  =====  =====  =====  =====
 
-``pixel_in_ready`` is low for at least three cycles after each transfer, so at most one pixel is taken every four
-cycles. It is also held low in these cases, and the sender must simply wait:
+``pixel_in_ready`` is low for at least ``INTERVAL`` - 1 cycles after each transfer, so at most one pixel is taken
+every ``INTERVAL`` cycles (11 at three lanes, the package function ``front_interval(LANES)``, never below 8). It is
+also held low in these cases, and the sender must simply wait:
 
 * while the queue in front of the lanes is full, which keeps the link at the sustained rate of the plan (section
   Rates and the lane period),
@@ -441,3 +442,11 @@ Requests that meet
      - Nothing is lost. ``pixel_in_ready`` stays low until results are taken again.
    * - Pixel (r+1, 0) against the column-0 window of row r-1
      - The pixel is held at the link until the window has been formed.
+   * - Full queue ahead of dispatch against a finished front-end result
+     - The gradient unit holds the record, and every pixel behind it in the front end holds its place, until the
+       queue takes it. Nothing is lost, and results keep their order. The front end then takes a window only every
+       ``INTERVAL`` cycles or less often, and ``pixel_in_ready`` follows.
+   * - Core reset or frame start part way through a pixel's front-end schedule
+     - A core reset drops the pixel as any other in the block. A frame start loads the bank of the new frame's
+       parity, while a pixel still in the front end reads the bank of its own centre row's parity, so its result
+       does not change.

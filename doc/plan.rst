@@ -38,11 +38,11 @@ is reported beside it. A placed count would include tree, buffer and hold cells 
 
 The first synthesis came out at 52,044 logic cells at three lanes, 56,413 at four and 60,844 at five, about 4,400 a
 lane, and the hierarchical synthesis of the current flow at 54,934, 58,573 and 63,598. The gradient unit and the
-motion estimator alone take about 26,000 of them against the 6,000 estimated, because they form about 6,000
-partial-product bits for every pixel at one pixel every four cycles. ``LANES`` is therefore 3, and the block sustains
-3/40 pixels per cycle (2,133 cycles per row, 7.4 ms per 480-row frame). The planned size is corrected to the frozen
-RTL's count at three lanes, 56,522 logic cells, for the same reason. The front end runs at more than three times the
-lanes' rate, so sharing its multipliers over more cycles is the first area recovery after release.
+motion estimator alone took about 26,000 of them against the 6,000 estimated, because they formed about 6,000
+partial-product bits for every pixel at one pixel every four cycles, while the lanes take one pixel every 12 cycles
+at three lanes. ``LANES`` was therefore 3, and release 1.2 is signed off at 56,389 logic cells. The front end now
+shares its multipliers over an initiation interval of ``INTERVAL`` cycles a pixel (section Front end), and ``LANES``
+is set again from the synthesised counts of the recovered RTL, each with its own interval.
 
 SRAMs, clock gates, the clock multiplexer and the synchronisers sit behind the wrappers ``tdp_sram_256x48``,
 ``tdp_clock_gate``, ``tdp_clock_mux``, ``tdp_sync`` and ``tdp_reset_sync``.
@@ -80,12 +80,11 @@ rebuilds the design from these sources.
 Rates and the lane period
 -------------------------
 
-The pixel link delivers at most one pixel every four cycles, and every unit from the window to the queue, and the
-output stage, takes one pixel or result every four cycles. A lane holds one pixel at a time and takes the next one only
-after handing over its solution, at most every 40 cycles, so the block sustains ``LANES``/40 pixels per cycle. At four
-lanes this is 0.1 pixel per cycle, 1,600 cycles per row and 768,000 cycles (5.6 ms) per 480-row frame, about 179
-frames per second. At five lanes the output stage still has a margin of two (one result every 8 cycles against one
-every 4).
+The pixel link delivers at most one pixel every four cycles, and the block takes one pixel every ``INTERVAL``
+cycles at most (section Front end). A lane holds one pixel at a time and takes the next one only after handing over
+its solution, at most every 40 cycles, so the block sustains ``LANES``/40 pixels per cycle. At four lanes this is
+0.1 pixel per cycle, 1,600 cycles per row and 768,000 cycles (5.6 ms) per 480-row frame, about 179 frames per
+second. The output stage takes one result every eight cycles, the shortest interval, so it never limits the rate.
 
 The lane period is set by the solve. A 16x16 multiply alone takes 6.8 ns at the slow corner, so the lane's one 20x20
 multiply-accumulate unit has two pipeline stages and a result feeds the next operation two cycles after issue. The
@@ -100,6 +99,84 @@ by an assertion in the lane and by the testbench's ``lane_cycles_per_pixel`` fig
 The first input row of each frame completes the last output row of the previous frame, so frame boundaries cost no
 throughput. A flush before each frame would cost about 650 cycles a frame. The queue of four pixels ahead of dispatch
 keeps the lanes busy while the column-0 window of a row waits for the west halo.
+
+Front end
+---------
+
+The pixel input, the line store, the window, the gradient unit and the motion estimator form the front end. It
+takes one pixel every ``INTERVAL`` cycles, and ``pixel_in_ready`` is low for at least ``INTERVAL`` - 1 cycles after
+each transfer. The interval is the package function ``front_interval(LANES)``, the longest that leaves the lanes the
+only limit on throughput. A row of 160 pixels at N cycles each, plus the row-start wait W, must fit in the lanes' row
+time, 160 N + W <= 160 P / ``LANES``, where P is the lanes' measured period (36 cycles in the workload run of
+release 1.2). W is the time by which pixel (r+1, 0) waits beyond one interval for the column-0 window of row r-1,
+which needs the west neighbour's edge record of row r. It is planned at 24 cycles, the time for the neighbour's
+record to be sent after its pixel (r, 159) and for the window to be formed from it.
+
+========  ===========================  ===========  ===================================
+LANES     160 P / LANES (cycles)       N            front-end row time 160 N + W
+========  ===========================  ===========  ===================================
+3         1,920                        11           1,784
+4         1,440                        8            1,304
+5         1,152                        7, held 8    1,304
+========  ===========================  ===========  ===================================
+
+The front end's schedule needs at least eight cycles a pixel (``SHORTEST_INTERVAL``), because each of its two
+general multipliers makes eight products for every pixel. At five lanes the formula gives 7, so the interval is held
+at 8, and five lanes would be limited by the front end to 0.123 pixel per cycle (160 pixels in 1,304 cycles), below
+the 0.125 that five lanes must sustain. Five lanes are therefore not offered with this front end, and the lane count
+is chosen from 3 and 4.
+
+The gradient unit and the motion estimator run in lock step on one phase counter of ``INTERVAL`` states. A window is
+taken in phase 0, and its pixel moves through a fixed schedule of 22 cycles (t0 to t21 below). Each register is
+loaded in phase t mod ``INTERVAL`` of the cycle t in which the schedule writes it, through a clock gate of that phase.
+Every shared unit is used within a span of at most eight consecutive cycles of the schedule, and every register is
+read within eight cycles of being loaded, so with an interval of eight or more no two pixels use one unit in the same
+cycle and no value is overwritten before it is read. Channel c is subframe c / 2 and pair c % 2.
+
+=========  ==================================================================================================
+cycle      gradient unit
+=========  ==================================================================================================
+t0         window registers (column sums, centre pixel, flags, configuration bank)
+t1 - t4    channel c at t1+c: horizontal change, differential sample D, weight w (two table reads, minimum)
+t2 - t5    channel c at t2+c: gradient magnitude, sign and the OR of the magnitudes
+t6         shared exponent from the leading one of the OR
+t7 - t10   channel c at t7+c: coefficient magnitude \|G\| (shift, round, clip at 255) and its sign
+t8 - t11   channel c at t8+c: PG = w G and PD = w D issued on the two multipliers, complete one cycle later
+t12 - t15  channel c at t12+c: PG \|G\| and PD \|G\| issued, accumulated into A33 and B3 one cycle later
+t13 - t16  K products of PG10 -+ PG11 and of PD10 -+ PD11 with PD0j << 16, complete one cycle later
+t15 - t18  A13, A23 (rounded at 15 bits, with 2 PG0j) and B1, B2 (rounded at 19 bits), one a cycle
+t17        A33 + L and B3 rounded
+t21        record: tag, weight sums, the nine sums, B3 + PB saturated, waiting for the queue if it is full
+=========  ==================================================================================================
+
+=========  ==================================================================================================
+cycle      motion estimator
+=========  ==================================================================================================
+t4, t5     squares of \|gx0j\| issued on its first multiplier
+t5, t6     rotated differences K (D10 -+ D11) with D0j subtracted, temporal differences R complete at t6, t7
+t6         denominator, a channel with a zero weight adding nothing
+t7, t8     \|gx0j\| R issued, negated for a negative gradient, numerator complete at t9
+t7, t8     leading one of the denominator, then mantissa and power
+t9         seed, and the shift p + 8 - e of the scaled product
+t10 - t17  second multiplier: Newton error term (t10), num T (t11), correction (t12), num c (t14), then the prior
+           product L mn in two halves (t16, t17); its adder completes each one a cycle after issue
+t15        joined product num r, shifted and checked for saturation in the same cycle
+t18, t19   prior term magnitude, then its sign, PB
+=========  ==================================================================================================
+
+The two general multipliers of the gradient unit take an unsigned eight-bit multiplier (w or \|G\|) and a signed
+multiplicand of 17 and 21 bits, with the sign of G as a negation of the product. The first forms PG and then PG
+\|G\|, the second PD and then PD \|G\|, so B3 is built as the sum of PD G, which equals the sum of PG D. Each has
+two pipeline stages: operand select, partial products and carry-save compression in the issue cycle, and a prefix
+adder with the accumulated sum in the next. The motion estimator's second multiplier adds and shifts the joined
+product in one cycle at t15, a 45-bit carry-propagate add followed by a 45-bit shift. The gradient magnitude and the
+coefficient, whose 26-level cone was the worst path of release 1.2, are now five cycles apart with the shared
+exponent between them.
+
+A record that would land on one still waiting for the queue ahead of dispatch stops every phase for that cycle, so
+the front end holds its finished result, and every pixel in flight holds its place, until the queue takes it. The
+stall comes from registered state only, and it never falls in phase 0, so a window is always taken in the phase that
+offers it. Once the queue is full, nearly every record waits, and the front end then runs at the lanes' rate.
 
 Arithmetic
 ----------
@@ -180,6 +257,27 @@ The block came out larger than planned (see Units). At RTL freeze the outline wa
 run place_03, 1,017,666 um2 of standard cells after placement and setup repair and 283,400 um2 of memories, so
 1,301,066 um2 at 54% needs a core of 2,409,000 um2, about 1,901 x 1,267 um at 1.5:1. With a core margin of about
 10 um the outline is 1,920 x 1,280 um, and the core is 1,900.8 x 1,254.96 um on the row grid (rows from 11.34 um).
+
+The recovered design gets its own outline at its RTL freeze, by the same rule. The estimate below scales the
+synthesised area of the recovered RTL at three lanes by release 1.2's ratio of placed to synthesised standard-cell
+area (1,044,807 um2 placed in run full_15 against 861,268 um2 synthesised, 1.213), which covers the scan flops and the
+placement repair.
+
+==========================================================  ==============
+item                                                        area (um2)
+==========================================================  ==============
+standard cells after synthesis, recovered RTL, three lanes  759,639
+placed, at 1.213 times                                      921,500
+four memories                                               283,400
+total placed                                                1,204,900
+core at 54% utilisation                                     2,231,300
+==========================================================  ==============
+
+With release 1.2's die-to-core margins of 9.6 um east and west and 12.52 um north and south, and the die at 1.5:1,
+the core is about 1,839 x 1,214 um and the die about 1,858 x 1,239 um (2,302,000 um2). The memory block, 1,263 um
+wide and 398 um high, leaves about 288 um on each side of it for the halo registers. The estimate is 8% below release
+1.2's die, much less than the front end's share of the cell count, because flops make up about half of the
+standard-cell area and the lanes, the dispatch queue and the output stage keep theirs.
 
 The four memories form a 2x2 block 1,263 um wide (two macros and a 70 um column gap) and 398 um high (two macros and
 a 160 um channel), centred east to west with 328 um beside it on each side and its lower edge 70 um above the south
