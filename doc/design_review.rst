@@ -148,9 +148,9 @@ Findings of the second review
      - serious
      - ``scan_mode`` stays high through shift and capture, and the ``shift`` constraints leave ``scan_en`` free, so
        that scan and functional paths, including those between the two clock domains, are timed on ``clk``.
-     - early sign-off of both modes' constraints: pass. Slack in ``shift`` after routing (run full_03): setup met,
-       hold -2.14 ns and removal -2.38 ns at the ring ports, because the ring registers see ``clk`` late through the
-       clock multiplexer; open
+     - early sign-off of both modes' constraints: pass. Slack in ``shift`` at sign-off (run full_15, ``make signoff``
+       of 78c4cf8 from a clean checkout, SIGNOFF PASS): setup, hold and removal met at every corner, worst hold
+       +0.056 ns at the fast corner, from the ring reset synchroniser to a line store scan input; pass
    * - S5
      - The last row of each frame is solved with the next frame's configuration, since its windows are formed after
        the copy at pixel (0, 0).
@@ -164,3 +164,93 @@ Findings of the second review
      - The shadow registers are copied at frame start only after a commit write, and any other write clears the
        commit.
      - testbench run ``config_midframe``, including a frame start during a table load without commit: pass
+
+Findings of the review of the area recovery
+-------------------------------------------
+
+The plan's changes for release 2.0 (section Front end, the lane count and the recovered outline's estimate) were
+reviewed against the requirements alone. A1 to A4 were found in a review of the area recovery's first outline, and
+A5 to A11 in a second review of the changed plan before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Once the queue ahead of dispatch is full, nearly every front-end result waits for an entry, and the kept
+       testbench places its resets, bank switches and restarts at fixed cycles, so each lands at one phase of the
+       interval and a sequencer fault at any other phase passes.
+     - serious
+     - The front end holds a finished record while the queue is full, and every pixel in flight holds its place.
+       Directed runs place each hazard at every phase of the interval.
+     - ``tests/hazard/run.sh``: ``bank_switch``, ``core_reset``, ``halo_restart``, ``pixel_stall`` and
+       ``queue_full`` at phases 0 to 10, 55 runs: pass
+   * - A2
+     - An interval of 12 at three lanes matches the lanes' 12 cycles a pixel, so the queue never refills after a
+       row-start wait and ``lane_cycles_per_pixel`` reads about 36.45 against 36.0.
+     - minor
+     - The interval is the longest with 160 N + W <= 160 P / ``LANES``, 11 at three lanes.
+     - testbench run ``workload``: ``lane_cycles_per_pixel`` 36.00, against 35.98 in release 1.2: pass
+   * - A3
+     - With the interval fixed for three lanes, four lanes would get 0.083 pixel a cycle against 0.1.
+     - minor
+     - The interval is the package function ``front_interval(LANES)``, and the lane count is chosen from counts
+       each synthesised with its own interval.
+     - lanes table (``scripts/lanes_table.sh``, ``runs/lanes.rst``) with the interval of each lane count
+   * - A4
+     - An outline estimate of 1,700 x 1,130 um is a core size, and a die of that size fills 55.6%.
+     - minor
+     - The die is derived from the core with release 1.2's margins, and both are quoted.
+     - plan section Floorplan, and ``scripts/utilisation.tcl`` on the placed design
+   * - A5
+     - The tag, flags, configuration bank, pixel validity and weight sums are needed at t21 but formed by t8, so at
+       an interval of 8 the record would carry the tag of the pixel two behind.
+     - serious
+     - The tag is copied at t14 and the weight sums at t15, and pixel validity travels in a shift register. The
+       plan gives the copies.
+     - gradient unit testbench at intervals 8 and 11 (``tests/unit/run.sh``, every window with its own flags and
+       bank): pass. ``bank_switch`` at every phase: pass
+   * - A6
+     - A pixel input whose ready counts only cycles since the last transfer overfills its register once the
+       front end runs slower than the interval.
+     - minor
+     - ``pixel_in_ready`` also needs the pixel input's register to be free, as the RTL already did. The interface
+       specification states it.
+     - ``queue_full`` at every phase and testbench run ``backpressure``: pass
+   * - A7
+     - At three lanes the stall falls in phase 10, next to the memory reads for the window taken in phase 0.
+     - minor
+     - None needed. The stall stops only the gradient unit and the motion estimator, and the line store and window
+       hand their window over by valid and ready, so a window waits in the window's output register. The plan
+       states it.
+     - ``queue_full`` at every phase at an interval of 11: pass
+   * - A8
+     - A pixel offered in the cycle in which ``rst_n`` asserts is taken at the next edge, because
+       ``pixel_in_ready`` is a register and falls only then, and the reset drops it.
+     - minor
+     - None in the RTL, because port outputs change only on clock edges (R13). The interface specification says
+       that such a pixel is dropped with the others.
+     - ``core_reset`` at every phase, phase 0 meeting the transfer edge: pass
+   * - A9
+     - The Units section still chose the lane count from 3 to 5, while five lanes cannot be served.
+     - minor
+     - The lane count is chosen from 3 and 4, for the reason given in section Front end.
+     - plan sections Units and Front end
+   * - A10
+     - The RTL freeze section said that the outline stays fixed, while the recovered design would fill 50.5% of
+       release 1.2's core. The estimate's reduction was 6.3%, not 8%.
+     - minor
+     - A second RTL freeze fixes a new outline. The figure is corrected.
+     - plan sections RTL freeze and Floorplan
+   * - A11
+     - The Rates section gave a lane period of about 38 cycles, while the interval uses 36, and a flush cost of
+       650 cycles from the earlier front end.
+     - minor
+     - The planned and the measured period are both given, and the flush cost is a row time.
+     - plan section Rates and the lane period
+

@@ -187,8 +187,8 @@ subframe   tap 0  tap 1  tap 2  tap 3
 =========  =====  =====  =====  =====
 
 ``pixel_in_ready`` is low for at least ``INTERVAL`` - 1 cycles after each transfer, so at most one pixel is taken
-every ``INTERVAL`` cycles (11 at three lanes, the package function ``front_interval(LANES)``, never below 8). It is
-also held low in these cases, and the sender must simply wait:
+every ``INTERVAL`` cycles (11 at three lanes, the package function ``front_interval(LANES)``, never below 8). It rises
+only when the pixel input's register is free. It is also held low in these cases, and the sender must simply wait:
 
 * while the queue in front of the lanes is full, which keeps the link at the sustained rate of the plan (section
   Rates and the lane period),
@@ -395,6 +395,8 @@ released, the registers are written and committed, and then ``rst_n`` is release
 committed set.
 
 A core reset alone drops every pixel and result inside the block, including a pending last row and a pending flush.
+Because ``pixel_in_ready`` falls only at the first clock edge after the assertion, a pixel offered in that cycle is
+taken at that edge and dropped with the others.
 ``pixel_in_ready``, ``result_valid``, the halo valids and the halo readies are low during it. The next pixel taken is
 (0, 0) of a new frame with frame parity 0, and its halo headers count from row 0 again. That frame uses the committed
 shadow set if the commit flag is set, otherwise the set of the last frame before the reset. The first word on each

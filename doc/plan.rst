@@ -32,9 +32,10 @@ configuration     ``tdp_config``       shadow registers, commit flag, two workin
 ================  ===================  ================================================================  ======
 
 The cell counts are estimates. The block totals 14,700 + 4,200 x ``LANES`` cells, about 31,500 at four lanes. The lane
-count is the package constant ``LANES``, planned at 4 and accepted from 3 to 5. After the first synthesis it is set to
-the value whose synthesised logic cell count (buffers and tie cells aside) comes nearest 31,000, and the placed count
-is reported beside it. A placed count would include tree, buffer and hold cells and would favour three lanes.
+count is the package constant ``LANES``, planned at 4 and accepted from 3 to 5 by the requirements. With the shared
+front end five lanes would need a shorter interval than its schedule allows (section Front end), so the count is
+chosen from 3 and 4. After the first synthesis it is set to the value whose synthesised logic cell count (buffers and
+tie cells aside) comes nearest 31,000, and the placed count is reported beside it. A placed count would include tree, buffer and hold cells and would favour three lanes.
 
 The first synthesis came out at 52,044 logic cells at three lanes, 56,413 at four and 60,844 at five, about 4,400 a
 lane, and the hierarchical synthesis of the current flow at 54,934, 58,573 and 63,598. The gradient unit and the
@@ -93,11 +94,13 @@ chain is three reciprocals of six cycles each (two to normalise and read the see
 multiply-accumulates of two cycles (l21, d2, l32, d3, x3, x2, x1p, x1), which gives 3 x 6 + 8 x 2 = 34 cycles from
 the registered equations to the registered solution. The other eight of the 22 multiply-accumulates fill free issue
 slots. A cycle to take the pixel, two to build the equations from the gradient unit's weighted products and one to
-hand over bring the period to about 38 cycles, inside the 40-cycle bound. The bound is a requirement, so it is checked
+hand over bring the planned period to about 38 cycles, inside the 40-cycle bound. The workload run measures 36
+cycles (35.98 in release 1.2), and the front end's interval is derived from the measured figure. The bound is a requirement, so it is checked
 by an assertion in the lane and by the testbench's ``lane_cycles_per_pixel`` figure over whole frames.
 
 The first input row of each frame completes the last output row of the previous frame, so frame boundaries cost no
-throughput. A flush before each frame would cost about 650 cycles a frame. The queue of four pixels ahead of dispatch
+throughput. A flush before each frame would cost a row time, 160 ``INTERVAL`` + W cycles (1,784 at three lanes). The
+queue of four pixels ahead of dispatch
 keeps the lanes busy while the column-0 window of a row waits for the west halo.
 
 Front end
@@ -131,52 +134,67 @@ taken in phase 0, and its pixel moves through a fixed schedule of 22 cycles (t0 
 loaded in phase t mod ``INTERVAL`` of the cycle t in which the schedule writes it, through a clock gate of that phase.
 Every shared unit is used within a span of at most eight consecutive cycles of the schedule, and every register is
 read within eight cycles of being loaded, so with an interval of eight or more no two pixels use one unit in the same
-cycle and no value is overwritten before it is read. Channel c is subframe c / 2 and pair c % 2.
+cycle and no value is overwritten before it is read. A value needed longer is copied: the tag (configuration bank,
+flags, exponent and the zero-weight flag) is formed at t7 and copied at t14, and the weight sums A11, A22 and A12 are
+formed at t8 and copied at t15. Whether a pixel was taken travels with it in a shift register of 21 stages, so a
+phase 0 without a window leaves an empty slot that writes no record. Channel c is subframe c / 2 and pair c % 2. The
+motion estimator has its own K multiplier for the rotated differences, apart from the gradient unit's.
 
 =========  ==================================================================================================
 cycle      gradient unit
 =========  ==================================================================================================
 t0         window registers (column sums, centre pixel, flags, configuration bank)
-t1 - t4    channel c at t1+c: horizontal change, differential sample D, weight w (two table reads, minimum)
-t2 - t5    channel c at t2+c: gradient magnitude, sign and the OR of the magnitudes
+t1 - t4    channel c at t1+c: horizontal change, and the centre pixel's two taps of the channel
+t2 - t5    channel c at t2+c: gradient magnitude and sign, the OR of the magnitudes, differential sample D,
+           weight w (a table read for each tap in both banks, the bank, then the minimum)
 t6         shared exponent from the leading one of the OR
+t7         tag (configuration bank, flags, exponent, zero-weight flag), copied at t14
 t7 - t10   channel c at t7+c: coefficient magnitude \|G\| (shift, round, clip at 255) and its sign
-t8 - t11   channel c at t8+c: PG = w G and PD = w D issued on the two multipliers, complete one cycle later
-t12 - t15  channel c at t12+c: PG \|G\| and PD \|G\| issued, accumulated into A33 and B3 one cycle later
-t13 - t16  K products of PG10 -+ PG11 and of PD10 -+ PD11 with PD0j << 16, complete one cycle later
-t15 - t18  A13, A23 (rounded at 15 bits, with 2 PG0j) and B1, B2 (rounded at 19 bits), one a cycle
-t17        A33 + L and B3 rounded
+t8         weight sums A11, A22 and A12, copied at t15
+t8 - t11   channel c at t8+c: operands of PG = w G and PD = w D selected, partial products a cycle later,
+           product complete two cycles later
+t12 - t15  channel c at t12+c: operands of PG \|G\| and PD \|G\| selected, accumulated into A33 and B3
+           two cycles later
+t14 - t17  pairs PG10 -+ PG11 and PD10 -+ PD11, their K products with PD0j << 16 a cycle later, added the
+           cycle after
+t17 - t20  A13, A23 (rounded at 15 bits, with 2 PG0j) and B1, B2 (rounded at 19 bits), one a cycle
+t18        A33 + L and B3 rounded
 t21        record: tag, weight sums, the nine sums, B3 + PB saturated, waiting for the queue if it is full
 =========  ==================================================================================================
 
 =========  ==================================================================================================
 cycle      motion estimator
 =========  ==================================================================================================
-t4, t5     squares of \|gx0j\| issued on its first multiplier
-t5, t6     rotated differences K (D10 -+ D11) with D0j subtracted, temporal differences R complete at t6, t7
-t6         denominator, a channel with a zero weight adding nothing
-t7, t8     \|gx0j\| R issued, negated for a negative gradient, numerator complete at t9
-t7, t8     leading one of the denominator, then mantissa and power
-t9         seed, and the shift p + 8 - e of the scaled product
-t10 - t17  second multiplier: Newton error term (t10), num T (t11), correction (t12), num c (t14), then the prior
-           product L mn in two halves (t16, t17); its adder completes each one a cycle after issue
-t15        joined product num r, shifted and checked for saturation in the same cycle
-t18, t19   prior term magnitude, then its sign, PB
+t5, t6     squares of \|gx0j\| issued on its first multiplier, denominator complete at t7, a channel with a
+           zero weight adding nothing
+t6, t7     rotated differences K (D10 -+ D11) with D0j subtracted, temporal differences R complete at t7, t8
+t8, t9     \|gx0j\| R issued, negated for a negative gradient, numerator complete at t10
+t8, t9     leading one of the denominator, then mantissa and power
+t10        seed, and the shift p + 8 - e of the scaled product
+t11 - t18  second multiplier: Newton error term (t11), num T (t12), correction (t13), num c (t15), then the
+           prior product L mn in two halves (t17, t18); its adder completes each one a cycle after issue
+t16        joined product num r, shifted and checked for saturation in the same cycle
+t19, t20   prior term magnitude, then its sign, PB
 =========  ==================================================================================================
 
 The two general multipliers of the gradient unit take an unsigned eight-bit multiplier (w or \|G\|) and a signed
 multiplicand of 17 and 21 bits, with the sign of G as a negation of the product. The first forms PG and then PG
 \|G\|, the second PD and then PD \|G\|, so B3 is built as the sum of PD G, which equals the sum of PG D. Each has
-two pipeline stages: operand select, partial products and carry-save compression in the issue cycle, and a prefix
-adder with the accumulated sum in the next. The motion estimator's second multiplier adds and shifts the joined
-product in one cycle at t15, a 45-bit carry-propagate add followed by a 45-bit shift. The gradient magnitude and the
-coefficient, whose 26-level cone was the worst path of release 1.2, are now five cycles apart with the shared
-exponent between them.
+three pipeline stages: operand select into registers, partial products and carry-save compression, and a prefix
+adder with the accumulated sum. The selects of every shared unit come from copies of the phase counter or from flops
+of their own, so that each select comes straight from a flop rather than through the counter's decode. The motion
+estimator's second multiplier adds and shifts the joined product in one cycle at t16, a 45-bit carry-propagate add
+followed by a 45-bit shift. The gradient magnitude and the coefficient, whose 26-level cone was the worst path of
+release 1.2, are now five cycles apart with the shared exponent between them.
 
 A record that would land on one still waiting for the queue ahead of dispatch stops every phase for that cycle, so
 the front end holds its finished result, and every pixel in flight holds its place, until the queue takes it. The
 stall comes from registered state only, and it never falls in phase 0, so a window is always taken in the phase that
-offers it. Once the queue is full, nearly every record waits, and the front end then runs at the lanes' rate.
+offers it. Once the queue is full, nearly every record waits, and the front end then runs at the lanes' rate. The
+stall stops only the gradient unit and the motion estimator. The pixel input, the line store and the window hand
+their pixel on by valid and ready, so a window waits in the window's output register until phase 0, and the pixel
+input's own register holds the next pixel. ``pixel_in_ready`` is high only when ``INTERVAL`` - 1 cycles have passed
+since the last transfer and that register is free, so a stall never overfills it.
 
 Arithmetic
 ----------
@@ -275,8 +293,8 @@ core at 54% utilisation                                     2,231,300
 
 With release 1.2's die-to-core margins of 9.6 um east and west and 12.52 um north and south, and the die at 1.5:1,
 the core is about 1,839 x 1,214 um and the die about 1,858 x 1,239 um (2,302,000 um2). The memory block, 1,263 um
-wide and 398 um high, leaves about 288 um on each side of it for the halo registers. The estimate is 8% below release
-1.2's die, much less than the front end's share of the cell count, because flops make up about half of the
+wide and 398 um high, leaves about 288 um on each side of it for the halo registers. The estimate is 6.3% below release
+1.2's die (the core 6.5%), much less than the front end's share of the cell count, because flops make up about half of the
 standard-cell area and the lanes, the dispatch queue and the output stage keep theirs.
 
 The four memories form a 2x2 block 1,263 um wide (two macros and a 70 um column gap) and 398 um high (two macros and
