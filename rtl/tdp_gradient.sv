@@ -18,212 +18,88 @@ module tdp_gradient
   output logic           [192:0]       record_data
 );
 
-  localparam int WIDE = 48;
+  // a pixel is taken at phase 0 and tN counts cycles from there. a register written at tN is clocked in phase
+  // N mod INTERVAL and holds until the next pixel writes it INTERVAL cycles later, so every resource is used and
+  // every register is read within eight cycles of being written. that sets SHORTEST_INTERVAL.
+  localparam int T_CHANGE = 1;
+  localparam int T_MAGNITUDE = 2;
+  localparam int T_DIFFERENCE = 2;
+  localparam int T_LENGTH = 6;
+  localparam int T_TAG = 7;
+  localparam int T_COEFFICIENT = 7;
+  localparam int T_WEIGHT_SUMS = 8;
+  localparam int T_FIRST = 8;
+  localparam int T_SECOND = 12;
+  localparam int T_ROTATE = 14;
+  localparam int T_TAG_LATE = 14;
+  localparam int T_WEIGHT_LATE = 15;
+  localparam int T_ROUND = 18;
+  localparam int T_RECORD = 21;
 
-  // rounding to nearest, ties away from zero, is a carry into the kept bits
-  function automatic logic round_up(input logic signed [39:0] value, input int amount);
-    logic [39:0] below;
-    below = value & ((40'd1 << (amount - 1)) - 40'd1);
-    return value[amount - 1] && (!value[39] || below != '0);
+  function automatic int at(input int t);
+    return t % INTERVAL;
   endfunction
 
-  // han-carlson prefix adder; callers keep only the low bits they need
-  function automatic logic [WIDE-1:0] add(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b, input logic carry);
-    logic [WIDE-1:0] propagate;
-    logic [WIDE-1:0] group_generate;
-    logic [WIDE-1:0] group_propagate;
-
-    propagate = a ^ b;
-    group_generate = a & b;
-    group_generate[0] = group_generate[0] | (propagate[0] & carry);
-    group_propagate = propagate;
-    for (int distance = 1; distance < WIDE; distance = distance * 2) begin
-      for (int i = WIDE - 1; i >= distance; i--) begin
-        if (i % 2 == 1) begin
-          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - distance]);
-          group_propagate[i] = group_propagate[i] & group_propagate[i - distance];
-        end
-      end
-    end
-    for (int i = 2; i < WIDE; i += 2) begin
-      group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - 1]);
-    end
-    return propagate ^ {group_generate[WIDE-2:0], carry};
-  endfunction
-
-  // carry-save tree from sixteen rows to two; unused rows are zero and fold away
-  function automatic logic [1:0][WIDE-1:0] full_add(input logic [WIDE-1:0] x, input logic [WIDE-1:0] y,
-                                                    input logic [WIDE-1:0] z);
-    full_add[0] = x ^ y ^ z;
-    full_add[1] = {(x[WIDE-2:0] & y[WIDE-2:0]) | (x[WIDE-2:0] & z[WIDE-2:0]) | (y[WIDE-2:0] & z[WIDE-2:0]), 1'b0};
-  endfunction
-
-  function automatic logic [1:0][WIDE-1:0] reduce(input logic [15:0][WIDE-1:0] rows);
-    logic [10:0][WIDE-1:0] first;
-    logic  [7:0][WIDE-1:0] second;
-    logic  [5:0][WIDE-1:0] third;
-    logic  [3:0][WIDE-1:0] fourth;
-    logic  [2:0][WIDE-1:0] fifth;
-    logic  [1:0][WIDE-1:0] pair;
-
-    for (int g = 0; g < 5; g++) begin
-      pair = full_add(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
-      first[2 * g] = pair[0];
-      first[2 * g + 1] = pair[1];
-    end
-    first[10] = rows[15];
-    for (int g = 0; g < 3; g++) begin
-      pair = full_add(first[3 * g], first[3 * g + 1], first[3 * g + 2]);
-      second[2 * g] = pair[0];
-      second[2 * g + 1] = pair[1];
-    end
-    second[6] = first[9];
-    second[7] = first[10];
-    for (int g = 0; g < 2; g++) begin
-      pair = full_add(second[3 * g], second[3 * g + 1], second[3 * g + 2]);
-      third[2 * g] = pair[0];
-      third[2 * g + 1] = pair[1];
-    end
-    third[4] = second[6];
-    third[5] = second[7];
-    for (int g = 0; g < 2; g++) begin
-      pair = full_add(third[3 * g], third[3 * g + 1], third[3 * g + 2]);
-      fourth[2 * g] = pair[0];
-      fourth[2 * g + 1] = pair[1];
-    end
-    pair = full_add(fourth[0], fourth[1], fourth[2]);
-    fifth[0] = pair[0];
-    fifth[1] = pair[1];
-    fifth[2] = fourth[3];
-    pair = full_add(fifth[0], fifth[1], fifth[2]);
-    reduce[0] = pair[0];
-    reduce[1] = pair[1];
-  endfunction
-
-  // partial products of x by the bits of an unsigned y
-  function automatic logic [15:0][WIDE-1:0] rows_of(input logic [WIDE-1:0] x, input logic [15:0] y);
-    for (int i = 0; i < 16; i++) begin
-      rows_of[i] = y[i] ? (x << i) : '0;
+  function automatic logic [INTERVAL-1:0] span(input int first, input int last);
+    span = '0;
+    for (int t = first; t <= last; t++) begin
+      span[at(t)] = 1'b1;
     end
   endfunction
 
-  // partial products of a signed x of the given width by the bits of y; the top bit of y can count negative and
-  // the whole product can be negated. every row keeps its sign bit inverted, so it needs no extension, and the row
-  // after the last gathers the constant that restores the extensions and the ones of the complemented rows.
-  function automatic logic [15:0][WIDE-1:0] signed_rows(input logic [WIDE-1:0] x, input int width,
-                                                        input logic [15:0] y, input int count,
-                                                        input logic top_negative, input logic negate);
-    logic [WIDE-1:0] correction;
+  localparam logic [INTERVAL-1:0] ACCUMULATE = span(T_SECOND + 3, T_SECOND + 5);
 
-    correction = '0;
-    for (int i = 0; i < 16; i++) begin
-      logic [WIDE-1:0] field;
-      logic            complement;
+  initial begin
+    assert (INTERVAL >= SHORTEST_INTERVAL) else $fatal(1, "INTERVAL %0d is below the schedule", INTERVAL);
+    assert (at(T_RECORD) != 0) else $fatal(1, "the record must not land in the phase that takes a window");
+  end
 
-      field = '0;
-      if (i < count) begin
-        for (int b = 0; b < WIDE; b++) begin
-          if (b < width) begin
-            field[b] = x[b] & y[i];
-          end
-        end
-        complement = negate ^ (top_negative && i == count - 1);
-        if (complement) begin
-          field = field ^ ((WIDE'(1) << width) - WIDE'(1));
-          correction = correction + (WIDE'(1) << i);
-        end
-        field[width - 1] = !field[width - 1];
-        correction = correction - (WIDE'(1) << (width - 1 + i));
-      end
-      signed_rows[i] = field << i;
-    end
-    signed_rows[count] = correction;
-  endfunction
-
-  // rows of x * 46341 for a signed x of the given width
-  function automatic logic [15:0][WIDE-1:0] rows_of_k(input logic [WIDE-1:0] x, input int width);
-    logic [WIDE-1:0] field;
-
-    field = '0;
-    for (int b = 0; b < WIDE; b++) begin
-      if (b < width) begin
-        field[b] = x[b];
-      end
-    end
-    field[width - 1] = !field[width - 1];
-    rows_of_k = '0;
-    rows_of_k[0] = field;
-    rows_of_k[1] = field << 2;
-    rows_of_k[2] = field << 8;
-    rows_of_k[3] = field << 10;
-    rows_of_k[4] = field << 12;
-    rows_of_k[5] = field << 13;
-    rows_of_k[6] = field << 15;
-    rows_of_k[7] = -((WIDE'(46341)) << (width - 1));
-  endfunction
-
-  // four-cycle slot; every register loads in one phase and holds for the slot
-  // tN counts cycles from the capture of the window and falls in phase N mod 4
+  // sequence control
   // a record that would land on a waiting one stops every phase for a cycle, so the stall and window_ready
-  // come from registered state only
-  logic       run;
-  logic [3:0] load;
-  logic       accept;
-  logic       taken;
-  logic [4:0] occupied;
+  // come from registered state only. the phase is kept as one-hot rings, one copy per select group, so that
+  // every select comes straight from a flop with few loads.
+  localparam int COPY_CHANNEL = 0;
+  localparam int COPY_COEFFICIENT = 1;
+  localparam int COPY_MULTIPLY = 2;
+  localparam int COPY_ROTATE = 3;
+  localparam int COPY_MOTION_FRONT = 4;
+  localparam int COPY_MOTION_BACK = 5;
+  localparam int COPIES = 6;
 
-  // phase copies
-  // the phase is kept as one-hot rings, one copy per select group, so that every select comes straight from a
-  // flop with few loads. the copies feed back on themselves only, which keeps synthesis from merging them.
-  localparam int STEP_CONTROL = 0;
-  localparam int STEP_CHANNEL_A = 1;
-  localparam int STEP_CHANNEL_B = 2;
-  localparam int STEP_A33 = 3;
-  localparam int STEP_B3 = 4;
-  localparam int STEP_B1 = 5;
-  localparam int STEP_B2 = 6;
-  localparam int STEP_A13_HOLD = 7;
-  localparam int STEP_A13_INVERT = 8;
-  localparam int STEP_A23 = 9;
-  localparam int STEP_MOTION = 10;
-  localparam int MOTION_STEPS = 4;
-  localparam int STEPS = STEP_MOTION + MOTION_STEPS;
+  logic [INTERVAL-1:0] phase;
+  logic [INTERVAL-1:0] phase_copy [COPIES];
+  logic [INTERVAL-1:0] load;
+  logic                accumulating;
+  logic [T_RECORD:1]   age;
+  logic                run;
+  logic                accept;
+  logic                record_load;
 
-  (* keep *) logic [STEPS-1:0][3:0] step;
-
-  assign run = !(record_valid && occupied[4] && step[STEP_CONTROL][0]);
-  assign window_ready = step[STEP_CONTROL][1];
+  assign run = !(record_valid && phase[at(T_RECORD)] && age[T_RECORD]);
+  assign load = run ? phase : '0;
+  assign window_ready = phase[0];
   assign accept = window_valid && window_ready;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      load[p] = run && step[STEP_CONTROL][p];
-    end
-  end
-
-  for (genvar k = 1; k < STEPS; k++) begin : copy
-    step_copy_agrees: assert property (@(posedge clk) step[k] == step[STEP_CONTROL]);
-  end
+  assign record_load = load[at(T_RECORD)] && age[T_RECORD];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= {STEPS{4'b0001}};
-      taken <= 1'b0;
-      occupied <= '0;
+      phase <= INTERVAL'(1);
+      for (int k = 0; k < COPIES; k++) begin
+        phase_copy[k] <= INTERVAL'(1);
+      end
+      accumulating <= ACCUMULATE[0];
+      age <= '0;
       record_valid <= 1'b0;
     end else begin
       if (run) begin
-        for (int k = 0; k < STEPS; k++) begin
-          step[k] <= {step[k][2:0], step[k][3]};
+        phase <= {phase[INTERVAL-2:0], phase[INTERVAL-1]};
+        for (int k = 0; k < COPIES; k++) begin
+          phase_copy[k] <= {phase_copy[k][INTERVAL-2:0], phase_copy[k][INTERVAL-1]};
         end
+        accumulating <= |(phase & span(T_SECOND + 2, T_SECOND + 4));
+        age <= {age[T_RECORD-1:1], accept};
       end
-      if (load[1]) begin
-        taken <= accept;
-      end
-      if (load[3]) begin
-        occupied <= {occupied[3:0], taken};
-      end
-      if (load[0] && occupied[4]) begin
+      if (record_load) begin
         record_valid <= 1'b1;
       end else if (record_ready) begin
         record_valid <= 1'b0;
@@ -231,16 +107,33 @@ module tdp_gradient
     end
   end
 
-  // clock gates by load phase
-  logic       clock_window;
-  logic       clock_run;
-  logic       clock_phase_0;
-  logic       clock_phase_2;
-  logic       clock_phase_3;
-  logic       clock_b1;
-  logic       clock_b2;
-  logic       clock_rotated;
-  logic       clock_record;
+  for (genvar k = 0; k < COPIES; k++) begin : copy
+    phase_copy_agrees: assert property (@(posedge clk) phase_copy[k] == phase);
+  end
+
+  accumulating_agrees: assert property (@(posedge clk) accumulating == |(phase & ACCUMULATE));
+
+  // clock gates
+  logic [INTERVAL-1:0] clock_at;
+  logic                clock_window;
+  logic                clock_change;
+  logic                clock_or;
+  logic                clock_select;
+  logic                clock_multiply;
+  logic                clock_accumulate;
+  logic                clock_pair;
+  logic                clock_rotate;
+  logic                clock_rotated;
+  logic                clock_record;
+
+  for (genvar p = 0; p < INTERVAL; p++) begin : gate
+    tdp_clock_gate phase_gate (
+      .clk       (clk),
+      .enable    (load[p]),
+      .scan_en   (scan_en),
+      .gated_clk (clock_at[p])
+    );
+  end
 
   tdp_clock_gate window_gate (
     .clk       (clk),
@@ -249,427 +142,520 @@ module tdp_gradient
     .gated_clk (clock_window)
   );
 
-  tdp_clock_gate run_gate (
+  tdp_clock_gate change_gate (
     .clk       (clk),
-    .enable    (run),
+    .enable    (|(load & span(T_CHANGE, T_CHANGE + 3))),
     .scan_en   (scan_en),
-    .gated_clk (clock_run)
+    .gated_clk (clock_change)
   );
 
-  tdp_clock_gate phase_0_gate (
+  tdp_clock_gate or_gate (
     .clk       (clk),
-    .enable    (load[0]),
+    .enable    (|(load & span(T_MAGNITUDE, T_MAGNITUDE + 3))),
     .scan_en   (scan_en),
-    .gated_clk (clock_phase_0)
+    .gated_clk (clock_or)
   );
 
-  tdp_clock_gate phase_2_gate (
+  tdp_clock_gate select_gate (
     .clk       (clk),
-    .enable    (load[2]),
+    .enable    (|(load & span(T_FIRST, T_SECOND + 3))),
     .scan_en   (scan_en),
-    .gated_clk (clock_phase_2)
+    .gated_clk (clock_select)
   );
 
-  tdp_clock_gate phase_3_gate (
+  tdp_clock_gate multiply_gate (
     .clk       (clk),
-    .enable    (load[3]),
+    .enable    (|(load & span(T_FIRST + 1, T_SECOND + 4))),
     .scan_en   (scan_en),
-    .gated_clk (clock_phase_3)
+    .gated_clk (clock_multiply)
   );
 
-  tdp_clock_gate b1_gate (
+  tdp_clock_gate accumulate_gate (
     .clk       (clk),
-    .enable    (run && !step[STEP_CONTROL][3]),
+    .enable    (|(load & span(T_SECOND + 2, T_SECOND + 5))),
     .scan_en   (scan_en),
-    .gated_clk (clock_b1)
+    .gated_clk (clock_accumulate)
   );
 
-  tdp_clock_gate b2_gate (
+  tdp_clock_gate pair_gate (
     .clk       (clk),
-    .enable    (run && !step[STEP_CONTROL][2]),
+    .enable    (|(load & span(T_ROTATE, T_ROTATE + 3))),
     .scan_en   (scan_en),
-    .gated_clk (clock_b2)
+    .gated_clk (clock_pair)
+  );
+
+  tdp_clock_gate rotate_gate (
+    .clk       (clk),
+    .enable    (|(load & span(T_ROTATE + 1, T_ROTATE + 4))),
+    .scan_en   (scan_en),
+    .gated_clk (clock_rotate)
   );
 
   tdp_clock_gate rotated_gate (
     .clk       (clk),
-    .enable    (load[2] || load[3]),
+    .enable    (|(load & span(T_ROTATE + 2, T_ROTATE + 5))),
     .scan_en   (scan_en),
     .gated_clk (clock_rotated)
   );
 
   tdp_clock_gate record_gate (
     .clk       (clk),
-    .enable    (load[0] && occupied[4]),
+    .enable    (record_load),
     .scan_en   (scan_en),
     .gated_clk (clock_record)
   );
 
-  // window registers
-  logic [3:0][14:0] west_in;
-  logic [3:0][14:0] east_in;
-  logic     [95:0]  centre_in;
-  logic      [7:0]  flags_window;
-  logic             bank_window;
+  // window registers at t0
+  logic signed [3:0][14:0] west_in;
+  logic signed [3:0][14:0] east_in;
+  logic            [95:0]  centre_in;
+  logic             [7:0]  flags_in;
+  logic                    bank_in;
 
   always_ff @(posedge clock_window) begin
     west_in <= window_west;
     east_in <= window_east;
     centre_in <= window_centre;
-    flags_window <= window_flags;
-    bank_window <= window_bank;
+    flags_in <= window_flags;
+    bank_in <= window_bank;
   end
 
-  // horizontal change at t-2
-  logic [3:0][15:0] change;
-
-  always_ff @(posedge clock_phase_2) begin
-    for (int c = 0; c < 4; c++) begin
-      change[c] <= 16'(add(WIDE'($signed(east_in[c])), ~WIDE'($signed(west_in[c])), 1'b1));
-    end
-  end
-
-  // capture at t-1: gradient magnitudes, differential samples, weights
-  logic        [3:0][11:0] gradient_magnitude;
-  logic        [3:0]       gradient_negative;
+  // channel unit: channel c at t1+c selects its column sums and taps, then at t2+c forms the horizontal change's
+  // magnitude, the differential sample D and the weight w (two table reads and their minimum)
+  // channel c is subframe c / 2 and pair c % 2
+  logic signed [15:0]      change;
+  logic        [11:0]      tap_near;
+  logic        [11:0]      tap_far;
   logic        [3:0][12:0] difference;
   logic        [3:0][7:0]  weight;
-  logic signed [1:0][13:0] rotation;
   logic        [3:0]       weight_zero;
-  logic        [7:0]       flags_in;
-  logic                    bank_in;
+  logic        [12:0]      difference_next;
+  logic        [7:0]       weight_next;
 
-  always_ff @(posedge clock_phase_3) begin
-    logic [15:0][7:0]      table_selected;
-    logic [3:0][12:0]      difference_next;
-    logic [15:0][WIDE-1:0] rows;
-    logic [1:0][WIDE-1:0]  pair;
+  always_ff @(posedge clock_change) begin
+    logic [14:0] east_any;
+    logic [14:0] west_any;
+    logic [11:0] near_any;
+    logic [11:0] far_any;
 
-    table_selected = weights[bank_window];
+    east_any = '0;
+    west_any = '0;
+    near_any = '0;
+    far_any = '0;
     for (int c = 0; c < 4; c++) begin
-      logic [11:0] tap_near;
-      logic [11:0] tap_far;
-      logic  [7:0] weight_near;
-      logic  [7:0] weight_far;
-      logic  [7:0] weight_next;
-
-      // |change| + 4 is ~change + 5 for a negative change
-      gradient_magnitude[c] <= 12'(add(WIDE'(change[c] ^ {16{change[c][15]}}), change[c][15] ? WIDE'(5) : WIDE'(4),
-                                       1'b0) >> 3);
-      gradient_negative[c] <= change[c][15];
-
-      tap_near = centre_in[12 * (4 * (c / 2) + c % 2) +: 12];
-      tap_far = centre_in[12 * (4 * (c / 2) + c % 2 + 2) +: 12];
-      difference_next[c] = 13'(add(WIDE'(tap_near), ~WIDE'(tap_far), 1'b1));
-      weight_near = table_selected[tap_near[11:8]];
-      weight_far = table_selected[tap_far[11:8]];
-      weight_next = (weight_near < weight_far) ? weight_near : weight_far;
-      weight[c] <= weight_next;
-      weight_zero[c] <= (weight_next == '0);
+      east_any |= phase_copy[COPY_CHANNEL][at(T_CHANGE + c)] ? east_in[c] : '0;
+      west_any |= phase_copy[COPY_CHANNEL][at(T_CHANGE + c)] ? west_in[c] : '0;
+      near_any |= phase_copy[COPY_CHANNEL][at(T_CHANGE + c)] ? centre_in[12 * (4 * (c / 2) + c % 2) +: 12] : '0;
+      far_any |= phase_copy[COPY_CHANNEL][at(T_CHANGE + c)] ? centre_in[12 * (4 * (c / 2) + c % 2 + 2) +: 12] : '0;
     end
-    difference <= difference_next;
-
-    // D2 -+ D3 straight from the four taps, with the ones of both complements in the carry and a constant row
-    rows = '0;
-    rows[0] = WIDE'(centre_in[48 +: 12]);
-    rows[1] = ~WIDE'(centre_in[72 +: 12]);
-    rows[2] = ~WIDE'(centre_in[60 +: 12]);
-    rows[3] = WIDE'(centre_in[84 +: 12]);
-    rows[4] = WIDE'(1);
-    pair = reduce(rows);
-    rotation[0] <= 14'(add(pair[0], pair[1], 1'b1));
-    rows[2] = WIDE'(centre_in[60 +: 12]);
-    rows[3] = ~WIDE'(centre_in[84 +: 12]);
-    pair = reduce(rows);
-    rotation[1] <= 14'(add(pair[0], pair[1], 1'b1));
-    flags_in <= flags_window;
-    bank_in <= bank_window;
+    change <= 16'(add(WIDE'($signed(east_any)), ~WIDE'($signed(west_any)), 1'b1));
+    tap_near <= near_any;
+    tap_far <= far_any;
   end
 
-  // shared exponent and coefficient magnitudes |G| at t0
-  logic       [11:0] gradient_or;
+  always_comb begin
+    logic       [7:0] weight_near;
+    logic       [7:0] weight_far;
+
+    difference_next = 13'(add(WIDE'(tap_near), ~WIDE'(tap_far), 1'b1));
+    weight_near = bank_in ? weights[1][tap_near[11:8]] : weights[0][tap_near[11:8]];
+    weight_far = bank_in ? weights[1][tap_far[11:8]] : weights[0][tap_far[11:8]];
+    weight_next = (weight_near < weight_far) ? weight_near : weight_far;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : channel
+    logic [12:0] difference_held;
+    logic  [7:0] weight_held;
+    logic        zero_held;
+
+    always_ff @(posedge clock_at[(T_DIFFERENCE + c) % INTERVAL]) begin
+      difference_held <= difference_next;
+      weight_held <= weight_next;
+      zero_held <= (weight_next == '0);
+    end
+
+    assign difference[c] = difference_held;
+    assign weight[c] = weight_held;
+    assign weight_zero[c] = zero_held;
+  end
+
+  // gradient magnitudes at t2+c; |change| + 4 is ~change + 5 for a negative change
+  logic [3:0][11:0] gradient_magnitude;
+  logic [3:0]       gradient_negative;
+  logic     [11:0]  magnitude_next;
+  logic     [11:0]  gradient_or;
+
+  assign magnitude_next = 12'(add(WIDE'(change ^ {16{change[15]}}), change[15] ? WIDE'(5) : WIDE'(4), 1'b0) >> 3);
+
+  for (genvar c = 0; c < 4; c++) begin : magnitude
+    logic [11:0] magnitude_held;
+    logic        negative_held;
+
+    always_ff @(posedge clock_at[(T_MAGNITUDE + c) % INTERVAL]) begin
+      magnitude_held <= magnitude_next;
+      negative_held <= change[15];
+    end
+
+    assign gradient_magnitude[c] = magnitude_held;
+    assign gradient_negative[c] = negative_held;
+  end
+
+  always_ff @(posedge clock_or) begin
+    gradient_or <= (phase_copy[COPY_CHANNEL][at(T_MAGNITUDE)] ? '0 : gradient_or) | magnitude_next;
+  end
+
+  // shared exponent at t6
   logic        [3:0] length;
   logic signed [3:0] exponent;
-  logic   [3:0][7:0] coefficient;
 
-  always_comb begin
-    gradient_or = gradient_magnitude[0] | gradient_magnitude[1] | gradient_magnitude[2] | gradient_magnitude[3];
-    length = '0;
+  always_ff @(posedge clock_at[(T_LENGTH) % INTERVAL]) begin
+    logic [3:0] length_next;
+
+    length_next = '0;
     for (int i = 0; i < 12; i++) begin
       if (gradient_or[i]) begin
-        length = 4'(i + 1);
+        length_next = 4'(i + 1);
       end
     end
+    length <= length_next;
+    exponent <= $signed(length_next - 4'd8);
   end
 
-  always_ff @(posedge clock_phase_0) begin
-    exponent <= $signed(length - 4'd8);
+  // coefficient magnitudes |G| at t7+c; subframe 0 counts its gradient negative
+  logic [3:0][7:0] coefficient;
+  logic [3:0]      coefficient_negative;
+  logic [7:0]      coefficient_next;
+
+  always_comb begin
+    logic [11:0] magnitude_any;
+    logic  [8:0] scaled;
+    logic  [8:0] rounded;
+
+    magnitude_any = '0;
     for (int c = 0; c < 4; c++) begin
-      logic [8:0] scaled;
-      logic [8:0] rounded;
-
-      scaled = 9'({gradient_magnitude[c], 9'b0} >> length);
-      rounded = 9'(add(WIDE'(scaled[8:1]), '0, scaled[0]));
-      coefficient[c] <= rounded[8] ? 8'd255 : rounded[7:0];
+      magnitude_any |= phase_copy[COPY_COEFFICIENT][at(T_COEFFICIENT + c)] ? gradient_magnitude[c] : '0;
     end
+    scaled = 9'({magnitude_any, 9'b0} >> length);
+    rounded = 9'(add(WIDE'(scaled[8:1]), '0, scaled[0]));
+    coefficient_next = rounded[8] ? 8'd255 : rounded[7:0];
   end
 
-  // channel pipeline, subframe 1 first so that its K products finish with the other sums
-  // stage A in phase k takes channel 2 ^ k: (1,0), (1,1), (0,0), (0,1)
-  logic        [7:0] select_weight;
-  logic       [12:0] select_difference;
-  logic              select_negative;
+  for (genvar c = 0; c < 4; c++) begin : scale
+    logic [7:0] coefficient_held;
+    logic       negative_held;
 
-  always_ff @(posedge clock_run) begin
-    logic [7:0]  weight_any;
-    logic [12:0] difference_any;
-    logic        negative_any;
-
-    weight_any = '0;
-    difference_any = '0;
-    negative_any = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      weight_any |= step[STEP_CHANNEL_A][p] ? weight[p ^ 2] : '0;
-      difference_any |= step[STEP_CHANNEL_A][p] ? difference[p ^ 2] : '0;
-      negative_any |= step[STEP_CHANNEL_A][p] && (gradient_negative[p ^ 2] ^ (p >= 2));
+    always_ff @(posedge clock_at[(T_COEFFICIENT + c) % INTERVAL]) begin
+      coefficient_held <= coefficient_next;
+      negative_held <= gradient_negative[c] ^ (c < 2);
     end
-    select_weight <= weight_any;
-    select_difference <= difference_any;
-    select_negative <= negative_any;
+
+    assign coefficient[c] = coefficient_held;
+    assign coefficient_negative[c] = negative_held;
   end
 
-  // PG = w*G and PD = w*D; G is formed as ~|G| + 1 for a negative coefficient, with the one as a row of w
-  logic signed [16:0] product_g;
-  logic signed [20:0] product_d;
-  logic        [7:0]  coefficient_b;
-  logic               negative_b;
-  logic       [12:0]  difference_b;
-  logic        [7:0]  coefficient_any;
+  // tag and weight sums, copied once more so that each copy is read within the interval
+  logic [12:0] tag;
+  logic [12:0] tag_late;
+  logic  [9:0] sum_a11;
+  logic  [9:0] sum_a22;
+  logic  [8:0] sum_a12;
+  logic  [9:0] sum_a11_late;
+  logic  [9:0] sum_a22_late;
+  logic  [8:0] sum_a12_late;
 
-  always_comb begin
-    coefficient_any = '0;
-    for (int p = 0; p < 4; p++) begin
-      coefficient_any |= step[STEP_CHANNEL_B][p] ? coefficient[(p + 3) % 4 ^ 2] : '0;
-    end
+  always_ff @(posedge clock_at[(T_TAG) % INTERVAL]) begin
+    tag <= {bank_in, exponent, flags_in[7:2], flags_in[1] | (|weight_zero), flags_in[0]};
   end
 
-  always_ff @(posedge clock_run) begin
-    logic [15:0][WIDE-1:0] rows;
-    logic [1:0][WIDE-1:0]  pair;
-
-    rows = signed_rows(WIDE'(coefficient_any), 9, 16'(select_weight), 8, 1'b0, select_negative);
-    pair = reduce(rows);
-    product_g <= 17'(add(pair[0], pair[1], 1'b0));
-
-    pair = reduce(signed_rows(WIDE'(select_difference), 13, 16'(select_weight), 8, 1'b0, 1'b0));
-    product_d <= 21'(add(pair[0], pair[1], 1'b0));
-
-    coefficient_b <= coefficient_any;
-    negative_b <= select_negative;
-    difference_b <= select_difference;
+  always_ff @(posedge clock_at[(T_WEIGHT_SUMS) % INTERVAL]) begin
+    sum_a11 <= {1'b0, weight[0], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
+    sum_a22 <= {1'b0, weight[1], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
+    sum_a12 <= {1'b0, weight[2]} - {1'b0, weight[3]};
   end
 
-  // carry-save PG*D, PG*G and K products; the K multiplier takes PD10, PD11 in phases 2 and 3, then PG10, PG11
-  logic signed [16:0] held_first;
-  logic signed [16:0] held_second;
-  logic signed [20:0] rotation_input;
-  logic        [29:0] product_gd_sum;
-  logic        [29:0] product_gd_carry;
-  logic        [23:0] product_gg_sum;
-  logic        [23:0] product_gg_carry;
-  logic        [37:0] product_k_sum;
-  logic        [37:0] product_k_carry;
-  logic signed [16:0] product_g_c;
-  logic signed [20:0] passed_d_c;
-
-  always_ff @(posedge clock_phase_2) begin
-    held_first <= product_g;
-  end
-
-  always_ff @(posedge clock_phase_3) begin
-    held_second <= product_g;
-  end
-
-  always_comb begin
-    if (step[STEP_CHANNEL_B][0]) begin
-      rotation_input = 21'(held_first);
-    end else if (step[STEP_CHANNEL_B][1]) begin
-      rotation_input = 21'(held_second);
-    end else begin
-      rotation_input = product_d;
-    end
-  end
-
-  always_ff @(posedge clock_run) begin
-    logic [15:0][WIDE-1:0] rows;
-    logic [1:0][WIDE-1:0]  pair;
-
-    rows = signed_rows(WIDE'(product_g), 17, 16'(difference_b), 13, 1'b1, 1'b0);
-    pair = reduce(rows);
-    product_gd_sum <= pair[0][29:0];
-    product_gd_carry <= pair[1][29:0];
-
-    // PG*G = +-(PG*|G|)
-    rows = signed_rows(WIDE'(product_g), 17, 16'(coefficient_b), 8, 1'b0, negative_b);
-    pair = reduce(rows);
-    product_gg_sum <= pair[0][23:0];
-    product_gg_carry <= pair[1][23:0];
-
-    rows = rows_of_k(WIDE'(rotation_input), 21);
-    pair = reduce(rows);
-    product_k_sum <= pair[0][37:0];
-    product_k_carry <= pair[1][37:0];
-
-    product_g_c <= product_g;
-    passed_d_c <= product_d;
-  end
-
-  // products completed
-  logic        [23:0] product_gg;
-  logic signed [29:0] product_gd;
-  logic signed [37:0] product_k;
-  logic signed [20:0] passed_d;
-  logic signed [16:0] passed_g;
-
-  always_ff @(posedge clock_run) begin
-    product_gg <= 24'(add(WIDE'(product_gg_sum), WIDE'(product_gg_carry), 1'b0));
-    product_gd <= 30'(add(WIDE'(product_gd_sum), WIDE'(product_gd_carry), 1'b0));
-    product_k <= 38'(add(WIDE'(product_k_sum), WIDE'(product_k_carry), 1'b0));
-    passed_d <= passed_d_c;
-    passed_g <= product_g_c;
-  end
-
-  // sums; phase 0 starts a pixel, phase 3 completes it
-  logic        [25:0] sum_a33;
-  logic signed [30:0] sum_b3;
-  logic signed [38:0] sum_b1;
-  logic signed [38:0] sum_b2;
-  logic signed [33:0] sum_a13_rotated;
-  logic signed [33:0] sum_a23_rotated;
-  logic signed [17:0] sum_a13_centre;
-  logic signed [17:0] sum_a23_centre;
-
-  always_ff @(posedge clock_run) begin
-    sum_a33 <= 26'(add(step[STEP_A33][0] ? '0 : WIDE'(sum_a33), WIDE'(product_gg), 1'b0));
-    sum_b3 <= 31'(add(step[STEP_B3][0] ? '0 : WIDE'(sum_b3), WIDE'(product_gd), 1'b0));
-  end
-
-  always_ff @(posedge clock_b1) begin
-    logic [WIDE-1:0] operand;
-
-    if (step[STEP_B1][1]) begin
-      operand = ~WIDE'(product_k);
-    end else if (step[STEP_B1][2]) begin
-      operand = WIDE'(passed_d) << 16;
-    end else begin
-      operand = WIDE'(product_k);
-    end
-    sum_b1 <= 39'(add(step[STEP_B1][0] ? '0 : WIDE'(sum_b1), operand, step[STEP_B1][1]));
-  end
-
-  always_ff @(posedge clock_b2) begin
-    sum_b2 <= 39'(add(step[STEP_B2][0] ? '0 : WIDE'(sum_b2), step[STEP_B2][3] ? WIDE'(passed_d) << 16 : WIDE'(product_k),
-                      1'b0));
-  end
-
-  always_ff @(posedge clock_rotated) begin
-    sum_a13_rotated <= 34'(add(step[STEP_A13_HOLD][3] ? WIDE'(sum_a13_rotated) : '0,
-                               step[STEP_A13_INVERT][3] ? ~WIDE'(product_k) : WIDE'(product_k),
-                               step[STEP_A13_INVERT][3]));
-    sum_a23_rotated <= 34'(add(step[STEP_A23][3] ? WIDE'(sum_a23_rotated) : '0, WIDE'(product_k), 1'b0));
-  end
-
-  always_ff @(posedge clock_phase_2) begin
-    sum_a13_centre <= 18'(passed_g) <<< 1;
-  end
-
-  always_ff @(posedge clock_phase_3) begin
-    sum_a23_centre <= 18'(passed_g) <<< 1;
-  end
-
-  // tag and weight sums, taken at t3 and held again at t7
-  logic        [41:0] tag;
-  logic        [41:0] tag_late;
-  logic         [9:0] tag_a11;
-  logic         [9:0] tag_a22;
-  logic signed  [8:0] tag_a12;
-
-  always_ff @(posedge clock_phase_3) begin
-    tag[12:0] <= {bank_in, exponent, flags_in[7:2], flags_in[1] | (|weight_zero), flags_in[0]};
-    tag[22:13] <= {1'b0, weight[0], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
-    tag[32:23] <= {1'b0, weight[1], 1'b0} + 10'(weight[2]) + 10'(weight[3]);
-    tag[41:33] <= {1'b0, weight[2]} - {1'b0, weight[3]};
+  always_ff @(posedge clock_at[(T_TAG_LATE) % INTERVAL]) begin
     tag_late <= tag;
   end
 
-  assign tag_a11 = tag_late[22:13];
-  assign tag_a22 = tag_late[32:23];
-  assign tag_a12 = $signed(tag_late[41:33]);
+  always_ff @(posedge clock_at[(T_WEIGHT_LATE) % INTERVAL]) begin
+    sum_a11_late <= sum_a11;
+    sum_a22_late <= sum_a22;
+    sum_a12_late <= sum_a12;
+  end
 
-  // motion estimator; its prior weight is selected by a bank bit held from t12 to t15
+  // two shared multipliers, each over eight cycles, with the operands selected a cycle ahead of the partial
+  // products and the product completed a cycle after them
+  // from t8+c: PG = w*G and PD = w*D; from t12+c: PG*G and PD*G, accumulated over the channels
+  // G enters as |G| and its sign negates the product
+  logic signed [16:0] product_g [4];
+  logic signed [20:0] product_d [4];
+  logic        [7:0]  multiplier;
+  logic signed [16:0] operand_g;
+  logic signed [20:0] operand_d;
+  logic               negate_g;
+  logic               negate_d;
+
+  always_ff @(posedge clock_select) begin
+    logic [7:0]  multiplier_any;
+    logic [16:0] operand_g_any;
+    logic [20:0] operand_d_any;
+    logic        negate_g_any;
+    logic        negate_d_any;
+    logic  [3:0] select_first;
+    logic  [3:0] select_second;
+
+    multiplier_any = '0;
+    operand_g_any = '0;
+    operand_d_any = '0;
+    negate_g_any = 1'b0;
+    negate_d_any = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      select_first[c] = phase_copy[COPY_MULTIPLY][at(T_FIRST + c)];
+      select_second[c] = phase_copy[COPY_MULTIPLY][at(T_SECOND + c)];
+      multiplier_any |= select_first[c] ? weight[c] : '0;
+      multiplier_any |= select_second[c] ? coefficient[c] : '0;
+      operand_g_any |= select_first[c] ? 17'(coefficient[c]) : '0;
+      operand_g_any |= select_second[c] ? product_g[c] : '0;
+      operand_d_any |= select_first[c] ? 21'($signed(difference[c])) : '0;
+      operand_d_any |= select_second[c] ? product_d[c] : '0;
+      negate_g_any |= (select_first[c] || select_second[c]) && coefficient_negative[c];
+      negate_d_any |= select_second[c] && coefficient_negative[c];
+    end
+    multiplier <= multiplier_any;
+    operand_g <= operand_g_any;
+    operand_d <= operand_d_any;
+    negate_g <= negate_g_any;
+    negate_d <= negate_d_any;
+  end
+
+  logic [25:0] multiply_g_sum;
+  logic [25:0] multiply_g_carry;
+  logic [30:0] multiply_d_sum;
+  logic [30:0] multiply_d_carry;
+
+  always_ff @(posedge clock_multiply) begin
+    logic [1:0][WIDE-1:0] pair;
+
+    pair = reduce(signed_rows(WIDE'(operand_g), 17, 16'(multiplier), 8, 1'b0, negate_g));
+    multiply_g_sum <= pair[0][25:0];
+    multiply_g_carry <= pair[1][25:0];
+    pair = reduce(signed_rows(WIDE'(operand_d), 21, 16'(multiplier), 8, 1'b0, negate_d));
+    multiply_d_sum <= pair[0][30:0];
+    multiply_d_carry <= pair[1][30:0];
+  end
+
+  // products completed; the second-level products add into the sums
+  logic        [25:0]      sum_a33;
+  logic signed [30:0]      sum_b3;
+  logic        [25:0]      total_g_sum;
+  logic        [25:0]      total_g_carry;
+  logic        [30:0]      total_d_sum;
+  logic        [30:0]      total_d_carry;
+  logic        [25:0]      total_g;
+  logic        [30:0]      total_d;
+
+  always_comb begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
+
+    rows = '0;
+    rows[0] = WIDE'(multiply_g_sum);
+    rows[1] = WIDE'(multiply_g_carry);
+    rows[2] = accumulating ? WIDE'(sum_a33) : '0;
+    pair = reduce(rows);
+    total_g_sum = pair[0][25:0];
+    total_g_carry = pair[1][25:0];
+    rows[0] = WIDE'(multiply_d_sum);
+    rows[1] = WIDE'(multiply_d_carry);
+    rows[2] = accumulating ? WIDE'(sum_b3) : '0;
+    pair = reduce(rows);
+    total_d_sum = pair[0][30:0];
+    total_d_carry = pair[1][30:0];
+  end
+
+  tdp_add #(
+    .WIDTH (26)
+  ) total_g_add (
+    .a        (total_g_sum),
+    .b        (total_g_carry),
+    .carry_in (1'b0),
+    .sum      (total_g)
+  );
+
+  tdp_add #(
+    .WIDTH (31)
+  ) total_d_add (
+    .a        (total_d_sum),
+    .b        (total_d_carry),
+    .carry_in (1'b0),
+    .sum      (total_d)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : product
+    logic signed [16:0] g_held;
+    logic signed [20:0] d_held;
+
+    always_ff @(posedge clock_at[(T_FIRST + 2 + c) % INTERVAL]) begin
+      g_held <= total_g[16:0];
+      d_held <= total_d[20:0];
+    end
+
+    assign product_g[c] = g_held;
+    assign product_d[c] = d_held;
+  end
+
+  always_ff @(posedge clock_accumulate) begin
+    sum_a33 <= total_g;
+    sum_b3 <= total_d;
+  end
+
+  // K products of subframe 1: the pair PG10 -+ PG11 at t14 and t15, PD10 -+ PD11 at t16 and t17, each compressed
+  // with PD0j << 16 a cycle later, added the cycle after, and rounded the next: A13, A23 at 15 bits with 2 PG0j
+  // from t17, B1, B2 at 19 bits at t19 and t20
+  logic        [INTERVAL-1:0] rotate_phase;
+  logic signed [21:0]         rotate_pair;
+  logic        [39:0]         rotate_sum;
+  logic        [39:0]         rotate_carry;
+  logic signed [39:0]         rotated;
+
+  assign rotate_phase = phase_copy[COPY_ROTATE];
+
+  always_ff @(posedge clock_pair) begin
+    logic [21:0] near;
+    logic [21:0] far;
+    logic        subtract;
+
+    if (rotate_phase[at(T_ROTATE)] || rotate_phase[at(T_ROTATE + 1)]) begin
+      near = 22'(product_g[2]);
+      far = 22'(product_g[3]);
+    end else begin
+      near = 22'(product_d[2]);
+      far = 22'(product_d[3]);
+    end
+    subtract = rotate_phase[at(T_ROTATE)] || rotate_phase[at(T_ROTATE + 2)];
+    rotate_pair <= 22'(add(WIDE'($signed(near)), subtract ? ~WIDE'($signed(far)) : WIDE'($signed(far)), subtract));
+  end
+
+  always_ff @(posedge clock_rotate) begin
+    logic [15:0][WIDE-1:0] rows;
+    logic [1:0][WIDE-1:0]  pair;
+
+    rows = rows_of_k(WIDE'(rotate_pair), 22);
+    rows[8] = '0;
+    rows[8] |= rotate_phase[at(T_ROTATE + 3)] ? WIDE'(product_d[0]) << 16 : '0;
+    rows[8] |= rotate_phase[at(T_ROTATE + 4)] ? WIDE'(product_d[1]) << 16 : '0;
+    pair = reduce(rows);
+    rotate_sum <= pair[0][39:0];
+    rotate_carry <= pair[1][39:0];
+  end
+
+  logic [39:0] rotated_total;
+
+  tdp_add #(
+    .WIDTH (40)
+  ) rotated_add (
+    .a        (rotate_sum),
+    .b        (rotate_carry),
+    .carry_in (1'b0),
+    .sum      (rotated_total)
+  );
+
+  always_ff @(posedge clock_rotated) begin
+    rotated <= $signed(rotated_total);
+  end
+
+  logic signed [19:0] sum_a13;
+  logic signed [19:0] sum_a23;
+  logic signed [19:0] sum_b1;
+  logic signed [19:0] sum_b2;
+  logic signed [19:0] rounded_next;
+
+  always_comb begin
+    logic [WIDE-1:0] centre;
+    logic            early;
+
+    early = rotate_phase[at(T_ROTATE + 3)] || rotate_phase[at(T_ROTATE + 4)];
+    centre = '0;
+    centre |= rotate_phase[at(T_ROTATE + 3)] ? WIDE'(product_g[0]) << 1 : '0;
+    centre |= rotate_phase[at(T_ROTATE + 4)] ? WIDE'(product_g[1]) << 1 : '0;
+    if (early) begin
+      rounded_next = 20'(add(centre, WIDE'(rotated >>> 15), round_up(rotated, 15)));
+    end else begin
+      rounded_next = 20'(add(WIDE'(rotated >>> 19), '0, round_up(rotated, 19)));
+    end
+  end
+
+  always_ff @(posedge clock_at[(T_ROTATE + 3) % INTERVAL]) begin
+    sum_a13 <= rounded_next;
+  end
+
+  always_ff @(posedge clock_at[(T_ROTATE + 4) % INTERVAL]) begin
+    sum_a23 <= rounded_next;
+  end
+
+  always_ff @(posedge clock_at[(T_ROTATE + 5) % INTERVAL]) begin
+    sum_b1 <= rounded_next;
+  end
+
+  always_ff @(posedge clock_at[(T_ROTATE + 6) % INTERVAL]) begin
+    sum_b2 <= rounded_next;
+  end
+
+  // A33 + L and B3 at t18; A33 + L stays below 2^19 and B3 below 520,074, so neither saturates
+  logic        [15:0] prior_weight;
+  logic        [19:0] sum_a33_prior;
+  logic signed [19:0] sum_b3_rounded;
+
+  assign prior_weight = prior[tag_late[12]];
+
+  always_ff @(posedge clock_at[(T_ROUND) % INTERVAL]) begin
+    sum_a33_prior <= 20'(add(WIDE'(sum_a33 >> 8), WIDE'(prior_weight), sum_a33[7]));
+    sum_b3_rounded <= 20'(add(WIDE'(sum_b3 >>> 11), '0, round_up(40'(sum_b3), 11)));
+  end
+
+  // motion estimator, prior term ready at t20
   logic signed [23:0] prior_b;
   logic               motion_saturated;
-  logic               bank_motion;
-  logic        [12:0] staged_tag;
-
-  always_ff @(posedge clock_phase_3) begin
-    bank_motion <= staged_tag[12];
-  end
 
   tdp_motion motion (
     .clk                (clk),
+    .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .step               (step[STEP_MOTION +: MOTION_STEPS]),
+    .run                (run),
+    .phase_front        (phase_copy[COPY_MOTION_FRONT]),
+    .phase_back         (phase_copy[COPY_MOTION_BACK]),
     .load               (load),
     .gradient_magnitude (gradient_magnitude[1:0]),
     .gradient_negative  (gradient_negative[1:0]),
-    .difference         (difference[1:0]),
-    .rotation           (rotation),
+    .difference         (difference),
     .weight_zero        (weight_zero),
-    .exponent           ($signed(tag[11:8])),
-    .prior_weight       (prior[bank_motion]),
+    .exponent           (exponent),
+    .prior_weight       (prior_weight),
     .prior_b            (prior_b),
     .saturated          (motion_saturated)
   );
 
-  // rounded sums at t8, held from t12 until the motion term is ready at t16
-  // A33 + L stays below 2^19 and B3 below 520,074, so neither saturates
-  logic        [15:0]      prior_weight;
-  logic        [8:0][19:0] staged;
-  logic        [12:0]      held_tag;
-  logic        [8:0][19:0] held;
-
-  assign prior_weight = prior[tag_late[12]];
-
-  always_ff @(posedge clock_phase_0) begin
-    staged_tag <= tag_late[12:0];
-    staged[0] <= {2'b0, tag_a11, 8'b0};
-    staged[1] <= {2'b0, tag_a22, 8'b0};
-    staged[2] <= 20'(tag_a12 <<< 8);
-    staged[3] <= 20'(add(WIDE'(sum_a13_centre), WIDE'(sum_a13_rotated >>> 15), round_up(40'(sum_a13_rotated), 15)));
-    staged[4] <= 20'(add(WIDE'(sum_a23_centre), WIDE'(sum_a23_rotated >>> 15), round_up(40'(sum_a23_rotated), 15)));
-    staged[5] <= 20'(add(WIDE'(sum_a33 >> 8), WIDE'(prior_weight), sum_a33[7]));
-    staged[6] <= 20'(add(WIDE'(sum_b1 >>> 19), '0, round_up(40'(sum_b1), 19)));
-    staged[7] <= 20'(add(WIDE'(sum_b2 >>> 19), '0, round_up(40'(sum_b2), 19)));
-    staged[8] <= 20'(add(WIDE'(sum_b3 >>> 11), '0, round_up(40'(sum_b3), 11)));
-    held_tag <= staged_tag;
-    held <= staged;
-  end
-
-  // record at t16; a waiting record stops every phase, so the next one cannot overwrite it
+  // record at t21; a waiting record stops every phase, so the next one cannot overwrite it
   logic             [12:0] record_tag;
   logic        [8:0][19:0] sums;
   logic             [24:0] b3_prior;
   logic                    b3_high;
   logic                    b3_low;
 
-  assign b3_prior = 25'(add(WIDE'($signed(held[8])), WIDE'(prior_b), 1'b0));
+  assign b3_prior = 25'(add(WIDE'(sum_b3_rounded), WIDE'(prior_b), 1'b0));
   assign b3_high = !b3_prior[24] && (b3_prior[23:19] != '0);
   assign b3_low = b3_prior[24] && (b3_prior[23:19] != '1);
 
   always_ff @(posedge clock_record) begin
-    record_tag <= held_tag | {7'b0, motion_saturated | b3_high | b3_low, 5'b0};
-    sums[7:0] <= held[7:0];
+    record_tag <= tag_late | {7'b0, motion_saturated | b3_high | b3_low, 5'b0};
+    sums[0] <= {2'b0, sum_a11_late, 8'b0};
+    sums[1] <= {2'b0, sum_a22_late, 8'b0};
+    sums[2] <= 20'($signed(sum_a12_late) <<< 8);
+    sums[3] <= sum_a13;
+    sums[4] <= sum_a23;
+    sums[5] <= sum_a33_prior;
+    sums[6] <= sum_b1;
+    sums[7] <= sum_b2;
     if (b3_high) begin
       sums[8] <= 20'h7ffff;
     end else if (b3_low) begin

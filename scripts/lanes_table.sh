@@ -19,11 +19,20 @@ for lanes in 3 4 5; do
 done
 wait
 
-printf "%-6s %12s %12s %10s\n" LANES logic_cells all_cells flops
+# the front-end interval of each lane count, as the package computes it
+for lanes in 3 4 5; do
+  work=$out/$lanes
+  printf 'module interval_print;\n  initial $display("%%0d", tdp_pkg::INTERVAL);\nendmodule\n' > $work/interval_print.sv
+  verilator --binary -Wno-fatal --top-module interval_print -Mdir $work/interval $work/rtl/tdp_pkg.sv \
+    $work/interval_print.sv > $work/interval.log 2>&1
+  $work/interval/Vinterval_print | grep -x '[0-9][0-9]*' > $work/interval.txt
+done
+
+printf "%-6s %9s %12s %12s %10s\n" LANES INTERVAL logic_cells all_cells flops
 for lanes in 3 4 5; do
   stat=$out/$lanes/flow/reports/ihp-sg13g2/neuquen_tdp/base/synth_stat.txt
   # with a kept hierarchy the last section of the statistics holds the totals
-  awk -v lanes=$lanes '
+  awk -v lanes=$lanes -v interval=$(cat $out/$lanes/interval.txt) '
     /^=== / { all = 0; logic = 0; flops = 0 }
     $2 ~ /^sg13g2_/ || $3 ~ /^sg13g2_/ {
       name = ($3 ~ /^sg13g2_/) ? $3 : $2
@@ -33,6 +42,6 @@ for lanes in 3 4 5; do
     }
     END {
       if (all == 0) { print "no cells read from the statistics"; exit 1 }
-      printf "%-6d %12d %12d %10d\n", lanes, logic, all, flops
+      printf "%-6d %9d %12d %12d %10d\n", lanes, interval, logic, all, flops
     }' $stat
 done

@@ -28,9 +28,8 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched to the RTL's scan ports after global placement"
 
 [[retimed]]
-registers = ["gradient.motion.scaled_sum[40]", "gradient.motion.scaled_sum[41]", "gradient.motion.scaled_sum[42]",
-  "gradient.motion.scaled_sum[43]", "gradient.motion.scaled_sum[44]"]
-reason = "the top five bits of the motion estimator's carry-save sum have the next state 1 for every operand (a SAT proof on the RTL, tests/constant_bits), which synthesis finds only after mapping and removes, while the RTL keeps them as registers"
+registers = ["gradient.motion.seed[9]", "dispatch.pixel_data[57]", "dispatch.pixel_data[58]", "dispatch.pixel_data[59]"]
+reason = "the motion estimator's seed[9] has the next state 1 for every mantissa, and the record's A12 bits 19 to 17 (the nets dispatch.pixel_data[59:57]) load the same value as its bit 16, the sign (SAT proofs on the RTL, tests/constant_bits), so synthesis removes the first and merges the others into bit 16, while the RTL keeps them as registers"
 
 [[allow]]
 what = "constant_output"

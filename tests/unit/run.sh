@@ -48,6 +48,21 @@ build gradient $gates rtl/tdp_add.sv rtl/tdp_motion.sv rtl/tdp_gradient.sv &&
   run gradient run.log &&
   run gradient steady.log +steady
 
+# the front end's schedule again at the shortest interval, with the package set to four lanes
+mkdir -p "$root/gradient_short"
+sed 's/localparam int LANES = [0-9]*;/localparam int LANES = 4;/' rtl/tdp_pkg.sv > "$root/gradient_short/tdp_pkg.sv"
+if grep -q "localparam int LANES = 4;" "$root/gradient_short/tdp_pkg.sv" &&
+    verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+      --top-module tdp_gradient_tb -Mdir "$root/gradient_short/obj" -o gradient_short \
+      "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$root/gradient_short/tdp_pkg.sv" rtl/tdp_clock_gate.sv \
+      rtl/tdp_add.sv rtl/tdp_motion.sv rtl/tdp_gradient.sv tests/unit/tdp_gradient_tb.sv \
+      > "$root/gradient_short/build.log" 2>&1; then
+  run gradient_short run.log +interval_expected=8
+else
+  echo "FAIL  gradient_short build: $(grep -m 1 "%Error" "$root/gradient_short/build.log")"
+  failed=1
+fi
+
 build output $gates rtl/tdp_output.sv &&
   run output run.log
 

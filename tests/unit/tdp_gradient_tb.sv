@@ -129,11 +129,16 @@ module tdp_gradient_tb;
   initial begin
     int config_index;
     int gap;
+    int interval_expected;
     logic take;
     logic [427:0] line;
 
     void'($value$plusargs("corrupt=%d", corrupt));
     steady = $test$plusargs("steady");
+    if ($value$plusargs("interval_expected=%d", interval_expected) && interval_expected != tdp_pkg::INTERVAL) begin
+      $display("FAIL: built for an interval of %0d, expected %0d", tdp_pkg::INTERVAL, interval_expected);
+      errors++;
+    end
     config_index = -1;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
@@ -207,8 +212,9 @@ module tdp_gradient_tb;
       $display("FAIL: timeout after %0d cycles, %0d windows sent, %0d records received", cycles, sent, received);
       errors++;
     end
-    $display("windows %0d, records %0d, stalled cycles %0d, cycles per accepted window %0.2f, latency %0d cycles",
-             sent, received, stalls, real'(last_accept - first_accept) / real'(sent - 1), first_record - first_accept);
+    $display("interval %0d, windows %0d, records %0d, stalled cycles %0d, cycles per accepted window %0.2f, latency %0d cycles",
+             tdp_pkg::INTERVAL, sent, received, stalls, real'(last_accept - first_accept) / real'(sent - 1),
+             first_record - first_accept);
     if (errors == 0 && received == WINDOWS) begin
       $display("PASS");
     end else begin

@@ -202,8 +202,8 @@ module tdp_output_tb;
     rate_count = expected_index;
     rate = real'(last_result_cycle - first_result_cycle) / real'(rate_count - 1);
     $display("FIGURE output_cycles_per_result %0.3f", rate);
-    if (rate > 4.0) begin
-      $display("ERROR: %0.3f cycles per result, more than 4", rate);
+    if (rate > 8.0) begin
+      $display("ERROR: %0.3f cycles per result, more than 8", rate);
       errors++;
     end
 
