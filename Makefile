@@ -9,6 +9,26 @@ FLOW_WORK ?= $(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/neuquen_tdp/base
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/neuquen_tdp/eco
 PLACED := $(RESULTS)/3_3_place_gp.odb
+# the flow's targets need OpenROAD-flow-scripts and the kit, and stop at once with a plain message when FLOW_HOME or
+# PDK_ROOT does not point at them. The other targets (the early sign-off, the floorplan check, the layout pictures,
+# clean) run without them.
+FLOW_TARGETS := synth floorplan place place-timing cts route finish eco signoff views
+FLOW_HOME_HINT := it must point at the flow folder of OpenROAD-flow-scripts, the one with its Makefile and \
+  platforms/ihp-sg13g2 (for example /opt/orfs/flow)
+PDK_ROOT_HINT := it must point at the folder that holds the IHP SG13G2 kit as ihp-sg13g2 (for example /opt/pdk)
+ifneq ($(filter $(FLOW_TARGETS),$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(FLOW_HOME)/Makefile),)
+$(info $(if $(FLOW_HOME),FLOW_HOME=$(FLOW_HOME) holds no Makefile,FLOW_HOME is not set): $(FLOW_HOME_HINT))
+FLOW_ENV_UNSET += FLOW_HOME
+endif
+ifeq ($(wildcard $(PDK_ROOT)/ihp-sg13g2),)
+$(info $(if $(PDK_ROOT),PDK_ROOT=$(PDK_ROOT) holds no ihp-sg13g2 folder,PDK_ROOT is not set): $(PDK_ROOT_HINT))
+FLOW_ENV_UNSET += PDK_ROOT
+endif
+ifneq ($(FLOW_ENV_UNSET),)
+$(error set $(subst $() , and ,$(strip $(FLOW_ENV_UNSET))) as said above, then run make again)
+endif
+endif
 ORFS_ARGS = -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 ORFS = $(MAKE) $(ORFS_ARGS) NUM_CORES=$(PLACE_CORES)
 ORFS_ROUTE = $(MAKE) $(ORFS_ARGS) NUM_CORES=$(ROUTE_CORES)

@@ -18,7 +18,10 @@ Views
 ``make views`` builds the hand-off views from the final database into ``build/views`` and writes their manifest,
 ``runs/views_manifest.txt``, with the size and SHA-256 hash of each view, the database, its stage stamp and the
 commit. Each view is checked before it is written, and a view that cannot be built or fails its check stops the
-build.
+build. The GDS holds the time it was written in the dates of its BGNLIB and BGNSTR records and each SPEF in its
+``*DATE`` line, so their SHA-256 hashes differ between two runs of the same commit, where the other views are equal
+byte for byte. The manifest gives these files a second hash that leaves the write time out
+(``scripts/views/stamps.py``); two writes of the same database give the same such hash.
 
 .. list-table::
    :header-rows: 1

@@ -4,13 +4,12 @@
 # to the clock gates at the far corners short enough for the 2.7 ns insertion limit
 export CTS_CLUSTER_SIZE = 7
 export CTS_BUF_DISTANCE = 200
-# The clock gates are the tree builder's macro sinks, clustered four to a leaf buffer within a diameter that it
-# sets from the die, 1,193 um here. In run full_14 a leaf so drove four configuration gates far apart and reached
-# them at 2.62 ns, where other leaves took 1.1 to 2.2 ns; the ungated registers were then delayed to match (nine
-# delay buffers ahead of their tree, against five in run full_13), and every sink moved about 0.35 ns later (2.28
-# to 2.99 ns at the slow corner on placement estimates, skew 0.71 ns). Within 250 um, about one buffer segment, the
-# same placement gave 2.10 to 2.52 ns (skew 0.43 ns) and 386 hold buffers against 560. The flags below repeat the
-# two settings above, since CTS_ARGS replaces them.
+# the clock gates are the tree builder's macro sinks, clustered four to a leaf buffer within a diameter that it sets
+# from the die, 1,193 um here. In run full_14 that put the gates in wide clusters, and the whole tree came out about
+# 0.35 ns later than in run full_13 (2.28 to 2.99 ns at the slow corner on placement estimates, skew 0.71 ns). In the
+# tree step trials on the same placement (run eco_14), clusters of at most 250 um, about one buffer segment, gave
+# 2.10 to 2.52 ns (skew 0.43 ns) and 386 hold buffers against 560. The flags below repeat the two settings above,
+# since CTS_ARGS replaces them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter 250 -macro_clustering_size 4
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl

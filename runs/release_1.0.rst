@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``neuquen_tdp`` is commit 8779247 on main, tagged ``v1.0``. **The block is not signed off**: the
+Release 1.0 of ``neuquen_tdp`` is commit 8779247 on main. **The block is not signed off**: the
 sign-off command's verdict on it is SIGNOFF OPEN, with the three items below still listed in that commit's
 ``signoff/pending``.
 

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of ``neuquen_tdp`` is commit 9a4fdae on main, tagged ``v1.1``. The block is signed off: the sign-off
+Release 1.1 of ``neuquen_tdp`` is commit 9a4fdae on main. The block is signed off: the sign-off
 command's verdict on it is SIGNOFF PASS, every check of the project's own passes, and nothing is listed in
 ``signoff/pending``.
 

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 of ``neuquen_tdp`` is commit 78c4cf8 on main, tagged ``v1.2``. The block is signed off: the sign-off
+Release 1.2 of ``neuquen_tdp`` is commit 78c4cf8 on main. The block is signed off: the sign-off
 command's verdict on it is SIGNOFF PASS and every check of the project's own passes. At commit 78c4cf8,
 ``signoff/pending`` still held one row of the project's own key ``eco_stage``, which named run full_14's stop in the
 ECO stage and matches no check of the sign-off command; the commit that records this release removes it, so nothing

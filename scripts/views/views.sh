@@ -220,6 +220,10 @@ if [ $self_test -eq 1 ]; then
     fail "the constraints comparison passed an input budget of 3.2 ns"
   fi
   echo "sdc: self-test PASS, a func view with one input budget of 3.2 ns differs from the flow's constraints"
+
+  # the manifest's hash without the write time: equal for a copy written at another time, not for a changed copy
+  tool stamps_self_test python3 scripts/views/stamps.py --self-test "$views/$design.gds" \
+    "$views/${design}_typ_1p20V_25C.spef" || fail "the stamp-free hash self-test"
 fi
 
 # manifest
