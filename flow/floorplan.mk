@@ -1,7 +1,7 @@
 # floorplan
-# the outline is fixed at RTL freeze from the placed area of run place_03 at 54% utilisation
-export DIE_AREA  = 0 0 1920 1280
-export CORE_AREA = 9.6 11.34 1910.4 1266.3
+# the outline is fixed at the second RTL freeze from the placed area of the frozen netlist at 54% utilisation
+export DIE_AREA  = 0 0 1838.4 1225.6
+export CORE_AREA = 9.6 11.34 1828.8 1213.38
 export TARGET_UTILIZATION = 54
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl

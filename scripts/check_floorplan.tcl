@@ -46,8 +46,8 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 
 # outline
-if {abs($die_width - 1920.0) > 0.01 || abs($die_height - 1280.0) > 0.01} {
-  fail "outline $die_width x $die_height um, not 1920 x 1280 um"
+if {abs($die_width - 1838.4) > 0.01 || abs($die_height - 1225.6) > 0.01} {
+  fail "outline $die_width x $die_height um, not 1838.4 x 1225.6 um"
 }
 
 # routing layers in the database
