@@ -42,8 +42,44 @@ lane, and the hierarchical synthesis of the current flow at 54,934, 58,573 and 6
 motion estimator alone took about 26,000 of them against the 6,000 estimated, because they formed about 6,000
 partial-product bits for every pixel at one pixel every four cycles, while the lanes take one pixel every 12 cycles
 at three lanes. ``LANES`` was therefore 3, and release 1.2 is signed off at 56,389 logic cells. The front end now
-shares its multipliers over an initiation interval of ``INTERVAL`` cycles a pixel (section Front end), and ``LANES``
-is set again from the synthesised counts of the recovered RTL, each with its own interval.
+shares its multipliers over an initiation interval of ``INTERVAL`` cycles a pixel (section Front end), and the output
+stage's CORDIC runs two rotation units of eight iterations each, one result every eight cycles, in place of four
+units of four. The table gives every unit's cells in the synthesis statistics of release 1.2 (run full_15) and of the
+recovered RTL at commit f2e158d (``scripts/lanes_table.sh``, three lanes), buffers, tie cells and clock gates
+included.
+
+================  ==========  ===========  =========
+unit              estimate    release 1.2  recovered
+================  ==========  ===========  =========
+pixel input       400         364          368
+line store        900         851          851
+halo              1,200       1,460        1,462
+window            1,500       3,425        3,407
+gradient          3,500       14,041       9,946
+motion            2,500       15,971       10,084
+dispatch          600         1,920        1,920
+three lanes       12,600      14,910       14,899
+output            2,200       4,623        3,580
+ring              600         281          281
+configuration     1,300       1,508        1,508
+================  ==========  ===========  =========
+
+The gradient unit and the motion estimator come to 20,030 cells against 30,012, a third less, and stay about three
+times their estimate. The window, which forms the column sums at the pixel rate, and the dispatch queue, whose six
+entries hold a record of 193 bits each, are also above their estimates and are not shared.
+
+The lanes table of the recovered RTL, each lane count synthesised with its own interval (run lanes, commit f2e158d):
+
+=====  ========  ===========  =========  =====
+LANES  INTERVAL  logic cells  all cells  flops
+=====  ========  ===========  =========  =====
+3      11        45,906       48,328     7,123
+4      8         49,612       52,213     7,115
+5      8         54,742       57,607     7,718
+=====  ========  ===========  =========  =====
+
+Three lanes come nearest 31,000, so ``LANES`` stays 3 and the block sustains 3/40 pixels per cycle. Five lanes
+would run at an interval of 8, below their rate (section Front end), and are counted for comparison only.
 
 SRAMs, clock gates, the clock multiplexer and the synchronisers sit behind the wrappers ``tdp_sram_256x48``,
 ``tdp_clock_gate``, ``tdp_clock_mux``, ``tdp_sync`` and ``tdp_reset_sync``.
@@ -51,7 +87,7 @@ SRAMs, clock gates, the clock multiplexer and the synchronisers sit behind the w
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit cc796f9. Its last change before the freeze made the wide adders of the motion estimator
+The RTL was first frozen at commit cc796f9. Its last change before the freeze made the wide adders of the motion estimator
 modules of their own (``tdp_add``), because the first clock tree run left every violating path in them (run cts_02).
 The outline was fixed from the placed area at the same point, and it stays fixed.
 
@@ -77,6 +113,11 @@ that database also came out about 0.35 ns later than that of run full_13 (run ec
 in the tree step. The design was rebuilt once more from a clean checkout of 78c4cf8 and signed off (run full_15).
 This is release 1.2. Any later change to the design is made as an ECO on the routed database, and ``make`` still
 rebuilds the design from these sources.
+
+The area recovery of release 2.0 changed the architecture, so it was reviewed again (design review, third table)
+and the RTL was frozen a second time, at commit f2e158d, with the shared front end and output stage above. Its
+outline was derived from the frozen netlist's placed area at the same point (section Floorplan). Release 1.2 stays
+buildable from its own commit, 78c4cf8, and is the signed-off design until the recovered one is signed off.
 
 Rates and the lane period
 -------------------------
@@ -294,12 +335,21 @@ core at 54% utilisation                                     2,231,300
 With release 1.2's die-to-core margins of 9.6 um east and west and 12.52 um north and south, and the die at 1.5:1,
 the core is about 1,839 x 1,214 um and the die about 1,858 x 1,239 um (2,302,000 um2). The memory block, 1,263 um
 wide and 398 um high, leaves about 288 um on each side of it for the halo registers. The estimate is 6.3% below release
-1.2's die (the core 6.5%), much less than the front end's share of the cell count, because flops make up about half of the
-standard-cell area and the lanes, the dispatch queue and the output stage keep theirs.
+1.2's die (the core 6.5%), much less than the front end's share of the cell count, because flops make up about half of
+the standard-cell area and the lanes, the dispatch queue and the output stage keep theirs.
+
+At the second RTL freeze the outline was fixed from a trial placement of the frozen front end (run place_06), whose
+standard cells took 898,406 um2 after placement and setup repair. With the memories that is 1,181,806 um2, which at
+54% needs a core of 2,188,500 um2. On the row grid, with the core from 9.6 um east and west and from 11.34 um north of
+the south edge as before, the outline is 1,838.4 x 1,225.6 um (2,253,143 um2, 1.5:1) and the core 1,819.2 x
+1,202.04 um (3,790 sites by 318 rows), 54.0% full. The memory block keeps its size, its height above the south edge
+and its channel, and is centred with 288 um beside it on each side, so the halo pins keep their offsets from the
+south edge. The ring pins keep theirs too, now in the upper third of the side edges. The supply grid keeps its
+TopMetal1 pitch of 75.6 um (section Power grid), which gives 25 stripes across the narrower die.
 
 The four memories form a 2x2 block 1,263 um wide (two macros and a 70 um column gap) and 398 um high (two macros and
-a 160 um channel), centred east to west with 328 um beside it on each side and its lower edge 70 um above the south
-edge. The lower row is mirrored (MX) so that its pins face north, and the upper row is unmirrored (R0) so that its
+a 160 um channel), centred east to west (328 um beside it on each side in release 1.2's outline, 288 um in the
+recovered one), with its lower edge 70 um above the south edge. The lower row is mirrored (MX) so that its pins face north, and the upper row is unmirrored (R0) so that its
 pins face south, into the channel. The lower row holds parity 0 and the upper row parity 1. The west column holds
 subframe 0 and the east column subframe 1, so each subframe's window lies beside its own memories. Every macro has a
 10 um placement keep-out, so 140 um of the channel is placeable. The channel holds the memory address, data and

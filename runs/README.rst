@@ -279,3 +279,21 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, main rules, density not checked)
      - 1,190,854 (61.8%)
+   * - `lanes <lanes.rst>`_ (recovered front end)
+     - f2e158d (second freeze)
+     - synthesis at three, four and five lanes, each with its own interval
+     - not timed
+     - not timed
+     - not judged
+     - not routed
+     - not routed
+     - 45,906 logic cells at three lanes
+   * - `place_06 <place_06.rst>`_
+     - working trees of the shared front end, the last equal to f2e158d but for the output stage's ring clock
+     - detailed placement and setup repair on a trial outline of 1,860 x 1,240 um, three trials
+     - -0.16 and -0.44 (placement RC; trial 1 stopped at -5.07)
+     - -0.47 and -1.23
+     - not judged
+     - not routed
+     - not routed
+     - 911,747 (53.3%) and 898,406 (52.8%)

@@ -29,3 +29,23 @@ LANES 4 because the dispatch queue is rounded up to a whole multiple of the lane
 
 With three lanes the block sustains 3/40 pixels a cycle. The lane period, and so ``lane_cycles_per_pixel``, stays at
 36 cycles (workload run of the top-level testbench, 35.98 at LANES 3).
+
+Recovered front end
+-------------------
+
+The front end was rebuilt to share its multipliers over an initiation interval that the package derives from the
+lane count, 11 at three lanes and 8 at four and five, and the output stage to two CORDIC units of eight iterations.
+The table now prints each lane count's interval. Commit f2e158d, hierarchical synthesis:
+
+::
+
+   LANES   INTERVAL  logic_cells    all_cells      flops
+   3             11        45906        48328       7123
+   4              8        49612        52213       7115
+   5              8        54742        57607       7718
+
+Three lanes remain nearest 31,000. The block is about 9,000 logic cells smaller at each lane count than in the
+hierarchical synthesis of commit 42e4c00 above. Five lanes would need an interval of 7, which the front end's
+schedule does not allow, so their count is given for comparison only. The workload run of the top-level testbench
+still measures ``lane_cycles_per_pixel`` 36.00 at three lanes.
+
