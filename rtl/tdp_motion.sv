@@ -54,8 +54,7 @@ module tdp_motion
   localparam int SELECT_CORRECTION = 5;
   localparam int SELECT_UPPER = 6;
   localparam int SELECT_LOWER = 7;
-  localparam int SELECT_JOINED = 8;
-  localparam int SELECTS = 9;
+  localparam int SELECTS = 8;
 
   function automatic logic [SELECTS-1:0][INTERVAL-1:0] select_steps();
     select_steps = '0;
@@ -71,7 +70,6 @@ module tdp_motion
     select_steps[SELECT_CORRECTION][at(T_SCALE_CORRECTION)] = 1'b1;
     select_steps[SELECT_UPPER][at(T_PRIOR)] = 1'b1;
     select_steps[SELECT_LOWER][at(T_PRIOR + 1)] = 1'b1;
-    select_steps[SELECT_JOINED][at(T_SCALE_CORRECTION + 1)] = 1'b1;
   endfunction
 
   localparam logic [SELECTS-1:0][INTERVAL-1:0] STEPS = select_steps();
@@ -351,6 +349,7 @@ module tdp_motion
     rows = signed_rows(multiplicand, 28, 16'(multiplier), 12, 1'b1, select[SELECT_MANTISSA]);
 
     // 512 - (T << 18) - m*T, with each subtracted row complemented and its one gathered in the constant.
+    // num*c takes num*T << 8 as a row of its own, so that the joined product needs only the adder.
     // the upper half of L*mn carries the rounding half 2^12 as 4 << 10, and the lower half adds it with the odd bit.
     error_row = select[SELECT_MANTISSA];
     correction_row = select[SELECT_ERROR];
@@ -359,6 +358,7 @@ module tdp_motion
     rows[13] = '0;
     rows[13] |= error_row ? ~(WIDE'(seed[4:0]) << 18) : '0;
     rows[13] |= (correction_row && error_tie) ? ~WIDE'(seed) : '0;
+    rows[13] |= select[SELECT_CORRECTION] ? WIDE'(product_seed) << 8 : '0;
     rows[13] |= prior_first ? WIDE'(4) : '0;
     rows[13] |= prior_second ? WIDE'(reciprocal_sum) << 10 : '0;
     rows[14] = '0;
@@ -371,28 +371,11 @@ module tdp_motion
     reciprocal_carry <= pair[1][44:0];
   end
 
-  // the joined product at t16 adds num*T << 8 as a third row
-  logic [44:0] joined_sum;
-  logic [44:0] joined_carry;
-
-  always_comb begin
-    logic [15:0][WIDE-1:0] rows;
-    logic [1:0][WIDE-1:0]  pair;
-
-    rows = '0;
-    rows[0] = WIDE'(reciprocal_sum);
-    rows[1] = WIDE'(reciprocal_carry);
-    rows[2] = select[SELECT_JOINED] ? WIDE'(product_seed) << 8 : '0;
-    pair = reduce(rows);
-    joined_sum = pair[0][44:0];
-    joined_carry = pair[1][44:0];
-  end
-
   tdp_add #(
     .WIDTH (45)
   ) reciprocal_add (
-    .a        (joined_sum),
-    .b        (joined_carry),
+    .a        (reciprocal_sum),
+    .b        (reciprocal_carry),
     .carry_in (1'b0),
     .sum      (reciprocal_total)
   );
@@ -409,15 +392,20 @@ module tdp_motion
     correction <= reciprocal_total[21:10];
   end
 
-  // shift holds p + 8 - e, and one bit is kept below the rounding point
-  logic overflow;
+  // shift holds p + 8 - e, and one bit is kept below the rounding point. The shifted product overflows when a bit
+  // at 21 + shift or above is set, which a mask from the shift register finds without waiting for the shifter.
+  logic        overflow;
+  logic [44:0] overflow_mask;
+
+  always_comb begin
+    for (int i = 0; i < 45; i++) begin
+      overflow_mask[i] = 7'(i) >= 7'd21 + 7'(shift);
+    end
+  end
 
   always_ff @(posedge clock_at[(T_SCALE_CORRECTION + 1) % INTERVAL]) begin
-    logic [44:0] product_shifted;
-
-    product_shifted = reciprocal_total >> shift;
-    truncated <= product_shifted[20:0];
-    overflow <= |product_shifted[44:21];
+    truncated <= 21'(reciprocal_total >> shift);
+    overflow <= |(reciprocal_total & overflow_mask);
   end
 
   // mn = (q >> 1) + q[0]; -2^19 is in range, so a negative term saturates only above it

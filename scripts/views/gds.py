@@ -35,9 +35,10 @@ def library_cells(paths):
 
 def check(layout, top, library, die, macro, instances):
     errors = []
-    box = top.dbbox()
-    if [box.left, box.bottom, box.right, box.top] != die:
-        errors.append(f"top cell spans {box} against the die {die}")
+    # compared in database units, since a die of 1838.4 um need not come back as exactly that float
+    box = top.bbox()
+    if [box.left, box.bottom, box.right, box.top] != [round(value / layout.dbu) for value in die]:
+        errors.append(f"top cell spans {top.dbbox()} against the die {die}")
     used = 0
     for cell in layout.each_cell():
         if cell.cell_index() == top.cell_index():
