@@ -119,6 +119,12 @@ and the RTL was frozen a second time, at commit f2e158d, with the shared front e
 outline was derived from the frozen netlist's placed area at the same point (section Floorplan). Release 1.2 stays
 buildable from its own commit, 78c4cf8, and is the signed-off design until the recovered one is signed off.
 
+The first full pass of that RTL (run full_16) missed setup by 0.601 ns in one cycle of the motion estimator, where
+the joined product was added, shifted and tested for overflow after a third adder row. Commit d853d58 puts that row
+into the multiplier's tree a cycle earlier and finds the overflow with a mask made from the shift register. The
+results and the schedule are unchanged, and the outline stays. The design was rebuilt from synthesis with the change
+(run full_17).
+
 Rates and the lane period
 -------------------------
 
@@ -154,7 +160,8 @@ only limit on throughput. A row of 160 pixels at N cycles each, plus the row-sta
 time, 160 N + W <= 160 P / ``LANES``, where P is the lanes' measured period (36 cycles in the workload run of
 release 1.2). W is the time by which pixel (r+1, 0) waits beyond one interval for the column-0 window of row r-1,
 which needs the west neighbour's edge record of row r. It is planned at 24 cycles, the time for the neighbour's
-record to be sent after its pixel (r, 159) and for the window to be formed from it.
+record to be sent after its pixel (r, 159) and for the window to be formed from it. The hazard testbench's
+``row_wait`` run, two abutted instances taking their rows in step, measures 10 cycles at an interval of 11.
 
 ========  ===========================  ===========  ===================================
 LANES     160 P / LANES (cycles)       N            front-end row time 160 N + W
@@ -214,7 +221,8 @@ t8, t9     leading one of the denominator, then mantissa and power
 t10        seed, and the shift p + 8 - e of the scaled product
 t11 - t18  second multiplier: Newton error term (t11), num T (t12), correction (t13), num c (t15), then the
            prior product L mn in two halves (t17, t18); its adder completes each one a cycle after issue
-t16        joined product num r, shifted and checked for saturation in the same cycle
+t16        joined product num r (num T << 8 joined the tree of num c at t15), shifted, and its overflow
+           found by a mask from the shift register
 t19, t20   prior term magnitude, then its sign, PB
 =========  ==================================================================================================
 
@@ -225,7 +233,8 @@ three pipeline stages: operand select into registers, partial products and carry
 adder with the accumulated sum. The selects of every shared unit come from copies of the phase counter or from flops
 of their own, so that each select comes straight from a flop rather than through the counter's decode. The motion
 estimator's second multiplier adds and shifts the joined product in one cycle at t16, a 45-bit carry-propagate add
-followed by a 45-bit shift. The gradient magnitude and the coefficient, whose 26-level cone was the worst path of
+followed by a 45-bit shift, with num T << 8 already in the tree of num c and the overflow found by a mask from the
+shift register. The gradient magnitude and the coefficient, whose 26-level cone was the worst path of
 release 1.2, are now five cycles apart with the shared exponent between them.
 
 A record that would land on one still waiting for the queue ahead of dispatch stops every phase for that cycle, so

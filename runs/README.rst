@@ -297,3 +297,13 @@ before the clock tree is built.
      - not routed
      - not routed
      - 911,747 (53.3%) and 898,406 (52.8%)
+   * - `full_16 <full_16.rst>`_
+     - f2e158d (second freeze), outline 395b0b5
+     - ``make signoff`` from a clean checkout, first full pass of the recovered design: SIGNOFF FAIL on setup and
+       on the locked die area; the clock tree check and the views' GDS check fail
+     - -0.601 (sign-off, 20 endpoints); -1.071 before the ECO stage
+     - -3.296
+     - +0.029 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,043,672 (60.7%)
