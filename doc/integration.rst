@@ -10,7 +10,9 @@ formats are specified in the document titled "Interface".
 
 Figures are named by the run that measured them. Run full_15 (release 1.2, commit 78c4cf8) took the RTL to the
 GDS and through the ECO stage, the whole sign-off, the clock tree measurement and the views with one
-``make signoff`` from a clean checkout (see Sign-off status).
+``make signoff`` from a clean checkout (see Sign-off status). These notes describe release 1.2, the signed-off
+hand-off. The design on main, whose front end shares its multipliers, is not yet signed off, and its differences
+for the chip are listed at the end of Sign-off status.
 
 Views
 -----
@@ -449,6 +451,13 @@ Sign-off status
 Release 1.2 is signed off. Run full_15 (commit 78c4cf8) gives SIGNOFF PASS with setup +0.111 ns at the slow corner,
 hold +0.056 ns at the fast corner, clock pin slew at most 130.4 ps at the typical corner and ``clk`` skew 0.429 ns at
 the slow corner, and every check of the project's own passes on the same database.
+
+The recovered design on main (commit d853d58, run full_17) is not signed off. For the chip it differs from
+release 1.2 in its outline, 1,838.4 x 1,225.6 um, so four abutted instances span 7,353.6 um, in its pixel rate, one
+pixel every 11 cycles at most (``pixel_in_ready`` low for at least 10 cycles after a transfer), and in its
+``clk`` insertion delay, 2.176 to 2.710 ns at the slow corner. The pin sides, layers and offsets from the south edge
+are those of release 1.2, and its halo and ring pins keep their offsets. Its views are not handed off until it is
+signed off.
 
 Release 1.1 (run full_13, commit 9a4fdae) has one known functional weakness, which release 1.2 corrects. If the
 neighbour on a side is reset alone so that its restart word arrives in the cycle after pixel (0, 0) of a frame at which

@@ -307,3 +307,13 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, main rules, density not checked)
      - 1,043,672 (60.7%)
+   * - `full_17 <full_17.rst>`_
+     - d853d58 (t16 change after the second freeze)
+     - ``make signoff`` from a clean checkout: SIGNOFF FAIL on setup in the window unit, on one scan chain tail
+       crossing and on the locked die area; clk insertion 2.710 ns; views, two-instance and insertion pass
+     - -0.571 (sign-off, 24 endpoints); -1.911 before the ECO stage
+     - -4.32
+     - +0.015 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,034,553 (60.3%)
