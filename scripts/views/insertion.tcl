@@ -164,8 +164,10 @@ set failures 0
 set file [open $figures]
 puts [format "%-9s %-10s %9s %9s %9s %9s %9s %9s  %s" clock figures routed_max model_max difference \
   routed_min model_min difference sinks]
+set listed {}
 while {[gets $file line] >= 0} {
   lassign $line clock kind latest earliest sinks memories
+  dict set listed "$clock $kind" 1
   if {![dict exists $arcs $clock max_clock_tree_path] || ![dict exists $arcs $clock min_clock_tree_path]} {
     puts "FAIL $model has no clock tree arcs on $clock"
     incr failures
@@ -179,13 +181,23 @@ while {[gets $file line] >= 0} {
   set low [expr {$model_min - $earliest}]
   puts [format "%-9s %-10s %9.3f %9.3f %+8.1fps %9.3f %9.3f %+8.1fps  %d (%d memories)" $clock $kind $latest \
     $model_max [expr {1000 * $high}] $earliest $model_min [expr {1000 * $low}] $sinks $memories]
-  if {$clock eq "clk" && $kind ne "driven" && (abs($high) > $limit || abs($low) > $limit)} {
+  if {$kind ne "driven" && (abs($high) > $limit || abs($low) > $limit)} {
     puts [format "FAIL %s %s insertion of the model is %+.1f ps (latest) and %+.1f ps (earliest) from the routed figure" \
       $clock $kind [expr {1000 * $high}] [expr {1000 * $low}]]
     incr failures
   }
 }
 close $file
+
+# clocks that must be judged
+foreach clock {clk ring_clk} {
+  foreach kind {derated underated} {
+    if {![dict exists $listed "$clock $kind"]} {
+      puts "FAIL $figures has no $kind figures for $clock"
+      incr failures
+    }
+  }
+}
 if {$failures > 0} {
   puts "$check $corner: FAIL"
   exit 1
