@@ -92,9 +92,9 @@ that from ``ring_clk`` to 1.5 ps (``scripts/views/insertion.sh``).
      - 0.621
      - 0.982
 
-These figures include the 5% derates and start at the pin. The arrival tables under Clock tree carry no derates and
-start at the driver that the constraints put ahead of the pin (``sg13g2_buf_4``), so at the slow corner they read
-0.27 to 0.31 ns later.
+These figures include the 5% derates and start at the pin. The arrival tables under Clock tree give late arrivals
+with the 5% late derate, from the driver that the constraints put ahead of the pin (``sg13g2_buf_4``), so their
+Earliest column is the earliest late arrival. Early arrivals are those of the table above.
 
 Array
 -----
@@ -305,7 +305,9 @@ and capture, and the ``shift`` constraints leave ``scan_en`` free so that both a
 ``scan_mode`` must change only while both clocks are stopped or both domains are in reset, because the ring clock
 multiplexer is a plain multiplexer with a static select. In test the reset pins reach the flops directly, so they
 are held high while a chain is loaded or unloaded. ``ring_clk`` is not used as a clock in test and is timed as a
-data input. ``scan_out`` is driven by the chains and is unknown in operation.
+data input. ``scan_out`` is driven by the chains and is unknown in operation. In test, writes to one instance arrive
+at least 16 ``clk`` cycles apart, because the ring runs on ``clk`` and its write handshake then takes about 12
+``clk`` cycles.
 
 Resets
 ------
@@ -351,10 +353,11 @@ Each instance has its own pixel link on the south edge and result link on the no
 transfer takes place on a rising edge at which valid and ready are both high. An output valid stays high with its
 data unchanged until the transfer, and an input valid may be raised and dropped at any time.
 
-``pixel_in_ready`` is low for at least 10 cycles after each transfer, so an instance takes at most one pixel
-every 11 cycles, the front end's interval at three lanes. It is also held low while the lanes' queue is full,
-before pixel (r+1, 0) until the column-0 window of row r-1 has been formed, while a halo word is still waiting for
-a neighbour, and during a flush or a core reset. The sender must wait in each case. The specification bounds a
+``pixel_in_ready`` is low for at least 10 cycles after each transfer, except the transfer at the first edge of a
+core reset, whose pixel is dropped, so an instance takes at most one pixel every 11 cycles, the front end's interval
+at three lanes. It is also held low while the lanes' queue is full, before pixel (r+1, 0) until the column-0 window
+of row r-1 has been formed, while a neighbour has not taken every halo word sent to it (once one more pixel has
+been taken after the pixel that the words carry), and during a flush or a core reset. The sender must wait in each case. The specification bounds a
 lane's period at 40 cycles per pixel, so three lanes sustain at least 3/40 pixel per cycle. The sign-off testbench
 and the hazard runs (``tests/hazard``) measure a lane period of 36.00 cycles, and a wait of 10 cycles at each row
 start.

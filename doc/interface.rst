@@ -170,7 +170,8 @@ straight from a register, so no output depends on an input in the same cycle.
 
 A transfer takes place on a rising edge at which valid and ready are both high. An output valid, once high, stays high
 with its data unchanged until the transfer. An input valid may be raised and dropped at any time, and the block never
-needs it to be held. Both clocks must run while their resets are asserted.
+needs it to be held. Both clocks must run while their resets are asserted. ``ring_clk`` may be stopped between
+packets once it has run 8 cycles after the last byte.
 
 Pixel link
 ----------
@@ -186,16 +187,18 @@ subframe   tap 0  tap 1  tap 2  tap 3
 1          59:48  71:60  83:72  95:84
 =========  =====  =====  =====  =====
 
-``pixel_in_ready`` is low for at least ``INTERVAL`` - 1 cycles after each transfer, so at most one pixel is taken
-every ``INTERVAL`` cycles (11 at three lanes, the package function ``front_interval(LANES)``, never below 8). It rises
-only when the pixel input's register is free. It is also held low in these cases, and the sender must simply wait:
+``pixel_in_ready`` is low for at least ``INTERVAL`` - 1 cycles after each transfer, except the transfer at the first
+edge of a core reset, whose pixel is dropped. At most one pixel is therefore taken every ``INTERVAL`` cycles (11 at
+three lanes, the package function ``front_interval(LANES)``, never below 8). It rises only when the pixel input's
+register is free. It is also held low in these cases, and the sender must simply wait:
 
 * while the queue in front of the lanes is full, which keeps the link at the sustained rate of the plan (section
   Rates and the lane period),
 * before pixel (r+1, 0) until the column-0 window of row r-1 has been formed, because that pixel overwrites the
   memory row that the window reads (with the west side on the halo, the window needs the west neighbour's pixel
   (r, 159) as well),
-* while a halo word of the previous row is still waiting to be taken by a neighbour,
+* while a neighbour has not taken every halo word sent to it, once one more pixel has been taken after the pixel that
+  the words carry,
 * during a flush and during a core reset.
 
 The row count of a frame is the rows per frame register in force for that frame (see Registers). After the last pixel
@@ -240,8 +243,8 @@ data k      ``10kk``        pixel bits ``24k+23`` down to ``24k``, for k = 0, 1,
 restart     ``0010``        zero, sent alone (see Restart of a neighbour)
 ==========  ==============  =====================================================================
 
-The words of one row are sent once the pixel has been taken, and a side whose words have not all been taken holds
-the next pixel for that side (see Pixel link).
+The words of one row are sent once the pixel has been taken. A neighbour that does not take them holds the pixel
+link (see Pixel link).
 
 A receiver takes one record, a header followed by the data words k = 0 to 3 in order, for every row it needs, and
 waits for it at the end of its own row. The rows needed run from row 0 in step with the receiver's own frames. A
@@ -420,8 +423,9 @@ Requests that meet
      - Outcome
    * - Commit against a frame start
      - A commit that reaches the core before the cycle in which pixel (0, 0) is taken applies to that frame, otherwise
-       to the next. Seen at the ports, a commit whose byte 3 is sampled at least 2 ring cycles and 4 core cycles
-       before that cycle applies to the frame, and one sampled after it applies to the next frame. In between the
+       to the next. Seen at the ports, a commit whose byte 3 is sampled at least 2 ring cycles and 5 core cycles
+       before the ``clk`` edge that takes pixel (0, 0) applies to the frame, and one sampled after that edge applies
+       to the next frame. In between the
        order is free. Either way the frame uses the old set or the new set, never a mix.
    * - Configuration write against a frame start, without commit
      - The write changes a shadow register and clears the commit flag. If it reaches the core before the frame start,
