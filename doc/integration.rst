@@ -339,12 +339,15 @@ At power-up the chip brings the four instances up in this order:
 #. Release ``rst_n`` of the four instances in the same ``clk`` cycle, so that they start their frames in step.
 
 The first frame then uses the committed set. A later core reset of one instance alone is recovered by the restart
-words on its halo links, and the readout should resume that instance at the first frame that its neighbours start
-after the reset (see the document titled "Interface", section Restart of a neighbour). If it resumes later, its
-neighbours wait at the end of their row 0 of that frame until its row 0 arrives. The two-instance simulation resumes
-the reset instance 25,000 cycles after its neighbour's next frame start and passes. A readout that feeds every
-instance in step, and so holds the neighbours' pixels until the reset instance catches up, must therefore resume the
-reset instance with that frame, or the array stops.
+words on its halo links. The readout resumes that instance at a frame F whose pixel (0, 0) it takes after each
+neighbour on a halo side has taken pixel (R-1, 80) of the frame before F, and before that neighbour takes pixel
+(0, 80) of F, R being the rows per frame (see the document titled "Interface", section Restart of a neighbour). The
+readout sees this on the three pixel links. A readout that feeds every instance in step meets the rule by resuming the
+instance with the first frame of the stream that starts after the reset has ended, and one that cannot meet it for a
+frame waits for the next. The links of the instance then pair at F. The neighbours carry on without waiting for its
+rows, and their results whose windows need its rows before F carry the edge flags. Two neighbours reset alone in quick
+succession are resumed at the same frame by the same rule, and an edge mode change on a boundary, made while both
+streams are stopped, needs the same 80 pixels between the two instances' first frame starts.
 
 Pixel and result links
 ----------------------
@@ -356,11 +359,11 @@ data unchanged until the transfer, and an input valid may be raised and dropped 
 ``pixel_in_ready`` is low for at least 10 cycles after each transfer, except the transfer at the first edge of a
 core reset, whose pixel is dropped, so an instance takes at most one pixel every 11 cycles, the front end's interval
 at three lanes. It is also held low while the lanes' queue is full, before pixel (r+1, 0) until the column-0 window
-of row r-1 has been formed, while a neighbour has not taken every halo word sent to it (once one more pixel has
-been taken after the pixel that the words carry), and during a flush or a core reset. The sender must wait in each case. The specification bounds a
-lane's period at 40 cycles per pixel, so three lanes sustain at least 3/40 pixel per cycle. The sign-off testbench
-and the hazard runs (``tests/hazard``) measure a lane period of 36.00 cycles, and a wait of 10 cycles at each row
-start.
+of row r-1 has been formed, while a neighbour has not taken every halo word sent to it (once one more pixel has been
+taken after the pixel that the words carry), and during a flush or a core reset. The sender must wait in each case.
+The specification bounds a lane's period at 40 cycles per pixel, so three lanes sustain at least 3/40 pixel per
+cycle. The sign-off testbench and the hazard runs (``tests/hazard``) measure a lane period of 36.00 cycles, and a
+wait of 10 cycles at each row start.
 
 ``result_ready`` may be held low for any number of cycles, and no result is lost. The block fills up and then holds
 ``pixel_in_ready`` low until results move again. Input row r+1 completes output row r, and the results of a row

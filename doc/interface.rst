@@ -198,7 +198,8 @@ register is free. It is also held low in these cases, and the sender must simply
   memory row that the window reads (with the west side on the halo, the window needs the west neighbour's pixel
   (r, 159) as well),
 * while a neighbour has not taken every halo word sent to it, once one more pixel has been taken after the pixel that
-  the words carry,
+  the words carry, and after a core reset while a restart word has not been taken, once pixel (0, 0) has been
+  taken,
 * during a flush and during a core reset.
 
 The row count of a frame is the rows per frame register in force for that frame (see Registers). After the last pixel
@@ -233,88 +234,108 @@ Halo links
 ----------
 
 For every input row r the block sends its own pixel (r, 0) on the west link and its own pixel (r, 159) on the east
-link, each as five 28-bit words in this order:
+link, each as a record of five 28-bit words, a header followed by the data words k = 0 to 3:
 
 ==========  ==============  =====================================================================
 word        bits 27:24      bits 23:0
 ==========  ==============  =====================================================================
-header      ``0001``        row r at 8:0, frame parity of the row at 9, zero at 23:10
+header      ``0001``        row r at 8:0, frame parity of the row at 9, start at 10, zero at 23:11
 data k      ``10kk``        pixel bits ``24k+23`` down to ``24k``, for k = 0, 1, 2, 3
 restart     ``0010``        zero, sent alone (see Restart of a neighbour)
 ==========  ==============  =====================================================================
 
-The words of one row are sent once the pixel has been taken. A neighbour that does not take them holds the pixel
-link (see Pixel link).
+The west record of a row is sent once its pixel (r, 0) has been taken, and the east record once its pixel (r, 159)
+has been taken. The start bit is zero in these headers. In the first frame after a core reset, when its east side is
+in halo mode, the east link also carries a start record, sent with the west record once pixel (0, 0) has been taken.
+It is a header of row 0 with the start bit set, followed by the data words of pixel (0, 0), and it marks the frame
+start for the east neighbour (see Restart of a neighbour). A neighbour that does not take these words holds the pixel link (see Pixel link).
 
-A receiver takes one record, a header followed by the data words k = 0 to 3 in order, for every row it needs, and
-waits for it at the end of its own row. The rows needed run from row 0 in step with the receiver's own frames. A
-record matches when its row is the row needed and its frame parity, corrected by the link parity (below), is the
-parity of the receiver's row. A matching record gives the neighbour's edge pixel of that row, which the window uses
-as the side column of output rows r-1, r and r+1 (at the frame edges the row above or below is replicated as in the
-strip). A record for any other row marks the row needed as missing. Every result whose window needs a missing row
-uses the strip edge rule on that side and carries flag bit 2 (west) or 3 (east) and flag bit 4. A header always
-starts a new record, and words that do not continue a record, words of unknown type and bits 23:10 of a header are
-ignored.
+A receiver takes one record for every row that it needs and waits for it at the end of its own row. The rows needed
+run from row 0 in step with the receiver's own frames. A record matches when its row is the row needed and its frame
+parity, corrected by the link parity (see Restart of a neighbour), is the parity of the receiver's row. A matching
+record gives the neighbour's edge pixel of that row, which the window uses as the side column of output rows r-1, r
+and r+1 (at the frame edges the row above or below is replicated as in the strip). A record for any other row marks
+the row needed as missing. Every result whose window needs a missing row uses the strip edge rule on that side and
+carries flag bit 2 (west) or 3 (east) and flag bit 4. A start record is never used as a row. A header always starts
+a new record and a restart word ends one. Other words that do not continue a record, words of unknown type and bits
+23:11 of a header are ignored.
 
-Each side has an edge mode bit (see Registers). A side in edge mode sends no words other than the restart word after a
-core reset, uses its own edge column in place of the halo, sets flag bit 2 or 3 on the results of that edge column,
-and accepts and discards every word offered to it, so that a neighbour can never block on it. It never answers a
-restart word, and it drops a record that it holds from halo mode at each of its row ends, so that such a record is
-never used once the side leaves edge mode.
+Each side has an edge mode bit (see Registers). A side in edge mode sends no word other than the restart word after a
+core reset. It uses its own edge column in place of the halo, sets flag bit 2 or 3 on the results of that edge
+column, and takes every word offered to it without using it, so that a neighbour can never block on it. A side
+follows the edge mode of the frame of the last pixel taken at the pixel link. A word taken at the clock edge that
+takes pixel (0, 0) still belongs to the previous frame, and a word taken at any later edge belongs to the new one.
 
-Words arriving on a side are judged by the edge mode of the frame of the last pixel taken. A word taken in the same
-cycle as pixel (0, 0) still belongs to the previous frame, and a word taken in any later cycle belongs to the new one.
-A word from a neighbour that starts the same frame in the same cycle comes at least a cycle later, so it is judged by
-that frame's mode. The same boundary decides whether a restart word was taken before or after a frame start (see
-Restart of a neighbour). The two instances on either side of one boundary must use the same mode on it and the same
-rows per frame, so such a change is committed while the pixel stream is stopped or during a core reset. The outer
-sides of the chip must be in edge mode, with ``halo_*_in_valid`` tied low and ``halo_*_out_ready`` tied high there.
+The two instances on either side of one boundary must use the same edge mode on it and the same rows per frame. Such
+a change is committed while both pixel streams are stopped or during a core reset, and the two instances must then
+take pixel (0, 0) of the first frame in the new mode within 80 pixels of each other, as under Restart of a
+neighbour. The outer sides of the chip must be in edge mode, with ``halo_*_in_valid`` tied low and
+``halo_*_out_ready`` tied high there.
 
 The halo inputs are not ready during a core reset. After a configuration reset they stay not ready until the first
-frame start, so that no word is judged by the reset edge mode before the first frame's configuration is in force.
+frame start, so that no word is taken before the first frame's configuration is in force.
 
 Restart of a neighbour
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An instance whose core is reset alone loses its place in the frame. Its neighbours must then stop waiting for its
-rows, and the link must find a common row again, although the restarted instance counts its frame parity from 0 and
-its neighbours do not. The restart word serves both purposes. Its sending follows two rules:
+A core reset of one instance alone loses its place in the frame, and the instance counts its frame parity from 0
+again while its neighbours do not. Its neighbours must stop waiting for its rows, and every link must pair the two
+instances' frames again and learn a new link parity. After every core reset the block sends one restart word on each
+halo output, before any other word and whatever the edge mode. A restart word is never answered.
 
-* After every core reset the block sends one restart word on each halo output, before any other word and whatever
-  the edge mode.
-* A side in halo mode that takes a restart word answers it with one restart word on the same output, unless the word
-  is the first one taken on that side since the block's own core reset. That word is the neighbour's answer, or its
-  own announcement crossing ours, and is not answered.
+A link pairs the two frames whose pixel (0, 0) the two instances take nearest in time. Each side learns this from the
+neighbour's record of row 0, whose header reaches it when the neighbour takes pixel (0, 0) (the neighbour's west
+record, or its start record after a core reset) or about a row later (the neighbour's east record). Each side of a link is in one of four states:
 
-Each reset thus causes at most two restart words on each link, and a restart word never travels beyond the
-neighbour.
+==================  =========================================================================================
+state               entered
+==================  =========================================================================================
+tracking            after a core reset, and at every frame start in edge mode
+own pairing         at a frame start in halo mode while tracking
+neighbour pairing   when a side in own pairing, neighbour pairing or normal takes a restart word
+normal              when a pairing record is used
+==================  =========================================================================================
 
-A side enters the restart state when it takes a restart word, and after a core reset, when it also ignores every
-word until the neighbour's restart word has been taken. A side that leaves edge mode at a frame start enters the
-restart state as if the restart word had been taken just after that frame start, unless it still waits for the
-neighbour's restart word. A restart word ends any record being collected. In the restart state a side in halo mode
-keeps only the first record whose header has row 0 and ignores every other word, and once it holds that record it
-is not ready until the record is used. At each own row end in the restart state:
+Tracking. The side takes every word and waits at no row end. Its rows needed count as missing in halo mode. The east
+side keeps the last row-0 record whose header it took, and forgets it when it takes a header of another row or a
+restart word. The west side keeps nothing.
 
-* At the end of row 0, a held record is used as the row needed. The link parity is set to the parity of the record
-  plus the parity of the own row, and the side leaves the restart state.
-* At the end of row 0 of a frame that started after the restart word was taken, or of the first frame after an own
-  core reset, the side waits for that record.
-* At every other row end the side does not wait, and the row needed counts as missing.
+Own pairing. The side pairs the frame that has just started with the neighbour's frame that starts nearest to it. The
+pairing record on the east side is the row-0 record kept while tracking, or, when none is kept, the first row-0
+record whose header is taken after the side's own pixel (0, 0). On the west side it is the first row-0 record whose
+header is taken after the own pixel (0, 0). Start records and other records are ignored. The side waits for the pairing record at the
+end of its row 0, uses it as the row needed and sets the link parity to the record's frame parity plus the parity of
+that row.
 
-The link parity is therefore learned separately on every link, so no instance changes its own frame parity and the
-other links of the array are not disturbed. A flush row waits for no record in any state.
+Neighbour pairing. A restart word ends a record being collected. The side then ignores every word until it takes a
+header of row 0, of a record or of a start record, which marks the neighbour's frame start. Let Y be the own frame of
+the next pixel at the pixel link, n the number of pixels of Y taken up to and including the clock edge that takes the
+header, and R the rows per frame of Y (during a flush, Y is the frame after it and n is 0). The neighbour's frame is paired with Y when n is below 80 R and the end
+of row 0 of Y has not been reached, and otherwise with the frame after Y. The link parity is set to the header's frame
+parity plus the parity of the paired frame. The pairing record is the first complete record of row 0 from that
+header on, start records excepted, and other records are ignored. The side waits for it at the end of row 0 of the paired frame, where it is
+used as the row needed. Before that row end the side waits at no row end and its rows needed count as missing.
 
-After a core reset of instance B during its frame F, with A and C its neighbours, B's next pixel is (0, 0) of a new
-frame with parity 0, and its pixels are expected to resume at the next frame of its neighbours, F+1. A and C take B's
-restart word within about one row, answer it and from then on stop waiting for B. Their results whose windows need B's
-rows of F after the reset carry the edge rule and flag bits 2 or 3 and 4. Both wait for B's row 0 at the end of their
-own row 0 of F+1, take it with its parity 0 against their own, and continue in step with B. B waits for their rows 0
-of F+1 in the same way. The neighbour's first row 0 after a restart word is paired with the first own frame that
-starts after the word is taken. A restart word is taken once every record sent before it has been used, and otherwise
-within a few cycles, so the pairing is right when the restarted instance resumes at the first frame that its
-neighbours start after its reset. A readout that resumes it one frame later makes its neighbours wait at the end of
-their row 0 for that frame. Rows match at once after a common core reset, as at power-up.
+A side holds its pairing record once it is complete and is not ready until the record has been used. When a restart
+word is offered to it in that time, it drops the record and takes the word. A flush row waits for no record in any
+state. The link parity is learned separately on every link, so no instance changes its own frame
+parity and the other links of the array are not disturbed.
+
+The pairing is right when the two instances take pixel (0, 0) of the paired frames within 80 pixels of each other,
+and when no row-0 record of the paired frame was taken before a core reset of the receiver. After a core reset of
+instance B alone, the readout must therefore resume B at a frame F that meets two conditions for each halo-mode
+neighbour:
+
+* the neighbour takes its pixel (0, 0) of F at or after the first ``clk`` edge at which B's ``rst_n`` is low, and
+* B takes its pixel (0, 0) of F after the neighbour has taken its pixel (R-1, 80) of the frame before F and before the
+  neighbour takes its pixel (0, 80) of F.
+
+Any frame F that meets them can be chosen. The first frame that the neighbours start after the reset has begun meets
+them when B is ready for its pixel (0, 0) in time. Two neighbours reset alone in quick succession are resumed at the
+same frame F, each taking its pixel (0, 0) of F before the other takes pixel (0, 80) of F, and each meeting both
+conditions with its other neighbour. From F on, every link of B pairs B's rows with the neighbours' rows of F. The
+neighbours' rows needed from B's reset up to the end of their row 0 of F that do not match count as missing. An
+instance reset together with all its neighbours, as at power-up, pairs at the first frame.
 
 Ring
 ----
@@ -388,8 +409,8 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously and released
 through its own two-stage synchroniser, so its domain leaves reset on the second edge of its clock after the pin
 rises. The valid and ready outputs have no asynchronous reset. They go low on the first clock edge of their domain
-after the reset asserts, and stay low until the domain has left reset. No port accepts a transfer while the logic
-behind it is in reset.
+after the reset asserts, and stay low until the domain has left reset. Apart from a transfer at that first edge,
+which is dropped (see below), no port accepts a transfer while the logic behind it is in reset.
 
 The configuration (shadow registers, commit flag, working banks and the core side of the ring handshake) is reset
 only while ``rst_n`` and ``ring_rst_n`` are low together, and leaves that reset synchronised to ``clk``. A reset of
@@ -398,13 +419,13 @@ released, the registers are written and committed, and then ``rst_n`` is release
 committed set.
 
 A core reset alone drops every pixel and result inside the block, including a pending last row and a pending flush.
-Because ``pixel_in_ready`` falls only at the first clock edge after the assertion, a pixel offered in that cycle is
-taken at that edge and dropped with the others.
+Because ``pixel_in_ready`` and the halo readies fall only at the first clock edge after the assertion, a pixel or
+halo word offered in that cycle is taken at that edge and dropped with the others.
 ``pixel_in_ready``, ``result_valid``, the halo valids and the halo readies are low during it. The next pixel taken is
 (0, 0) of a new frame with frame parity 0, and its halo headers count from row 0 again. That frame uses the committed
 shadow set if the commit flag is set, otherwise the set of the last frame before the reset. The first word on each
-halo output after the reset is a restart word, and both halo inputs wait for the neighbour's restart word before
-they take a record (see Restart of a neighbour).
+halo output after the reset is a restart word, and both halo sides start in the tracking state (see Restart of a
+neighbour).
 
 A ring reset alone ignores ``ring_in`` and holds ``ring_out_valid`` low. A packet being received or forwarded is
 dropped, and so is a write waiting in the buffer. A write already handed to the core domain is applied once, or not

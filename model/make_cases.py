@@ -36,6 +36,9 @@ HALO_HEADER = 0x1
 HALO_DATA = 0x2
 HALO_RESTART = 0x2 << 24
 
+# words of unknown type and a data word out of order
+HALO_NOISE = [0xF000000, 0x3ABCDEF, (HALO_DATA << 26) | (2 << 24)]
+
 # Pixels the link can deliver while one ring packet passes (8 x 40 ns over 4 x 7.27 ns), rounded up.
 PIXELS_PER_PACKET = 12
 CORE_PERIOD = 7.27
@@ -85,9 +88,9 @@ def make_frame(rng, rows, index, speed=1, saturate=0.0, levels=False, base=0):
     return frame
 
 
-def halo_record(pixel, row, parity, spare=0):
+def halo_record(pixel, row, parity, spare=0, start=False):
     word = model.pack_pixel(pixel)
-    words = [(HALO_HEADER << 24) | (spare << 10) | (parity << 9) | row]
+    words = [(HALO_HEADER << 24) | (spare << 11) | (int(start) << 10) | (parity << 9) | row]
     for k in range(4):
         words.append((HALO_DATA << 26) | (k << 24) | ((word >> (24 * k)) & 0xFFFFFF))
     return words
@@ -263,8 +266,9 @@ class Case:
         self.halo_garbage = False
         self.halo_noise = False
         self.restart_due = True
+        self.own_start = True
+        self.west_start = True
         self.neighbour_parity = [0, 0]
-        self.previous_edges = None
 
     # configuration as the block sees it
 
@@ -322,15 +326,20 @@ class Case:
         self.packet(self.position(row, column), address, data, hop=hop)
 
     def frame(self, speed=1, saturate=0.0, levels=False, neighbours=True, missing=(), restarts=(), late=(),
-              patches=(), ahead=(), discarded=(), prompt=(), stale=()):
+              patches=(), ahead=(), discarded=(), prompt=(), stale=(), start_at=1, again=()):
         # restarts: (side, row, column) where that neighbour is reset alone and sends its restart word; it sends
-        # no more rows of this frame and counts its next frame, our next one, as parity 0; late: (side, row) whose
-        # record comes 300 cycles after its usual time, after the own row has ended; ahead: sides whose neighbour
-        # runs a row ahead and offers the record of row r + 1 from the start of row r, while row r's is still held;
-        # discarded and prompt: sides that leave edge mode at this frame's start, whose neighbour's record of row 0
-        # comes whole before pixel (0, 0), or from the cycle after it, as does a restart at (0, 0) on a prompt side;
-        # stale: sides whose neighbour offers one more record of row 0 once this frame's last pixel has been taken,
-        # as from a neighbour gone on to its next frame
+        # no more rows of this frame and resumes with our next frame, which it counts as parity 0; late: (side,
+        # row) whose record comes 300 cycles after its usual time, after the own row has ended; ahead: sides whose
+        # neighbour runs a row ahead and offers the record of row r + 1 from the start of row r, while row r's is
+        # still held; discarded: sides that leave edge mode at this frame's start, whose neighbour offers a record
+        # of row 0 with another row's pixel whole before pixel (0, 0); prompt: sides where a restart at (0, 0) is
+        # offered from the cycle after pixel (0, 0); stale: sides whose neighbour offers one more record of row 0
+        # once this frame's last pixel has been taken, as from a neighbour gone on to its next frame; start_at:
+        # pixels from our pixel (0, 0) at which a west neighbour in its first frame after a reset offers its
+        # start record, from the cycle after pixel (0, 0) when 1; again: (side, start, reset) where that neighbour,
+        # reset alone in an earlier frame, sends no row of this frame, starts our next frame at column start of our
+        # last row with its record of row 0, which the block holds as the pairing record, is reset again at column
+        # reset and then resumes with our next frame
         if self.commit:
             self.working = copy.deepcopy(self.shadow)
             self.commit = False
@@ -353,12 +362,10 @@ class Case:
         # a record for another row marks the row needed as missing for output rows r-1, r and r+1
         mismatches = {}
         lost = list(missing)
-        for side, row, _ in restarts:
+        cuts = list(restarts) + [(side, 0, reset) for side, _, reset in again]
+        for side, row, _ in cuts:
             if not (config.west_edge if side == 0 else config.east_edge):
                 lost += [(side, r, "restart") for r in range(row, rows)]
-        # the previous frame's edge mode discards that record, and the side then waits for no row of this frame
-        for side in discarded:
-            lost += [(side, r, "discarded") for r in range(rows)]
         for side, row, _ in lost:
             for r in range(max(row - 1, 0), min(row + 2, rows)):
                 west_missing, east_missing = mismatches.get((0, r), (False, False))
@@ -374,30 +381,30 @@ class Case:
                 # sent in the cycle after pixel (0, 0) is taken, which the new frame's edge mode judges
                 self.west.append((self.frame_first + 1, [HALO_RESTART], True, False))
                 self.east.append((self.frame_first + 1, [HALO_RESTART], True, False))
+            if self.west_start and not config.west_edge:
+                spare = self.rng.randrange(1 << 13) if self.halo_noise else 0
+                record = halo_record(west[0][0], 0, self.parity ^ self.neighbour_parity[0], spare, start=True)
+                self.west.append((self.frame_first + start_at, record, start_at == 1, False))
             for r in range(rows):
                 for side, edge, column, pixel in ((0, config.west_edge, 150, west[r][COLUMNS - 1]),
                                                   (1, config.east_edge, 1, east[r][0])):
                     if edge and not self.halo_garbage:
                         continue
                     trigger = self.frame_first + r * COLUMNS + (80 if edge else column)
-                    # a side that leaves edge mode uses the neighbour's row 0 of this frame only if it holds it at
-                    # the end of its own row 0, so that record comes early, as from a neighbour ahead of us
-                    if r == 0 and not edge and self.previous_edges is not None and self.previous_edges[side]:
-                        trigger = self.frame_first + 10
-                        if side in discarded:
-                            trigger = self.frame_first
-                        elif side in prompt:
-                            trigger = self.frame_first + 1
                     if side in ahead and not edge:
                         trigger = self.frame_first + (1 if r == 0 else (r - 1) * COLUMNS + 2)
                     link = self.west if side == 0 else self.east
+                    # edge mode takes this record without use, so the first record of row 0 after pixel (0, 0)
+                    # pairs the frames
+                    if r == 0 and side in discarded:
+                        bogus = west[1][COLUMNS - 1] if side == 0 else east[1][0]
+                        parity = self.parity ^ self.neighbour_parity[side]
+                        link.append((self.frame_first, halo_record(bogus, 0, parity), False, False))
                     restart = [(row, column) for restart_side, row, column in restarts if restart_side == side]
                     if restart and r == restart[0][0]:
                         at_once = side in prompt and restart[0] == (0, 0)
                         link.append((self.position(*restart[0]) + int(at_once), [HALO_RESTART], at_once, False))
-                        if not edge:
-                            (self.west_out if side == 0 else self.east_out).append(HALO_RESTART)
-                    if restart and r >= restart[0][0]:
+                    if (restart and r >= restart[0][0]) or any(side == again_side for again_side, _, _ in again):
                         continue
                     row, parity = r, self.parity ^ self.neighbour_parity[side]
                     for missing_side, missing_row, kind in missing:
@@ -406,28 +413,41 @@ class Case:
                                 row = (r + 7) % 512
                             else:
                                 parity ^= 1
-                    spare = self.rng.randrange(1 << 14) if self.halo_noise else 0
+                    spare = self.rng.randrange(1 << 13) if self.halo_noise else 0
+                    words = halo_record(pixel, row, parity, spare)
                     if self.halo_noise and self.rng.random() < 0.3:
-                        link.append((trigger, [self.rng.choice([0xF000000, 0x3ABCDEF, (HALO_DATA << 26) | (2 << 24)])],
-                                     False, False))
+                        link.append((trigger, [self.rng.choice(HALO_NOISE)], False, False))
+                    # inside a record as well, but never where a data word 2 would continue it
+                    if self.halo_noise and self.rng.random() < 0.3:
+                        words.insert(self.rng.choice((1, 2, 4)), self.rng.choice(HALO_NOISE))
                     # the east record of row 0 comes in the cycle after pixel (0, 0) is taken, as from a neighbour
                     # that starts the frame in the same cycle
-                    at_once = r == 0 and not edge and (side == 1 or side in prompt)
-                    link.append((trigger, halo_record(pixel, row, parity, spare), at_once, (side, r) in late))
+                    at_once = r == 0 and not edge and side == 1
+                    link.append((trigger, words, at_once, (side, r) in late))
+            for side, start, reset in again:
+                link = self.west if side == 0 else self.east
+                pixel = west[0][COLUMNS - 1] if side == 0 else east[0][0]
+                link.append((self.position(rows - 1, start), halo_record(pixel, 0, 0), False, False))
+                link.append((self.position(rows - 1, reset), [HALO_RESTART], False, False))
             for side in stale:
                 link = self.west if side == 0 else self.east
                 pixel = west[0][COLUMNS - 1] if side == 0 else east[0][0]
                 parity = self.parity ^ self.neighbour_parity[side] ^ 1
                 link.append((self.frame_first + rows * COLUMNS, halo_record(pixel, 0, parity, 0), False, False))
         self.restart_due = False
-        self.previous_edges = (config.west_edge, config.east_edge)
-        for side, _, _ in restarts:
+        self.west_start = False
+        for side, _, _ in cuts:
             self.neighbour_parity[side] = self.parity ^ 1
+            self.west_start = self.west_start or side == 0
         for r in range(rows):
             if not config.west_edge:
                 self.west_out.extend(halo_record(own[r][0], r, self.parity))
             if not config.east_edge:
+                # the first frame after a core reset marks its start on the east link
+                if r == 0 and self.own_start:
+                    self.east_out.extend(halo_record(own[0][0], 0, self.parity, start=True))
                 self.east_out.extend(halo_record(own[r][COLUMNS - 1], r, self.parity))
+        self.own_start = False
         self.parity ^= 1
 
     def core_reset(self, row, column, delay=0, packets=0):
@@ -439,15 +459,16 @@ class Case:
 
     def restart(self, trigger, delay, packets):
         # every core reset sends a restart word on both halo outputs, and the emulated neighbours, reset with the
-        # block, announce themselves with one as well
+        # block, announce themselves with one as well and start their first frame with us
         hold = reset_hold_cycles(packets)
         self.events.append((CORE_RESET, trigger, delay, 0, 0, hold, len(self.pixels)))
         self.parity = 0
         self.west_out.append(HALO_RESTART)
         self.east_out.append(HALO_RESTART)
         self.restart_due = True
+        self.own_start = True
+        self.west_start = True
         self.neighbour_parity = [0, 0]
-        self.previous_edges = None
 
     def reset_between_frames(self, writes):
         # the last row is flushed, then the writes land during a core reset, as an edge mode change may
@@ -674,7 +695,9 @@ def generate(directory):
     cases.append(case)
 
     # inner mode on both sides with emulated neighbours, noise words between records and three records for
-    # another row than the one needed
+    # another row than the one needed; both neighbours are reset alone in the fourth frame and resume with the
+    # fifth and the east one with the sixth. The east one starts the sixth frame 40 pixels ahead of us and is reset
+    # again 30 pixels later, while the block holds its record of row 0, and resumes with the sixth frame again.
     case = Case("halo_delay", 14)
     case.halo_noise = True
     case.initial(registers(rows=4, edge=0, prior=1024, threshold=300))
@@ -682,6 +705,7 @@ def generate(directory):
     case.frame(speed=1, missing=[(1, 2, "parity"), (0, 3, "row")])
     case.frame(speed=1, late=[(0, 0), (0, 2)])
     case.frame(speed=1, restarts=[(0, 1, 100), (1, 2, 50)])
+    case.frame(speed=1, start_at=-40, again=[(1, 120, 150)])
     case.frame(speed=1)
     case.flush()
     cases.append(case)
@@ -744,23 +768,24 @@ def generate(directory):
     case.flush()
     cases.append(case)
 
-    # Both sides leave edge mode at a frame start. The west neighbour's record of row 0 of that frame comes whole
-    # while the stream is stopped for the write, and the edge mode discards it, so the west rows of the frame are
-    # missing. The east neighbour's header of row 0 is taken in the cycle after pixel (0, 0), which the new frame's
-    # mode judges, so the east side keeps that record and uses it.
+    # Both sides leave edge mode at a frame start. A record of row 0 with another row's pixel reaches the west
+    # side whole while the stream is stopped for the write. The west side keeps nothing in edge mode, so it pairs
+    # with the neighbour's record of row 0 that follows pixel (0, 0). The east neighbour's header of row 0 is taken
+    # in the cycle after pixel (0, 0), and the east side uses that record. Every frame is exact.
     case = Case("edge_switch", 19)
     case.halo_garbage = True
     case.initial(registers(rows=3, edge=3, prior=1024, threshold=300))
     case.frame(speed=1)
     case.stopped_writes([(EDGE, 0), (COMMIT, 0)])
-    case.frame(speed=1, discarded=(0,), prompt=(1,))
+    case.frame(speed=1, discarded=(0,))
     case.frame(speed=1)
     case.flush()
     cases.append(case)
 
     # The west neighbour offers one more record of row 0 after the last pixel of a halo frame, which the block
     # takes by that frame's mode and holds while edge mode is written for the next frame. Edge mode drops it, so
-    # when the side leaves edge mode a frame later it uses the neighbour's new row 0, and every frame is exact.
+    # when the side leaves edge mode a frame later it pairs with the neighbour's new row 0, and every frame is
+    # exact.
     case = Case("edge_record", 20)
     case.initial(registers(rows=3, edge=0, prior=1024, threshold=300))
     case.frame(speed=1, stale=(0,))
@@ -774,14 +799,15 @@ def generate(directory):
 
     # Both sides leave edge mode at the second frame's start, and the west neighbour is reset alone at that frame
     # start. Its restart word is taken in the cycle after pixel (0, 0), so the new frame's halo mode judges it and
-    # the west side answers it. No west row of that frame comes, and the next frame counts as parity 0 on that link.
-    # That frame started after the restart word, so the west side waits for its row 0, which comes late.
+    # the west side goes from own pairing to neighbour pairing, which waits for no row of that frame. No west row of
+    # that frame comes. The neighbour resumes 20 pixels behind us with the next frame, which it counts as parity 0,
+    # and the west side waits at the end of its row 0 for the neighbour's row 0, which comes late.
     case = Case("edge_restart", 22)
     case.initial(registers(rows=3, edge=3, prior=1024, threshold=300))
     case.frame(speed=1)
     case.stopped_writes([(EDGE, 0), (COMMIT, 0)])
     case.frame(speed=1, restarts=((0, 0, 0),), prompt=(0,))
-    case.frame(speed=1, late=((0, 0),))
+    case.frame(speed=1, late=((0, 0),), start_at=20)
     case.frame(speed=1)
     case.flush()
     cases.append(case)
@@ -796,9 +822,10 @@ def generate(directory):
 def generate_pair(directory):
     # Two instances joined on one boundary: the west one has its west side in edge mode, the east one its east side.
     # The east one is reset alone at row 2 of frame 2 and its pixels resume with frame 3, as the neighbours' next
-    # frame. The west results of frame 2 whose windows need the east's rows after the reset take the edge rule, and
-    # both are exact again from frame 3, where the link parity is learned (the east counts that frame as parity 0).
-    # A core reset of both at row 3 of frame 4 follows, after which both start again in step.
+    # frame, once the west has taken its pixel (5, 109) of frame 2, 29 pixels after the earliest resume allowed. The
+    # west results of frame 2 whose windows need the east's rows after the reset take the edge rule, and both are
+    # exact again from frame 3, where the link parity is learned (the east counts that frame as parity 0). A core
+    # reset of both at row 3 of frame 4 follows, after which both start again in step.
     rng = random.Random(21)
     rows = 6
     size = rows * COLUMNS
@@ -830,7 +857,7 @@ def generate_pair(directory):
         config += [(hop << 24) | (address << 16) | data for address, data in writes]
     # a run may hold the east's pixels back after its reset until some time after the west's next frame start
     info = [len(west_pixels), 5 * size, common_reset, len(east_pixels), east_reset, 3 * size, 5 * size, len(config),
-            3 * size]
+            3 * size, 3 * size - 50]
 
     def dump(name, words, digits):
         with open(os.path.join(directory, "pair_%s.hex" % name), "w") as handle:

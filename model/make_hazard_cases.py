@@ -195,19 +195,21 @@ def core_reset(directory):
 
 def halo_restart(directory):
     # west side on the halo, east side in edge mode; the west neighbour restarts in mid-row of frame 1 and just
-    # after the start of row 2 of frame 3, and each following frame learns the link parity again
+    # after the start of row 2 of frame 3, and resumes with the next frame, with us and then 30 pixels ahead of us,
+    # so that each following frame learns the link parity again from its start record
     case = HazardCase("halo_restart", 33)
     rows = 3
     case.initial(cases.registers(rows=rows, edge=2, prior=1024, threshold=300))
     case.frame(speed=1)
     places = {1: (1, 100), 3: (2, 30)}
+    starts = {2: 1, 4: -30}
     for number in range(1, 5):
         if number in places:
             row, column = places[number]
             case.lead(len(case.pixels) + row * COLUMNS + column)
             case.frame(speed=1, restarts=[(0, row, column)])
         else:
-            case.frame(speed=1)
+            case.frame(speed=1, start_at=starts[number])
     case.flush()
     case.write(directory, rows)
     return case, "%d west records" % len(case.west)

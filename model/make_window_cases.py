@@ -61,29 +61,48 @@ def split(pixels, rows):
     return [lines[i:i + rows] for i in range(0, len(lines), rows)]
 
 
-def record(line, column, row, parity):
+def record(line, column, row, parity, start=False):
     pixel = model.pack_pixel(line[column])
-    return [(1 << 24) | (parity << 9) | row] + [((8 | k) << 24) | ((pixel >> (24 * k)) & 0xFFFFFF) for k in range(4)]
+    header = (1 << 24) | (int(start) << 10) | (parity << 9) | row
+    return [header] + [((8 | k) << 24) | ((pixel >> (24 * k)) & 0xFFFFFF) for k in range(4)]
 
 
-def halo_words(frames, column, bad_rows, restart=None):
-    # the first word answers the restart word that the block sends after its reset. a restart
-    # (frame, row, words) cuts the neighbour's stream after that many words of that row and
-    # starts its frames again at the next frame with parity 0
-    words = [RESTART]
+def halo_words(frames, side, bad_rows, restart=None):
+    # Each word goes with the number of our pixels taken before the neighbour offers it. Both neighbours run
+    # 40 pixels ahead of us, so the west one sends row r at our pixel (r, 119) and the east one at our pixel
+    # (r - 1, 120). A restart (frame, row, words) cuts the neighbour's stream after that many words of that row
+    # and starts its frames again at the next frame with parity 0.
+    column = model.COLUMNS - 1 if side == 0 else 0
+    rows = len(frames[0])
+    lead = 40
+
+    def due(f, r):
+        taken = (f * rows + r) * model.COLUMNS
+        return taken + model.COLUMNS - lead if side == 0 else max(taken - lead, 0)
+
+    def start(f, gate):
+        if side == 0 and f < len(frames):
+            words.extend((max(f * rows * model.COLUMNS - lead, gate), word)
+                         for word in record(frames[f][0], 0, 0, 0, start=True))
+
+    words = [(0, RESTART)]
+    start(0, 0)
     first = 0
     for f, frame in enumerate(frames):
         for r, line in enumerate(frame):
+            gate = due(f, r)
             if restart is not None and (f, r) == restart[:2]:
-                words.extend(record(line, column, r, (f - first) % 2)[:restart[2]])
-                words.append(RESTART)
+                words.extend((gate, word) for word in record(line, column, r, (f - first) % 2)[:restart[2]])
+                words.append((gate, RESTART))
+                start(f + 1, gate)
                 break
             row = (r + 3) % len(frame) if (f, r) in bad_rows else r
-            words.extend(record(line, column, row, (f - first) % 2))
+            words.extend((gate, word) for word in record(line, column, row, (f - first) % 2))
         if restart is not None and f == restart[0]:
             first = f + 1
             if restart[1] >= len(frame):
-                words.append(RESTART)
+                words.append((words[-1][0], RESTART))
+                start(f + 1, words[-1][0])
     return words
 
 
@@ -160,12 +179,13 @@ def write_inner(rng, name, count, rows, west_bad, east_bad, west_restart=None, e
         mismatches[key] = (mismatches.get(key, (False, False))[0], True)
     config = model.Config(rows=rows, west_edge=False, east_edge=False)
     records = window_records(frames, config, west_frames, east_frames, mismatches)
-    west = halo_words(west_frames, model.COLUMNS - 1, west_bad, west_restart)
-    east = halo_words(east_frames, 0, east_bad, east_restart and (east_restart[0], east_restart[1] + 1, east_restart[2]))
+    west = halo_words(west_frames, 0, west_bad, west_restart)
+    east_cut = east_restart and (east_restart[0], east_restart[1] + 1, east_restart[2])
+    east = halo_words(east_frames, 1, east_bad, east_cut)
     write_lines(os.path.join(CASES, "window_%s_pixels.hex" % name),
                 ["%024x" % model.pack_pixel(pixel) for frame in frames for line in frame for pixel in line])
-    write_lines(os.path.join(CASES, "window_%s_west.hex" % name), ["%07x" % word for word in west])
-    write_lines(os.path.join(CASES, "window_%s_east.hex" % name), ["%07x" % word for word in east])
+    write_lines(os.path.join(CASES, "window_%s_west.hex" % name), ["%05x%07x" % word for word in west])
+    write_lines(os.path.join(CASES, "window_%s_east.hex" % name), ["%05x%07x" % word for word in east])
     write_case(name, records, rows, False, False, count * rows, (len(west), len(east)))
 
 

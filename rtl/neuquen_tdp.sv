@@ -88,6 +88,8 @@ module neuquen_tdp
   logic                                   flush_request;
   logic                                   frame_start;
   logic                                   frame_parity;
+  logic                                   position_started;
+  logic                                   position_early;
   logic                                   write_request;
   logic [REGISTER_ADDRESS_WIDTH-1:0]      write_address;
   logic [REGISTER_DATA_WIDTH-1:0]         write_data;
@@ -145,31 +147,33 @@ module neuquen_tdp
   logic                    east_busy;
 
   tdp_pixel_in pixel_in (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .pixel_in_valid (pixel_in_valid),
-    .pixel_in_data  (pixel_in_data),
-    .pixel_in_ready (pixel_in_ready),
-    .rows_per_frame (rows_per_frame),
-    .flush_request  (flush_request),
-    .frame_start    (frame_start),
-    .frame_parity   (frame_parity),
-    .step_valid     (step_valid),
-    .step_ready     (step_ready),
-    .step_data      (step_data),
-    .step_column    (step_column),
-    .step_write     (step_write),
-    .step_output    (step_output),
-    .step_first     (step_first),
-    .step_last      (step_last),
-    .step_parity    (step_parity),
-    .step_bank      (step_bank),
-    .step_row       (step_row),
-    .step_frame     (step_frame),
-    .row_done       (row_done),
-    .west_busy      (west_busy),
-    .east_busy      (east_busy),
-    .scan_en        (scan_en)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .pixel_in_valid   (pixel_in_valid),
+    .pixel_in_data    (pixel_in_data),
+    .pixel_in_ready   (pixel_in_ready),
+    .rows_per_frame   (rows_per_frame),
+    .flush_request    (flush_request),
+    .frame_start      (frame_start),
+    .frame_parity     (frame_parity),
+    .position_started (position_started),
+    .position_early   (position_early),
+    .step_valid       (step_valid),
+    .step_ready       (step_ready),
+    .step_data        (step_data),
+    .step_column      (step_column),
+    .step_write       (step_write),
+    .step_output      (step_output),
+    .step_first       (step_first),
+    .step_last        (step_last),
+    .step_parity      (step_parity),
+    .step_bank        (step_bank),
+    .step_row         (step_row),
+    .step_frame       (step_frame),
+    .row_done         (row_done),
+    .west_busy        (west_busy),
+    .east_busy        (east_busy),
+    .scan_en          (scan_en)
   );
 
   logic                   window_valid;
@@ -186,6 +190,10 @@ module neuquen_tdp
     .edge_west           (edge_west),
     .edge_east           (edge_east),
     .halo_enable         (halo_enable),
+    .frame_start         (frame_start),
+    .frame_parity        (frame_parity),
+    .position_started    (position_started),
+    .position_early      (position_early),
     .step_valid          (step_valid),
     .step_ready          (step_ready),
     .step_data           (step_data),

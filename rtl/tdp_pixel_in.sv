@@ -13,6 +13,8 @@ module tdp_pixel_in
   input  logic        flush_request,
   output logic        frame_start,
   output logic        frame_parity,
+  output logic        position_started,
+  output logic        position_early,
 
   output logic        step_valid,
   input  logic        step_ready,
@@ -130,6 +132,8 @@ module tdp_pixel_in
       running <= 1'b0;
       frame_start <= 1'b0;
       frame_parity <= 1'b1;
+      position_started <= 1'b0;
+      position_early <= 1'b1;
       column <= '0;
       row <= '0;
       line_parity <= 1'b0;
@@ -141,6 +145,10 @@ module tdp_pixel_in
     end else begin
       running <= 1'b1;
       frame_start <= accept && (row == 9'd0) && (column == 8'd0);
+
+      // place of the next pixel in its frame, for the halo links, with a flush row counted as no pixel
+      position_started <= !flushing_next && ((row_next != 9'd0) || (column_next != 8'd0));
+      position_early <= ({row_next, 1'b0} + {9'd0, column_next >= 8'd80}) < {1'b0, rows_per_frame};
       column <= column_next;
       row <= row_next;
       pending <= pending_next;

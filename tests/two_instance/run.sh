@@ -20,10 +20,13 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
-# three seeds give three patterns of stalls and back-pressure, and the fourth run resumes the east instance's
-# pixels after its reset 25,000 cycles after the west's next frame start, about two of the west's frames
+# three seeds give three patterns of stalls and back-pressure, with the east instance's pixels resumed after its
+# reset once the west has taken pixel (5, 109) of frame 2, 29 pixels after the earliest resume that the interface
+# specification allows (section Restart of a neighbour). The fourth run resumes them 550 cycles after the west's last
+# pixel of frame 2. The west takes at most one pixel every 11 cycles, so it has taken at most 50 pixels of frame 3 by
+# then, about 30 fewer than the latest resume allowed.
 failed=0
-for run in "+seed=1" "+seed=2" "+seed=3" "+seed=4 +resume_wait=25000"; do
+for run in "+seed=1" "+seed=2" "+seed=3" "+seed=4 +resume_wait=550"; do
   log=$out/$(echo "$run" | tr -d '+' | tr ' =' '__').log
   $out/bench $run +period_ns=7.27 > $log 2>&1
   if [ "$(grep -v '^- ' $log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $log; then

@@ -154,7 +154,7 @@ module two_instance_tb;
   logic [63:0] west_results [MAX_PIXELS];
   logic [63:0] east_results [MAX_PIXELS];
   logic [31:0] config_writes [64];
-  logic [31:0] info [9];
+  logic [31:0] info [10];
   int          pixel_total [2];
   int          pixel_index [2] = '{0, 0};
   int          result_index [2] = '{0, 0};
@@ -163,6 +163,7 @@ module two_instance_tb;
   bit          streaming = 1'b0;
   bit [1:0]    held = '0;
   int          resume_wait = -1;
+  bit          resume_check = 1'b0;
   longint      last_progress = 0;
 
   function automatic logic [95:0] pixel(int side, int index);
@@ -176,6 +177,16 @@ module two_instance_tb;
   // pixel sources and result sinks with random gaps and back-pressure
   always @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
+      // the east's first pixel after its own reset must come within 80 pixels of the west's frame 3 start
+      if (pixel_valid[side] && pixel_ready[side] && rst_n[side] && side == EAST && resume_check) begin
+        resume_check = 1'b0;
+        $display("east takes pixel (0, 0) of frame 3 with the west at pixel %0d of frame 3",
+                 pixel_index[WEST] - int'(info[8]));
+        if (pixel_index[WEST] < int'(info[8]) - 79 || pixel_index[WEST] > int'(info[8]) + 80) begin
+          fail($sformatf("east resumed with the west at pixel %0d, outside %0d to %0d", pixel_index[WEST],
+                         int'(info[8]) - 79, int'(info[8]) + 80));
+        end
+      end
       if (pixel_valid[side] && pixel_ready[side] && rst_n[side]) begin
         pixel_index[side]++;
         taken[side] = 1'b1;
@@ -344,14 +355,20 @@ module two_instance_tb;
 
     // the east instance alone in mid-frame, then both together
     wait_pixels(EAST, int'(info[4]));
-    held[EAST] = (resume_wait >= 0);
+    held[EAST] = 1'b1;
+    resume_check = 1'b1;
     core_reset(2'b10, 0, int'(info[5]));
 
-    // with resume_wait the east's pixels resume that many cycles after the west's next frame start
+    // the east's pixels resume once the west is near the end of frame 2, or with resume_wait that many cycles
+    // after the west's last pixel of frame 2
     fork
-      if (held[EAST]) begin
-        wait_pixels(WEST, int'(info[8]));
-        repeat (resume_wait) @(posedge clk);
+      begin
+        if (resume_wait >= 0) begin
+          wait_pixels(WEST, int'(info[8]));
+          repeat (resume_wait) @(posedge clk);
+        end else begin
+          wait_pixels(WEST, int'(info[9]));
+        end
         $display("east pixels resume at cycle %0d, west at pixel %0d", cycle, pixel_index[WEST]);
         held[EAST] = 1'b0;
       end

@@ -17,6 +17,8 @@ module tdp_front_tb;
   logic        flush_request;
   logic        frame_start;
   logic        frame_parity;
+  logic        position_started;
+  logic        position_early;
   logic [1:0]  edge_west;
   logic [1:0]  edge_east;
   logic [1:0]  bank_west = 2'b11;
@@ -61,31 +63,33 @@ module tdp_front_tb;
   logic        window_bank;
 
   tdp_pixel_in pixel_in (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .pixel_in_valid (pixel_in_valid),
-    .pixel_in_data  (pixel_in_data),
-    .pixel_in_ready (pixel_in_ready),
-    .rows_per_frame (rows_per_frame),
-    .flush_request  (flush_request),
-    .frame_start    (frame_start),
-    .frame_parity   (frame_parity),
-    .step_valid     (step_valid),
-    .step_ready     (step_ready),
-    .step_data      (step_data),
-    .step_column    (step_column),
-    .step_write     (step_write),
-    .step_output    (step_output),
-    .step_first     (step_first),
-    .step_last      (step_last),
-    .step_parity    (step_parity),
-    .step_bank      (step_bank),
-    .step_row       (step_row),
-    .step_frame     (step_frame),
-    .row_done       (row_done),
-    .west_busy      (west_busy),
-    .east_busy      (east_busy)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .pixel_in_valid   (pixel_in_valid),
+    .pixel_in_data    (pixel_in_data),
+    .pixel_in_ready   (pixel_in_ready),
+    .rows_per_frame   (rows_per_frame),
+    .flush_request    (flush_request),
+    .frame_start      (frame_start),
+    .frame_parity     (frame_parity),
+    .position_started (position_started),
+    .position_early   (position_early),
+    .step_valid       (step_valid),
+    .step_ready       (step_ready),
+    .step_data        (step_data),
+    .step_column      (step_column),
+    .step_write       (step_write),
+    .step_output      (step_output),
+    .step_first       (step_first),
+    .step_last        (step_last),
+    .step_parity      (step_parity),
+    .step_bank        (step_bank),
+    .step_row         (step_row),
+    .step_frame       (step_frame),
+    .row_done         (row_done),
+    .west_busy        (west_busy),
+    .east_busy        (east_busy)
   );
 
   tdp_window window (
@@ -95,6 +99,10 @@ module tdp_front_tb;
     .edge_west           (edge_west),
     .edge_east           (edge_east),
     .halo_enable         (halo_enable),
+    .frame_start         (frame_start),
+    .frame_parity        (frame_parity),
+    .position_started    (position_started),
+    .position_early      (position_early),
     .step_valid          (step_valid),
     .step_ready          (step_ready),
     .step_data           (step_data),
@@ -136,8 +144,8 @@ module tdp_front_tb;
   // case data
   logic [95:0]  pixels [MAX_PIXELS];
   logic [224:0] expected [MAX_RECORDS];
-  logic [27:0]  west_words [MAX_WORDS];
-  logic [27:0]  east_words [MAX_WORDS];
+  logic [47:0]  west_words [MAX_WORDS];
+  logic [47:0]  east_words [MAX_WORDS];
   logic [15:0]  settings [7];
 
   string case_name;
@@ -165,21 +173,13 @@ module tdp_front_tb;
   int east_count;
   int west_restarts;
   int east_restarts;
+  int east_start;
   int errors = 0;
   int received = 0;
   int drain = 0;
   longint cycle = 0;
   longint first_accept = -1;
   longint last_accept = 0;
-
-  // the block announces its own reset once and answers every later restart of the neighbour
-  function automatic int restart_count(logic [27:0] words [MAX_WORDS], int count);
-    int total = 0;
-    for (int i = 0; i < count; i++) begin
-      if (words[i][27:24] == 4'b0010) total++;
-    end
-    return total;
-  endfunction
 
   initial begin
     string prefix;
@@ -219,11 +219,12 @@ module tdp_front_tb;
     if (corrupt_halo != 0) begin
       west_words[corrupt_halo][corrupt_bit] = !west_words[corrupt_halo][corrupt_bit];
     end
-    // west record of input row late, held until 300 cycles after the block took that row's last pixel
+    // west record of input row late, held until 300 cycles after the block took that row's last pixel.
+    // start records are not rows
     if (late >= 0) begin
       int headers = 0;
       for (int i = 0; i < west_count; i++) begin
-        if (west_words[i][27:24] == 4'b0001) begin
+        if ((west_words[i][27:24] == 4'b0001) && !west_words[i][10]) begin
           if (headers == late) late_index = i;
           headers++;
         end
@@ -233,16 +234,16 @@ module tdp_front_tb;
     if (late_east >= 0) begin
       int headers = 0;
       for (int i = 0; i < east_count; i++) begin
-        if (east_words[i][27:24] == 4'b0001) begin
+        if ((east_words[i][27:24] == 4'b0001) && !east_words[i][10]) begin
           if (headers == late_east) late_east_index = i;
           headers++;
         end
       end
     end
+    // one restart word on each side after every reset, never an answer
     west_restarts = 1;
     east_restarts = 1;
-    if (!settings[1][0]) west_restarts = restart_count(west_words, west_count);
-    if (!settings[2][0]) east_restarts = restart_count(east_words, east_count);
+    east_start = settings[2][0] ? 0 : 5;
     $display("case %s: %0d pixels, %0d records, rows per frame %0d, gaps %0d, stalls %0d, halo delay %0d",
              case_name, pixel_count, record_count, settings[0], gaps, stalls, halo_delay);
   end
@@ -384,7 +385,8 @@ module tdp_front_tb;
     end
   end
 
-  // neighbours sending the model's halo words and checking the own edge columns
+  // neighbours sending the model's halo words, each once the block has taken the pixels that it names, and
+  // checking the own edge columns
   int west_sent = 0;
   int east_sent = 0;
   int west_pause = 0;
@@ -394,15 +396,17 @@ module tdp_front_tb;
   int west_restarts_seen = 0;
   int east_restarts_seen = 0;
 
-  function automatic logic [27:0] own_word(int index, int column);
+  // the first frame after a reset leads the east output with the start record of pixel (0, 0)
+  function automatic logic [27:0] own_word(int index, int column, int start);
     int row_index;
     int part;
     logic [95:0] pixel;
-    row_index = index / 5;
+    row_index = (index < start) ? 0 : (index - start) / 5;
     part = index % 5;
-    pixel = pixels[row_index * COLUMNS + column];
+    pixel = pixels[row_index * COLUMNS + ((index < start) ? 0 : column)];
     if (part == 0) begin
-      return {4'b0001, 14'd0, 1'((row_index / settings[0]) % 2), 9'(row_index % settings[0])};
+      return {4'b0001, 13'd0, 1'(index < start), 1'((row_index / settings[0]) % 2),
+              9'(row_index % settings[0])};
     end
     return {2'b10, 2'(part - 1), pixel[24 * (part - 1) +: 24]};
   endfunction
@@ -444,8 +448,9 @@ module tdp_front_tb;
           west_pause <= west_pause - 1;
           halo_west_in_valid <= 1'b0;
         end else begin
-          halo_west_in_valid <= (west_next < west_count) || ((noise != 0) && settings[1][0]);
-          halo_west_in_data <= settings[1][0] ? 28'($urandom) : west_words[west_next];
+          halo_west_in_valid <= ((west_next < west_count) && (sent >= 32'(west_words[west_next][47:28])))
+                                || ((noise != 0) && settings[1][0]);
+          halo_west_in_data <= settings[1][0] ? 28'($urandom) : west_words[west_next][27:0];
         end
       end
       if ((east_next == late_east_index) && (sent >= (late_east + 1) * COLUMNS)) begin
@@ -461,17 +466,18 @@ module tdp_front_tb;
           east_pause <= east_pause - 1;
           halo_east_in_valid <= 1'b0;
         end else begin
-          halo_east_in_valid <= (east_next < east_count) || ((noise != 0) && settings[2][0]);
-          halo_east_in_data <= settings[2][0] ? 28'($urandom) : east_words[east_next];
+          halo_east_in_valid <= ((east_next < east_count) && (sent >= 32'(east_words[east_next][47:28])))
+                                || ((noise != 0) && settings[2][0]);
+          halo_east_in_data <= settings[2][0] ? 28'($urandom) : east_words[east_next][27:0];
         end
       end
 
       if (halo_west_out_valid && halo_west_out_ready && (halo_west_out_data === 28'h2000000)) begin
         west_restarts_seen++;
       end else if (halo_west_out_valid && halo_west_out_ready) begin
-        if (halo_west_out_data !== own_word(west_checked, 0)) begin
+        if (halo_west_out_data !== own_word(west_checked, 0, 0)) begin
           $display("ERROR: west halo word %0d got %h expected %h", west_checked, halo_west_out_data,
-                   own_word(west_checked, 0));
+                   own_word(west_checked, 0, 0));
           errors++;
         end
         west_checked++;
@@ -479,9 +485,9 @@ module tdp_front_tb;
       if (halo_east_out_valid && halo_east_out_ready && (halo_east_out_data === 28'h2000000)) begin
         east_restarts_seen++;
       end else if (halo_east_out_valid && halo_east_out_ready) begin
-        if (halo_east_out_data !== own_word(east_checked, COLUMNS - 1)) begin
+        if (halo_east_out_data !== own_word(east_checked, COLUMNS - 1, east_start)) begin
           $display("ERROR: east halo word %0d got %h expected %h", east_checked, halo_east_out_data,
-                   own_word(east_checked, COLUMNS - 1));
+                   own_word(east_checked, COLUMNS - 1, east_start));
           errors++;
         end
         east_checked++;
@@ -498,8 +504,9 @@ module tdp_front_tb;
         $display("ERROR: %0d west halo words sent, expected %0d", west_checked, 5 * pixel_count / COLUMNS);
         errors++;
       end
-      if (!settings[2][0] && (east_checked != 5 * pixel_count / COLUMNS)) begin
-        $display("ERROR: %0d east halo words sent, expected %0d", east_checked, 5 * pixel_count / COLUMNS);
+      if (!settings[2][0] && (east_checked != east_start + 5 * pixel_count / COLUMNS)) begin
+        $display("ERROR: %0d east halo words sent, expected %0d", east_checked,
+                 east_start + 5 * pixel_count / COLUMNS);
         errors++;
       end
       if ((settings[1][0] && (west_checked != 0)) || (settings[2][0] && (east_checked != 0))) begin
