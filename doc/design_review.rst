@@ -311,3 +311,80 @@ left five findings in the design, its flow and its testbenches. Each is listed w
        last pixel (``+late_east``).
      - ``tests/unit/front_run.sh`` runs ``+case=short +late_east=3`` and ``+case=inner +late_east=5``: pass, and
        both fail on the mutant
+
+
+Findings of the review of the halo restart rules
+------------------------------------------------
+
+Six cases that the specification allowed made abutted instances stop, or use a neighbour's pixel of another frame,
+after a lone core reset or an edge-to-halo change (R1 to R6). The restart rules were rewritten (the document titled
+"Interface", section Restart of a neighbour) and reviewed again by working concrete cases through the new text and
+its RTL, with a two-instance simulation of the front end (R7 to R9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pixel (0, 0) waits in the pixel input's register while a halo record is owed to a neighbour in reset, and
+       the frame start that judges the neighbour's restart word is taken from the window, so the side waits at its
+       row 0 end for a row that the neighbour sends a frame later.
+     - serious
+     - Every frame start that the halo links use is the port transfer of pixel (0, 0).
+     - ``tests/restart`` run ``held_pixel``: fails on the former RTL, passes
+   * - R2
+     - A reset just after pixel (0, 0): the neighbours answer the restart word ahead of their own row-0 records of
+       the current frame, which the reset instance then keeps for its next frame.
+     - serious
+     - No answer. A reset side pairs the neighbour's row-0 record whose header comes nearest its own frame start.
+     - ``tests/restart`` runs ``row_zero_cut`` and ``row_zero_lag``: fail on the former RTL, pass
+   * - R3
+     - A reset released just before the neighbour's frame start: its row-0 record precedes the answer and is
+       dropped, and both instances wait for each other.
+     - serious
+     - As R2, with a readout rule stated in pixels at the links (resume within 80 pixels of each neighbour).
+     - ``tests/restart`` run ``early_release``: fails on the former RTL, passes
+   * - R4
+     - An edge-to-halo change with the two frame starts 13 to 25 cycles apart: a record sent before the later
+       side's frame start is judged by the edge mode and discarded, and rows of different frames pair.
+     - serious
+     - A side in edge mode takes every word and its east side keeps the last row-0 record, and both sides pair
+       at their first halo frame by own pairing.
+     - ``tests/restart`` run ``edge_join`` (d from 0 to 40 cycles, either side first): fails on the former RTL,
+       passes
+   * - R5
+     - A lone reset while a boundary is in edge mode: the restart word is discarded unanswered, so after the change
+       to halo a side waits for a restart word that never comes.
+     - serious
+     - Leaving edge mode pairs by own pairing, with no restart word needed.
+     - ``tests/restart`` runs ``edge_reset_pair`` and ``edge_reset_trio``: fail on the former RTL, pass
+   * - R6
+     - A word that does not continue a record, sent inside one, ends the record, and the side waits for it.
+     - serious
+     - Only a header or a restart word ends a record.
+     - ``tests/restart`` runs ``stray_unknown`` and ``stray_index``: fail on the former RTL, pass; bench case
+       ``halo_delay`` (noise words inside records)
+   * - R7
+     - A neighbour's row-0 header taken at the clock edge of the receiver's own pixel (0, 0) is judged against the
+       previous frame's row-0 end, pairs with the frame after and flags that link's edge column for good.
+     - serious
+     - The row-0 end of the previous frame no longer counts from the frame start on.
+     - ``tests/restart`` run ``resume_phase`` (resume from 6 cycles before to 1 cycle after the neighbour):
+       seen failing on the RTL without the fix, passes
+   * - R8
+     - A lone reset of B after its east side has taken the neighbour's row-0 record of frame F loses that record,
+       although the readout rule allowed B to resume at F, and both instances wait for each other.
+     - serious
+     - Readout rule: each neighbour takes its pixel (0, 0) of F at or after the first ``clk`` edge of B's reset.
+     - text; ``tests/restart`` runs resume within the rule
+   * - R9
+     - A pairing record held for the next frame keeps the side not ready, so a second restart word of the same
+       neighbour is taken up to a frame late.
+     - minor
+     - A held pairing record is dropped when a restart word is offered.
+     - bench case ``halo_delay`` (sixth frame): passes
