@@ -259,7 +259,7 @@ Findings of the closure of the recovered design
 -----------------------------------------------
 
 The full passes of the recovered design (runs full_16, full_17 and full_18) and the sign-off command's mutants check
-left five findings in the design, its flow and its testbenches. Each is listed with its fix and the run or test that covers it.
+left six findings in the design, its flow and its testbenches. Each is listed with its fix and the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +311,16 @@ left five findings in the design, its flow and its testbenches. Each is listed w
        last pixel (``+late_east``).
      - ``tests/unit/front_run.sh`` runs ``+case=short +late_east=3`` and ``+case=inner +late_east=5``: pass, and
        both fail on the mutant
+   * - C6
+     - Mutant 3 of the mutants check in continuous integration at commit ba7098c (the prefix node of distance 4 at
+       bit 21 of the motion estimator's limit adder, ``limit_add``, stuck at 0) survives the testbench, and the
+       check's own proof does not finish.
+     - minor
+     - None in the RTL. Below bit 19 only bits 0 and 12 of the limit's rows can generate a carry, and each of the
+       six carry-save stages that form the pair moves a carry up one place, so the pair carries below bit 19 only at
+       bits 6 and 18. With no carry in bits 14 to 17 the node never adds one, and the mutant is equivalent.
+     - proof ``limit_equivalence`` in ``tests/unit/run.sh``, with every register of the motion estimator free:
+       pass on the mutant, fails on a copy with node 23 cut (prior weight 32)
 
 
 Findings of the review of the halo restart rules

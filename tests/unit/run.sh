@@ -93,6 +93,52 @@ else
   failed=1
 fi
 
+# the motion estimator with every register turned into a free input and, but for the selects with their
+# asynchronous load, a next-state output, so that a proof on it holds in every state
+liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_motion() {
+  echo "read_liberty -lib $liberty; read_slang -j 1 rtl/tdp_pkg.sv $1 rtl/tdp_clock_gate.sv rtl/tdp_motion.sv \
+    --top tdp_motion; hierarchy -top tdp_motion; proc; flatten; chformal -remove; opt_clean -purge; \
+    expose -evert-dff t:\$dff %x1:+[Q]; expose -input t:\$aldff %x1:+[Q] t:\$aldff %d; \
+    delete t:\$dff t:\$aldff t:sg13g2_*; delete -port w:*.c; opt_clean; select -assert-none t:\$*ff* t:sg13g2_*; \
+    check -assert; rename tdp_motion $2"
+}
+
+# limit_proof BIT: 0 when the copy of the RTL with the limit adder's prefix node (distance 4, bit BIT) cut is proved
+# equal to the RTL, 1 when a counterexample is found, 2 when the run itself fails
+limit_proof() {
+  copy=$root/limit_equivalence/tdp_add_cut_$1.sv
+  log=$root/limit_equivalence/node_$1.log
+  cut="!(WIDTH == 36 \&\& distance == 4 \&\& i == $1)"
+  sed "s/group_generate\[i - distance\]);/group_generate[i - distance] \& $cut);/" rtl/tdp_add.sv > "$copy"
+  [ "$(grep -c "i == $1));" "$copy")" -eq 1 ] || return 2
+  yosys -l "$log" -p "$(read_motion rtl/tdp_add.sv gold); design -stash gold; $(read_motion "$copy" gate); \
+    design -copy-from gold -as gold gold; miter -equiv -flatten gold gate miter; hierarchy -top miter; opt_merge; \
+    opt_clean; sat -verify -prove trigger 0 -show-ports miter" > /dev/null 2>&1
+  if grep -q "SAT proof finished - no model found: SUCCESS!" "$log"; then
+    return 0
+  fi
+  if grep -q "SAT proof finished - model found: FAIL!" "$log"; then
+    return 1
+  fi
+  return 2
+}
+
+# the limit's carry-save pair never has a carry in bits 14 to 17, so node 21 never adds one. The copy with node 23
+# cut must fail, because a prior weight of 32 needs that node.
+mkdir -p "$root/limit_equivalence"
+limit_proof 21
+node_21=$?
+limit_proof 23
+node_23=$?
+if [ "$node_21" -eq 0 ] && [ "$node_23" -eq 1 ]; then
+  echo "pass  limit_equivalence"
+else
+  echo "FAIL  limit_equivalence: status $node_21 with node 21 cut (0 expected) and $node_23 with node 23 cut" \
+    "(1 expected), see $root/limit_equivalence"
+  failed=1
+fi
+
 # the front end keeps its own run list
 mkdir -p "$root/front"
 BUILD=$root/front sh tests/unit/front_run.sh > "$root/front/runs.log" 2>&1
