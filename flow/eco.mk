@@ -25,6 +25,9 @@ export ECO_SETUP_MARGIN = 0.25
 # corner, and one shift path +0.015 ns at sign-off (run full_17, window/kept_sum1[19] to window/line_store/captured[143])
 export ECO_HOLD_MARGIN = 0.08
 export ECO_DRIVE_BUFFER = sg13g2_buf_4
+# a halo or ring input whose nearest load lies further than this many um (x plus y) from its pin gets a buffer
+# beside the pin, so that the pin's load and the model's input checks do not depend on that wire
+export ECO_PORT_DISTANCE = 100
 # register clock pins over this slew at the slow corner get a buffer of their own: 0.18 ns there is about 142 ps at
 # the typical corner, against the limit of 150 ps
 export ECO_CLOCK_PIN_SLEW = 0.18

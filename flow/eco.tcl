@@ -304,6 +304,44 @@ proc fix_net {net} {
 
 global_route -start_incremental
 
+# halo and ring inputs driven beside their pins
+# placement puts a port's input buffer beside the loads it drives, so the pin itself can drive a long wire: run
+# full_19 placed the buffer of halo_east_in_valid 1,400 um from its pin, which loaded the pin with 0.32 pF, and the
+# timing model, whose input checks do not depend on the edge that drives the pin, then read 63 ps apart from flat
+# timing against the neighbour's slow edge. Each such input whose nearest load lies more than ECO_PORT_DISTANCE um
+# (x plus y) from its pin gets a buffer beside the pin that takes over the wire, as a drive buffer does.
+set moved 0
+foreach port [get_ports {halo_*_in_valid halo_*_in_data* halo_*_out_ready ring_in_*}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || [ord::dbu_to_microns $nearest] <= $::env(ECO_PORT_DISTANCE)} {
+    continue
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($pin_x, [$core xMin] + 4000), [$core xMax] - 4000)}]
+  set y [expr {min(max($pin_y, [$core yMin] + 4000), [$core yMax] - 4000)}]
+  set buffer [insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $::env(ECO_DRIVE_BUFFER) \
+    -buffer_name eco_port -net_name eco_port_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  foreach side [get_nets -of_objects [get_pins -of_objects $buffer]] {
+    est::estimate_parasitic_net $side
+  }
+  puts "eco: [get_full_name $port] drove its nearest load [format %.1f [ord::dbu_to_microns $nearest]] um away,\
+    now a buffer beside its pin"
+  incr moved
+}
+puts "eco: $moved inputs given a buffer beside their pin"
+report_state "after the port buffers"
+
 # slew and capacitance on the routed wires
 # repair_design judges a net by its straight span and buffers it near the far loads, while the wires that miss
 # here run around a memory or along the crowded channel for up to four times their span
