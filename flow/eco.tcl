@@ -330,7 +330,7 @@ foreach port [get_ports {halo_*_in_valid halo_*_in_data* halo_*_out_ready ring_i
   set core [$block getCoreArea]
   set x [expr {min(max($pin_x, [$core xMin] + 4000), [$core xMax] - 4000)}]
   set y [expr {min(max($pin_y, [$core yMin] + 4000), [$core yMax] - 4000)}]
-  set buffer [insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $::env(ECO_DRIVE_BUFFER) \
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(ECO_DRIVE_BUFFER) \
     -buffer_name eco_port -net_name eco_port_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
   foreach side [get_nets -of_objects [get_pins -of_objects $buffer]] {
     est::estimate_parasitic_net $side
