@@ -335,3 +335,13 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, main rules, density not checked)
      - 1,038,715 (60.5%)
+   * - `full_19 <full_19.rst>`_
+     - c474530 (halo restart rules)
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, every own check passes but the two-instance timing
+       (63.4 ps on ``halo_east_in_valid``)
+     - +0.104 (sign-off); -0.729 before the ECO stage
+     - 0 (sign-off); -1.430 before the ECO stage
+     - +0.041 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,035,115 (60.3%)
