@@ -259,7 +259,8 @@ Findings of the closure of the recovered design
 -----------------------------------------------
 
 The full passes of the recovered design (runs full_16, full_17 and full_18) and the sign-off command's mutants check
-left six findings in the design, its flow and its testbenches. Each is listed with its fix and the run or test that covers it.
+left six findings in the design, its flow and its testbenches. Each is listed with its fix and the run or test that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -295,17 +296,17 @@ left six findings in the design, its flow and its testbenches. Each is listed wi
      - run full_18: ``clk`` 1.818 to 2.373 ns at the slow corner, skew 0.555 ns; clock tree and insertion checks
        pass
    * - C4
-     - Mutant 107 of run full_17, 108 of run full_18 (the lane's normalise enable held high in every busy step),
-       survives the testbench.
+     - Mutant 107 of run full_17, 108 of run full_18, 106 of runs full_19 and full_20 (the lane's normalise enable held
+       high in every busy step), survives the testbench.
      - minor
      - None in the RTL. With ``scan_en`` low the mutant reloads the normalise registers only with the values they
        already hold, so it is equivalent in operation.
      - proof ``lane_equivalence`` in ``tests/unit/run.sh``: pass by k-induction on the mutant, fails on a copy
        without ``PIVOT_TWO``
    * - C5
-     - Mutant 103 of run full_18 (the window's ``settled`` set to 2'b10 instead of 2'b00 on entering the east emit)
-       survives the testbench. It emits the east window a cycle early with the wrong operands, but only when the east
-       halo record arrives after column 159's window has left, which no run produced.
+     - Mutant 103 of run full_18, 101 of runs full_19 and full_20 (the window's ``settled`` set to 2'b10 instead of
+       2'b00 on entering the east emit) survives the testbench. It emits the east window a cycle early with the wrong
+       operands, but only when the east halo record arrives after column 159's window has left, which no run produced.
      - minor
      - None in the RTL. The window testbench holds the east record of one row until 300 cycles after the row's
        last pixel (``+late_east``).

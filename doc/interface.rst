@@ -248,7 +248,8 @@ The west record of a row is sent once its pixel (r, 0) has been taken, and the e
 has been taken. The start bit is zero in these headers. In the first frame after a core reset, when its east side is
 in halo mode, the east link also carries a start record, sent with the west record once pixel (0, 0) has been taken.
 It is a header of row 0 with the start bit set, followed by the data words of pixel (0, 0), and it marks the frame
-start for the east neighbour (see Restart of a neighbour). A neighbour that does not take these words holds the pixel link (see Pixel link).
+start for the east neighbour (see Restart of a neighbour). A neighbour that does not take these words holds the
+pixel link (see Pixel link).
 
 A receiver takes one record for every row that it needs and waits for it at the end of its own row. The rows needed
 run from row 0 in step with the receiver's own frames. A record matches when its row is the row needed and its frame
@@ -283,9 +284,10 @@ again while its neighbours do not. Its neighbours must stop waiting for its rows
 instances' frames again and learn a new link parity. After every core reset the block sends one restart word on each
 halo output, before any other word and whatever the edge mode. A restart word is never answered.
 
-A link pairs the two frames whose pixel (0, 0) the two instances take nearest in time. Each side learns this from the
-neighbour's record of row 0, whose header reaches it when the neighbour takes pixel (0, 0) (the neighbour's west
-record, or its start record after a core reset) or about a row later (the neighbour's east record). Each side of a link is in one of four states:
+A link pairs the two frames whose pixel (0, 0) the two instances take nearest in time. Each side learns this from
+the neighbour's record of row 0, whose header reaches it when the neighbour takes pixel (0, 0) (the neighbour's west
+record, or its start record after a core reset) or about a row later (the neighbour's east record). Each side of a
+link is in one of four states:
 
 ==================  =========================================================================================
 state               entered
@@ -300,21 +302,22 @@ Tracking. The side takes every word and waits at no row end. Its rows needed cou
 side keeps the last row-0 record whose header it took, and forgets it when it takes a header of another row or a
 restart word. The west side keeps nothing.
 
-Own pairing. The side pairs the frame that has just started with the neighbour's frame that starts nearest to it. The
-pairing record on the east side is the row-0 record kept while tracking, or, when none is kept, the first row-0
+Own pairing. The side pairs the frame that has just started with the neighbour's frame that starts nearest to it.
+The pairing record on the east side is the row-0 record kept while tracking, or, when none is kept, the first row-0
 record whose header is taken after the side's own pixel (0, 0). On the west side it is the first row-0 record whose
-header is taken after the own pixel (0, 0). Start records and other records are ignored. The side waits for the pairing record at the
-end of its row 0, uses it as the row needed and sets the link parity to the record's frame parity plus the parity of
-that row.
+header is taken after the own pixel (0, 0). Start records and other records are ignored. The side waits for the
+pairing record at the end of its row 0, uses it as the row needed and sets the link parity to the record's frame
+parity plus the parity of that row.
 
 Neighbour pairing. A restart word ends a record being collected. The side then ignores every word until it takes a
-header of row 0, of a record or of a start record, which marks the neighbour's frame start. Let Y be the own frame of
-the next pixel at the pixel link, n the number of pixels of Y taken up to and including the clock edge that takes the
-header, and R the rows per frame of Y (during a flush, Y is the frame after it and n is 0). The neighbour's frame is paired with Y when n is below 80 R and the end
-of row 0 of Y has not been reached, and otherwise with the frame after Y. The link parity is set to the header's frame
-parity plus the parity of the paired frame. The pairing record is the first complete record of row 0 from that
-header on, start records excepted, and other records are ignored. The side waits for it at the end of row 0 of the paired frame, where it is
-used as the row needed. Before that row end the side waits at no row end and its rows needed count as missing.
+header of row 0, of a record or of a start record, which marks the neighbour's frame start. Let Y be the own frame
+of the next pixel at the pixel link, n the number of pixels of Y taken up to and including the clock edge that takes
+the header, and R the rows per frame of Y (during a flush, Y is the frame after it and n is 0). The neighbour's
+frame is paired with Y when n is below 80 R and the end of row 0 of Y has not been reached, and otherwise with the
+frame after Y. The link parity is set to the header's frame parity plus the parity of the paired frame. The pairing
+record is the first complete record of row 0 from that header on, start records excepted, and other records are
+ignored. The side waits for it at the end of row 0 of the paired frame, where it is used as the row needed. Before
+that row end the side waits at no row end and its rows needed count as missing.
 
 A side holds its pairing record once it is complete and is not ready until the record has been used. When a restart
 word is offered to it in that time, it drops the record and takes the word. A flush row waits for no record in any

@@ -143,6 +143,18 @@ from a slack of 0.045 ns with single select registers to 2.7 ns with the copies.
 the design was rebuilt from synthesis with it (run full_18). That pass, of commit 88b35d6, gives SIGNOFF PASS, and
 it is release 2.0. Release 1.2 stays buildable from its own commit.
 
+The halo links' restart rules changed after release 2.0. In six cases that the specification allowed, a lone core
+reset or an edge-to-halo change made abutted instances stop, or pair rows of different frames, because a side judged
+the neighbour's restart word against its own frame start, answered it and kept the first row-0 record after the
+answer. The specification now pairs the two frames whose starts lie nearest, learned from the neighbour's row-0
+header, and states a readout rule that the pixel links show (the document titled "Interface", section Restart of a
+neighbour). ``tdp_halo`` was rewritten on four link states, ``tdp_pixel_in`` gives it the port's frame position, and
+the east link carries a start record in the first frame after a core reset. The rules were reviewed again (design
+review, fifth table), and the design was rebuilt from synthesis with them (run full_19, commit c474530). That pass
+met every target but the agreement of the timing models with flat timing on one halo input, whose input buffer
+placement had put 1,408 um from its pin. The ECO stage now gives every halo and ring input whose first load lies more
+than 100 um from its pin a buffer beside the pin, and the rebuild of commit c334993 (run full_20) is release 2.1.
+
 Front-end unit sizes
 --------------------
 

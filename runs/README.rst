@@ -345,3 +345,12 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, main rules, density not checked)
      - 1,035,115 (60.3%)
+   * - `full_20 <full_20.rst>`_
+     - c474530 (halo restart rules), flow c334993 (port buffers in the ECO stage)
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, every own check passes; release 2.1
+     - +0.104 (sign-off); -0.729 before the ECO stage
+     - 0 (sign-off); -1.430 before the ECO stage
+     - +0.041 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,035,186 (60.3%)
