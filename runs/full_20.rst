@@ -25,8 +25,8 @@ Results
    two_instance_timing pass   models less flat at most 3.3 ps (setup) and 2.7 ps (hold), slow corner, 67 paths
    insertion pass             models equal routed to 0.1 ps (clk) and 1.0 ps (ring_clk) at every corner
 
-The base database is run full_19's: the flow repeats at its pinned thread counts, and the routed database read the
-same -0.729 ns (TNS -1.430 ns) on 8 endpoints before the ECO stage. The ECO stage then gave five inputs a buffer
+The base database repeats run full_19's, since the flow repeats at its pinned thread counts, and it read the same
+-0.729 ns (TNS -1.430 ns) on 8 endpoints before the ECO stage. The ECO stage then gave five inputs a buffer
 beside their pin before its repairs::
 
    eco: halo_east_in_valid drove its nearest load 1407.6 um away, now a buffer beside its pin
