@@ -46,8 +46,8 @@ Extra DRC rules
 
 ``drc`` alone ran with the kit's extra rules switched on in a scratch copy of the configuration (``--only drc``, its
 own output folder) on the GDS that the ECO stage of commit c334993 made from run full_19's routed database before
-this run. That GDS and run full_20's have the same stamp-free hash in ``runs/views_manifest.txt`` (``744cda0f...``), so they differ only in
-their write dates::
+this run. That GDS and run full_20's have the same stamp-free hash in ``runs/views_manifest.txt`` (``744cda0f...``),
+so they differ only in their write dates::
 
    PASS  drc          3 of 3 items passed, 3359 s
 
