@@ -341,15 +341,16 @@ At power-up the chip brings the four instances up in this order:
 #. Release ``rst_n`` of the four instances in the same ``clk`` cycle, so that they start their frames in step.
 
 The first frame then uses the committed set. A later core reset of one instance alone is recovered by the restart
-words on its halo links. The readout resumes that instance at a frame F whose pixel (0, 0) it takes after each
-neighbour on a halo side has taken pixel (R-1, 80) of the frame before F, and before that neighbour takes pixel
-(0, 80) of F, R being the rows per frame (see the document titled "Interface", section Restart of a neighbour). The
-readout sees this on the three pixel links. A readout that feeds every instance in step meets the rule by resuming the
-instance with the first frame of the stream that starts after the reset has ended, and one that cannot meet it for a
-frame waits for the next. The links of the instance then pair at F. The neighbours carry on without waiting for its
-rows, and their results whose windows need its rows before F carry the edge flags. Two neighbours reset alone in quick
-succession are resumed at the same frame by the same rule, and an edge mode change on a boundary, made while both
-streams are stopped, needs the same 80 pixels between the two instances' first frame starts.
+words on its halo links. The readout resumes that instance at a frame F whose pixel (0, 0) each neighbour on a halo
+side takes at or after the first ``clk`` edge of the reset, and which the instance takes after each such neighbour
+has taken pixel (R-1, 80) of the frame before F and before that neighbour takes pixel (0, 80) of F, R being the rows
+per frame (see the document titled "Interface", section Restart of a neighbour). The readout sees this on the three
+pixel links. A readout that feeds every instance in step meets the rule by resuming the instance with the first
+frame of the stream that starts after the reset has ended, and one that cannot meet it for a frame waits for the
+next. The links of the instance then pair at F. The neighbours carry on without waiting for its rows, and their
+results whose windows need its rows before F carry the edge flags. Two neighbours reset alone in quick succession
+are resumed at the same frame by the same rule, and an edge mode change on a boundary, made while both streams are
+stopped, needs the same 80 pixels between the two instances' first frame starts.
 
 Pixel and result links
 ----------------------

@@ -298,16 +298,19 @@ neighbour pairing   when a side in own pairing, neighbour pairing or normal take
 normal              when a pairing record is used
 ==================  =========================================================================================
 
-Tracking. The side takes every word and waits at no row end. Its rows needed count as missing in halo mode. The east
-side keeps the last row-0 record whose header it took, and forgets it when it takes a header of another row or a
-restart word. The west side keeps nothing.
+Tracking. The side takes every word and waits at no row end. The east side keeps the last row-0 record whose header
+it took, and forgets it when it takes a header of another row or a restart word. The west side keeps nothing. A
+restart word taken while tracking, in edge mode as well, has no other effect and is not carried into halo mode. A
+side whose first frames after a core reset are in edge mode therefore pairs at its first frame in halo mode, by own
+pairing, like a side that leaves edge mode.
 
 Own pairing. The side pairs the frame that has just started with the neighbour's frame that starts nearest to it.
 The pairing record on the east side is the row-0 record kept while tracking, or, when none is kept, the first row-0
 record whose header is taken after the side's own pixel (0, 0). On the west side it is the first row-0 record whose
 header is taken after the own pixel (0, 0). Start records and other records are ignored. The side waits for the
 pairing record at the end of its row 0, uses it as the row needed and sets the link parity to the record's frame
-parity plus the parity of that row.
+parity plus the parity of that row. A restart word taken before that row end, while the side waits there or earlier,
+ends the wait, and the side goes to neighbour pairing.
 
 Neighbour pairing. A restart word ends a record being collected. The side then ignores every word until it takes a
 header of row 0, of a record or of a start record, which marks the neighbour's frame start. Let Y be the own frame
@@ -334,11 +337,13 @@ neighbour:
   neighbour takes its pixel (0, 80) of F.
 
 Any frame F that meets them can be chosen. The first frame that the neighbours start after the reset has begun meets
-them when B is ready for its pixel (0, 0) in time. Two neighbours reset alone in quick succession are resumed at the
-same frame F, each taking its pixel (0, 0) of F before the other takes pixel (0, 80) of F, and each meeting both
-conditions with its other neighbour. From F on, every link of B pairs B's rows with the neighbours' rows of F. The
-neighbours' rows needed from B's reset up to the end of their row 0 of F that do not match count as missing. An
-instance reset together with all its neighbours, as at power-up, pairs at the first frame.
+them when B takes its pixel (0, 0) in time. When the reset spans the neighbours' start of F, F can be chosen if B
+takes its pixel (0, 0) before each neighbour takes pixel (0, 80) of F, and the next frame otherwise. Two neighbours
+reset alone in quick succession are resumed at the same frame F, each taking its pixel (0, 0) of F before the other
+takes pixel (0, 80) of F, and each meeting both conditions with its other neighbour. From F on, every link of B
+pairs B's rows with the neighbours' rows of F. The neighbours' rows needed from B's reset up to the end of their row
+0 of F that do not match count as missing. An instance reset together with all its neighbours, as at power-up, pairs
+at the first frame.
 
 Ring
 ----
