@@ -322,10 +322,12 @@ record is the first complete record of row 0 from that header on, start records 
 ignored. The side waits for it at the end of row 0 of the paired frame, where it is used as the row needed. Before
 that row end the side waits at no row end and its rows needed count as missing.
 
-A side holds its pairing record once it is complete and is not ready until the record has been used. When a restart
-word is offered to it in that time, it drops the record and takes the word. A flush row waits for no record in any
-state. The link parity is learned separately on every link, so no instance changes its own frame
-parity and the other links of the array are not disturbed.
+Outside tracking, a side holds a record once it is complete and is not ready until the record has been used. When a
+restart word is offered to it while it holds a record of row 0, in any of the three states, it drops the record and
+takes the word. A neighbour's restart word therefore never waits for a row 0 end, and a row-0 record sent before the
+neighbour's reset is never used after it. A held record of another row is kept for its row end, and the restart word
+is taken after that. A flush row waits for no record in any state. The link parity is learned separately on every
+link, so no instance changes its own frame parity and the other links of the array are not disturbed.
 
 The pairing is right when the two instances take pixel (0, 0) of the paired frames within 80 pixels of each other,
 and when no row-0 record of the paired frame was taken before a core reset of the receiver. After a core reset of

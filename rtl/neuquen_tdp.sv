@@ -171,7 +171,6 @@ module neuquen_tdp
     .step_row         (step_row),
     .step_frame       (step_frame),
     .row_done         (row_done),
-    .west_busy        (west_busy),
     .east_busy        (east_busy),
     .scan_en          (scan_en)
   );

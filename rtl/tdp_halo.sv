@@ -268,9 +268,9 @@ module tdp_halo (
         state_next = NORMAL;
       end
 
-      // a pairing record held while the neighbour restarts again is dropped, so that the restart word is
-      // taken at once rather than after the paired row end
-      if (restart_offered && pairing_states) begin
+      // a row-0 record held while the neighbour restarts is dropped, so that the restart word is taken at
+      // once and ahead of the neighbour's new row-0 record, not at the own row 0 end
+      if (restart_offered && (record_row == 9'd0)) begin
         record_full_next = 1'b0;
       end
 

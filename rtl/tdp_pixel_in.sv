@@ -29,7 +29,6 @@ module tdp_pixel_in
   output logic [8:0]  step_row,
   output logic        step_frame,
   input  logic        row_done,
-  input  logic        west_busy,
   input  logic        east_busy
 );
 
@@ -108,7 +107,7 @@ module tdp_pixel_in
     spacing_next = advance ? INTERVAL_WIDTH'(INTERVAL - 1) : ((spacing != '0) ? spacing - 1'b1 : '0);
 
     ready_next = running && !flushing_next && !step_valid_next && (spacing_next == '0);
-    if ((column_next == 8'd0) && (row_wait_next || west_busy)) begin
+    if ((column_next == 8'd0) && row_wait_next) begin
       ready_next = 1'b0;
     end
     if ((column_next == LAST_COLUMN) && east_busy) begin

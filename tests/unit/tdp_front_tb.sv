@@ -88,7 +88,6 @@ module tdp_front_tb;
     .step_row         (step_row),
     .step_frame       (step_frame),
     .row_done         (row_done),
-    .west_busy        (west_busy),
     .east_busy        (east_busy)
   );
 
