@@ -13,6 +13,7 @@ module restart_tb;
   localparam logic [7:0] FLUSH_ADDRESS = 8'h14;
   localparam logic [7:0] COMMIT_ADDRESS = 8'h15;
   localparam int STOP_CYCLES = 20000;
+  localparam int READY_EDGE = 4;
 
   string  case_name = "";
   string  set_name = "";
@@ -204,6 +205,9 @@ module restart_tb;
   bit     hold [INSTANCES] = '{1'b0, 1'b0, 1'b0};
   int     result_index [INSTANCES] = '{0, 0, 0};
   bit     resuming [INSTANCES] = '{1'b0, 1'b0, 1'b0};
+  longint reset_edge [INSTANCES] = '{0, 0, 0};
+  longint released_at [INSTANCES] = '{0, 0, 0};
+  int     slack = 0;
   bit     loose [INSTANCES][2][MAX_FRAMES * MAX_ROWS];
   logic [1:0] committed_edge [INSTANCES];
   longint start_cycle [INSTANCES][MAX_FRAMES];
@@ -217,7 +221,8 @@ module restart_tb;
   endfunction
 
   // an instance resumed after a reset, or entering halo mode, must start its frame between the neighbour's pixel
-  // (R-1, 80) of the frame before and its pixel (0, 80)
+  // (R-1, 80) of the frame before and its pixel (0, 80), and a resumed one only at a frame that the neighbour
+  // starts at or after the first edge of the reset
   function automatic void check_start(int tile, int frame);
     for (int side = 0; side < 2; side++) begin
       int other;
@@ -236,6 +241,11 @@ module restart_tb;
         fail($sformatf("scenario: %s takes (0, 0) of frame %0d with %s at pixel %0d of its frame %0d",
                        name(tile), frame, name(other), next_index[other] % frame_size,
                        next_index[other] / frame_size));
+      end
+      if (resuming[tile] && next_index[other] > frame * frame_size &&
+          start_cycle[other][frame] < reset_edge[tile]) begin
+        fail($sformatf("scenario: %s is resumed at frame %0d, which %s started at cycle %0d, before the reset at %0d",
+                       name(tile), frame, name(other), start_cycle[other][frame], reset_edge[tile]));
       end
     end
   endfunction
@@ -309,6 +319,16 @@ module restart_tb;
   // transfers
   always @(posedge clk) begin
     cycle = cycle + 1;
+
+    // pixel (0, 0) after a release waits for nothing, so ready rises at a fixed edge and stays high until it is taken
+    for (int tile = 0; tile < count; tile++) begin
+      if (released_at[tile] != 0 && rst_n[tile] && pixel_ready[tile] !== (cycle - released_at[tile] > READY_EDGE)) begin
+        fail($sformatf("%s pixel_in_ready %b after edge %0d from the release, pixel (0, 0) not taken", name(tile),
+                       pixel_ready[tile], cycle - released_at[tile] - 1));
+        released_at[tile] = 0;
+      end
+    end
+
     for (int tile = 0; tile < count; tile++) begin
       if (pixel_valid[tile] && pixel_ready[tile] && rst_n[tile]) begin
         int index;
@@ -332,6 +352,7 @@ module restart_tb;
           emulate_record(EAST, index / frame_size, (index % frame_size) / COLUMNS, 0, 1'b0);
         end
         next_index[tile] = index + 1;
+        released_at[tile] = 0;
         last_progress = cycle;
       end
       if (result_valid[tile] && result_ready[tile] && rst_n[tile]) begin
@@ -387,9 +408,20 @@ module restart_tb;
     end
   end
 
+  // with a slack set, no stream is fed more than that many pixels ahead of another, a reset one counted at its
+  // last pixel until it is resumed
+  function automatic bit ahead(int tile);
+    for (int other = 0; other < count; other++) begin
+      if (slack > 0 && other != tile && next_index[tile] >= next_index[other] + slack) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   always @(negedge clk) begin
     for (int tile = 0; tile < INSTANCES; tile++) begin
-      pixel_valid[tile] <= tile < count && rst_n[tile] && !hold[tile] &&
+      pixel_valid[tile] <= tile < count && rst_n[tile] && !hold[tile] && !ahead(tile) &&
                                next_index[tile] < stop_at[tile] && next_index[tile] < final_index;
       pixel_data[tile] <= pixel_of(strip(tile), next_index[tile]);
       result_ready[tile] <= tile < count && rst_n[tile];
@@ -477,6 +509,7 @@ module restart_tb;
     step();
     for (int tile = 0; tile < count; tile++) begin
       rst_n[tile] = 1'b1;
+      released_at[tile] = cycle;
     end
     if (emulate_west) begin
       emulated_words[WEST].push_back(RESTART);
@@ -523,6 +556,8 @@ module restart_tb;
     rst_n[tile] = 1'b0;
     hold[tile] = 1'b1;
     resuming[tile] = 1'b1;
+    reset_edge[tile] = cycle + 1;
+    released_at[tile] = 0;
     for (int side = 0; side < 2; side++) begin
       allow_missing(tile, side, last_row(tile) - 1);
       if (joined(tile, side)) begin
@@ -539,6 +574,7 @@ module restart_tb;
 
   task automatic reset_release(int tile);
     rst_n[tile] = 1'b1;
+    released_at[tile] = cycle;
     $display("- %s released at cycle %0d", name(tile), cycle);
   endtask
 
@@ -799,6 +835,101 @@ module restart_tb;
     finish_run();
   endtask
 
+  // A waits at the start of a frame F while B takes (0, 0), takes B's record of row 0 and holds it for its own
+  // row 0. B is reset alone d cycles later for 10 cycles and resumed at F from its release, and A takes (0, 0) of
+  // F 3 cycles after the release and is held at (0, 79) until B has taken (0, 0).
+  task automatic held_record_west();
+    int frame = 2;
+    int cut [4] = '{8, 11, 15, 25};
+    power_up(14, '{0, 0, 0});
+    foreach (cut[i]) begin
+      stop_at[0] = frame * frame_size;
+      wait_taken(1, frame * frame_size + 1);
+      if (next_index[0] != frame * frame_size) begin
+        fail($sformatf("scenario: A has not ended frame %0d when B starts frame %0d", frame - 1, frame));
+      end
+      step(cut[i]);
+      reset_assert(1);
+      step(10);
+      reset_release(1);
+      resume(3'b010, frame, frame_size);
+      step(2);
+      stop_at[0] = frame * frame_size + 80;
+      wait_taken(1, frame * frame_size + 1);
+      stop_at[0] = final_index;
+      $display("- frame %0d:%s", frame, start_gap(frame));
+      frame += 3;
+    end
+    finish_run();
+  endtask
+
+  // A is brought a row ahead of B, waits at (0, 158) of F until B has ended frame F-1 and is reset d cycles after
+  // its pixel (0, 159) of F, while B holds A's record of row 0 of F. B waits at the start of F until A's release,
+  // A is resumed at F 4 cycles after B's pixel (0, 0), and up to the end of F neither stream is fed more than the
+  // slack ahead of the other.
+  task automatic held_record_east(int slack_after);
+    int frame = 2;
+    int cut [5] = '{4, 6, 8, 10, 12};
+    power_up(17, '{0, 0, 0});
+    foreach (cut[i]) begin
+      slack = 0;
+      hold[1] = 1'b1;
+      step(200 * tdp_pkg::INTERVAL);
+      hold[1] = 1'b0;
+      stop_at[0] = at(frame, 0, 159);
+      stop_at[1] = frame * frame_size;
+      wait_taken(0, at(frame, 0, 159));
+      wait_taken(1, frame * frame_size);
+
+      // B uses A's record of its last row before it can take the next one
+      step(40);
+      stop_at[0] = final_index;
+      wait_taken(0, at(frame, 0, 159) + 1);
+      step(cut[i]);
+      reset_assert(0);
+      step(10);
+      reset_release(0);
+      stop_at[1] = final_index;
+      wait_taken(1, frame * frame_size + 1);
+      slack = slack_after;
+      step(3);
+      resume(3'b001, frame, frame_size);
+      wait_taken(0, frame * frame_size + 1);
+      $display("- frame %0d:%s", frame, start_gap(frame));
+      wait_taken(0, (frame + 1) * frame_size);
+      wait_taken(1, (frame + 1) * frame_size);
+      frame += 3;
+    end
+    finish_run();
+  endtask
+
+  // the three streams are fed within 20 pixels of each other, W and E wait at the start of F until M has taken
+  // (0, 0), M is reset 6 cycles later for 10 cycles and resumed at F from its release, and E and W take (0, 0) of
+  // F 1 and 2 pixels after M
+  task automatic held_record_trio();
+    int frame = 2;
+    slack = 20;
+    power_up(15, '{0, 0, 0});
+    for (int round = 0; round < 4; round++) begin
+      stop_at[0] = frame * frame_size;
+      stop_at[2] = frame * frame_size;
+      wait_taken(1, frame * frame_size + 1);
+      step(6);
+      reset_assert(1);
+      step(4);
+      stop_at[2] = final_index;
+      step(6);
+      reset_release(1);
+      resume(3'b010, frame, frame_size);
+      step(5);
+      stop_at[0] = final_index;
+      wait_taken(1, frame * frame_size + 1);
+      $display("- frame %0d:%s", frame, start_gap(frame));
+      frame += 3;
+    end
+    finish_run();
+  endtask
+
   task automatic stray();
     power_up(3, '{0, 0, 0});
     finish_run();
@@ -811,8 +942,8 @@ module restart_tb;
       $finish;
     end
     case (case_name)
-      "held_pixel", "resume_phase": set_name = "pair";
-      "row_zero_cut", "row_zero_lag", "early_release": begin
+      "held_pixel", "resume_phase", "held_record_west", "held_record_east", "held_record_slack": set_name = "pair";
+      "row_zero_cut", "row_zero_lag", "early_release", "held_record_trio": begin
         set_name = "trio";
         count = 3;
       end
@@ -858,6 +989,10 @@ module restart_tb;
       "edge_join": edge_join();
       "edge_reset_pair": edge_reset_pair();
       "edge_reset_trio": edge_reset_trio();
+      "held_record_west": held_record_west();
+      "held_record_east": held_record_east(20);
+      "held_record_slack": held_record_east(300);
+      "held_record_trio": held_record_trio();
       default: stray();
     endcase
 

@@ -46,7 +46,8 @@ if ! timeout 900 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal
 fi
 
 runs="held_pixel row_zero_cut row_zero_lag early_release resume_phase edge_join
-      edge_reset_pair edge_reset_trio stray_unknown stray_index"
+      edge_reset_pair edge_reset_trio stray_unknown stray_index held_record_west held_record_east
+      held_record_slack held_record_trio"
 echo $runs | tr ' ' '\n' | xargs -P 2 -I NAME sh -c '
   timeout "$1" "$0/obj/bench" +case=NAME > "$0/NAME.log" 2>&1
   echo $? > "$0/NAME.status"
