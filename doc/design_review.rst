@@ -330,7 +330,8 @@ Findings of the review of the halo restart rules
 Six cases that the specification allowed made abutted instances stop, or use a neighbour's pixel of another frame,
 after a lone core reset or an edge-to-halo change (R1 to R6). The restart rules were rewritten (the document titled
 "Interface", section Restart of a neighbour) and reviewed again by working concrete cases through the new text and
-its RTL, with a two-instance simulation of the front end (R7 to R9).
+its RTL, with a two-instance simulation of the front end (R7 to R9). One case of the cause of R2 remained in release
+2.1 and stopped the pair in a simulation of two and of three instances (R10).
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +400,13 @@ its RTL, with a two-instance simulation of the front end (R7 to R9).
      - minor
      - A held pairing record is dropped when a restart word is offered.
      - bench case ``halo_delay`` (sixth frame): passes
+   * - R10
+     - A lone reset of B just after a neighbour not yet in frame F has taken B's row-0 record of F: the neighbour
+       holds the record in the normal state and takes B's restart word only at its own row 0 end of F, while B's
+       pixel (0, 0) waits for that word, so the pair stops, or B's F pairs with the neighbour's F+1.
+     - serious
+     - A held row-0 record is dropped when a restart word is offered, in every state outside tracking, and pixel
+       (0, 0) after a core reset no longer waits for the restart word.
+     - ``tests/restart`` runs ``held_record_west``, ``held_record_east``, ``held_record_slack`` and
+       ``held_record_trio``, and the check that ``pixel_in_ready`` rises at the fourth edge after every release:
+       fail on the former RTL, pass

@@ -155,6 +155,13 @@ met every target but the agreement of the timing models with flat timing on one 
 placement had put 1,408 um from its pin. The ECO stage now gives every halo and ring input whose first load lies more
 than 100 um from its pin a buffer beside the pin, and the rebuild of commit c334993 (run full_20) is release 2.1.
 
+One case of the cause of design review R2 remained in release 2.1 (R10). A neighbour that had taken the reset
+instance's row-0 record of a frame before starting that frame held it in the normal state, and took the restart word
+only at its own row 0 end, while the reset instance's pixel (0, 0) waited for that word. A held row-0 record is now
+dropped when a restart word is offered, and pixel (0, 0) after a core reset no longer waits for the restart word
+(commit 1be18b0). The design was rebuilt from synthesis with the change (run full_21), and that pass is release
+2.2.
+
 Front-end unit sizes
 --------------------
 

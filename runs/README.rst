@@ -354,3 +354,12 @@ before the clock tree is built.
      - none
      - 0 (sign-off DRC, main rules, density not checked)
      - 1,035,186 (60.3%)
+   * - `full_21 <full_21.rst>`_
+     - 1be18b0 (a held row-0 record dropped at a restart word, pixel (0, 0) free after a core reset)
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, every own check passes; release 2.2
+     - +0.031 (sign-off); -0.109 before the ECO stage
+     - 0 (sign-off); -0.441 before the ECO stage
+     - +0.045 (sign-off)
+     - none
+     - 0 (sign-off DRC, main rules, density not checked)
+     - 1,038,680 (60.5%)
