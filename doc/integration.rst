@@ -8,11 +8,11 @@ the instances from the hand-off views alone. It drives each instance's pixel lin
 results on the north edge and supplies the clocks, resets, test control and power. Ports, registers and link
 formats are specified in the document titled "Interface".
 
-Figures are named by the run that measured them. Run full_20 (release 2.1, commit c334993) took the RTL to the
+Figures are named by the run that measured them. Run full_21 (release 2.2, commit 1be18b0) took the RTL to the
 GDS and through the ECO stage, the whole sign-off, the clock tree measurement and the views with one
-``make signoff`` from a clean checkout (see Sign-off status). These notes describe release 2.1, the signed-off
-hand-off. Release 2.0 (commit 88b35d6, run full_18) and release 1.2 (commit 78c4cf8, run full_15) differ from it as
-listed at the end of Sign-off status.
+``make signoff`` from a clean checkout (see Sign-off status). These notes describe release 2.2, the signed-off
+hand-off. Release 2.1 (commit c334993, run full_20), release 2.0 (commit 88b35d6, run full_18) and release 1.2
+(commit 78c4cf8, run full_15) differ from it as listed at the end of Sign-off status.
 
 Views
 -----
@@ -69,30 +69,30 @@ to the outer pins.
 The timing models are checked against the routed design in two ways, both run by ``make signoff``. Two instances
 abutted west to east, with both clock pins driven from one ideal source, are timed once with the models and once
 flat with both routed netlists and parasitics (``scripts/views/two_instance.sh``). Over the 67 boundary paths of
-run full_20 the models read at most 3.3 ps less setup slack than flat timing (``ring_in_data[5]`` of the east
-instance, slow corner) and at most 2.7 ps more hold slack, against a limit of 50 ps, and at most 1.9 and 3.0 ps at
-the typical corner and 0.9 and 1.6 ps at the fast corner. Every halo and ring input whose first load lies more than
+run full_21 the models read at most 3.2 ps less setup slack than flat timing (``ring_in_data[1]`` of the east
+instance, slow corner) and at most 2.4 ps more hold slack, against a limit of 50 ps, and at most 1.7 and 2.0 ps at
+the typical corner and 0.9 and 1.2 ps at the fast corner. Every halo and ring input whose first load lies more than
 100 um from its pin has a buffer beside the pin, so that the pin's load and the models' input checks do not depend on
-the wire behind it. The worst boundary slack is 3.703 ns for setup and 0.992 ns for hold at the slow corner with the
-models, and 0.371 ns for hold at the fast corner. The models' insertion delay from ``clk`` to the registers and
-memories equals the routed figure to 0.1 ps at every corner, and that from ``ring_clk`` to 1.0 ps
+the wire behind it. The worst boundary slack is 3.510 ns for setup and 1.078 ns for hold at the slow corner with the
+models, and 0.399 ns for hold at the fast corner. The models' insertion delay from ``clk`` to the registers and
+memories equals the routed figure to 0.1 ps at every corner, and that from ``ring_clk`` to 1.4 ps
 (``scripts/views/insertion.sh``).
 
-.. list-table:: Insertion delay from the ``clk`` pin in the models, run full_20 (ns)
+.. list-table:: Insertion delay from the ``clk`` pin in the models, run full_21 (ns)
    :header-rows: 1
 
    * - Corner
      - Earliest sink
      - Latest sink
    * - slow, 1.08 V, 125 C
-     - 1.398
-     - 2.085
+     - 1.415
+     - 2.050
    * - typical, 1.20 V, 25 C
-     - 0.914
-     - 1.382
+     - 0.911
+     - 1.317
    * - fast, 1.32 V, -40 C
-     - 0.637
-     - 0.977
+     - 0.636
+     - 0.924
 
 These figures include the 5% derates and start at the pin. The arrival tables under Clock tree give late arrivals
 with the 5% late derate, from the driver that the constraints put ahead of the pin (``sg13g2_buf_4``), so their
@@ -119,7 +119,7 @@ ring output                        east   Metal3  2.52         899.64 to 919.8  
 
 Offsets are measured along the edge from the south-west corner to the centre of the pin, and every pin is 0.3 um
 wide and 0.8 um deep. ``clk`` is at 919.2 um, the middle of the south edge. The full table of pins and supply shapes
-is the document titled "Pin order", generated from the final database of run full_20. The halo and ring pins keep
+is the document titled "Pin order", generated from the final database of run full_21. The halo and ring pins keep
 the offsets of release 1.2. The south and north pins keep their order and pitch and moved 40.8 um west with the
 middle of the narrower edge.
 
@@ -185,7 +185,7 @@ sink whose registers see the edge one block insertion delay later, so the chip b
 block's mean arrival and not against the pin. The specification limits the block's insertion delay to 2.7 ns and
 its skew to 0.6 ns at each corner.
 
-.. list-table:: ``clk`` arrival at the block's sinks (ns), run full_20
+.. list-table:: ``clk`` arrival at the block's sinks (ns), run full_21
    :header-rows: 1
 
    * - Corner
@@ -194,22 +194,22 @@ its skew to 0.6 ns at each corner.
      - Latest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 1.834
-     - 2.057
-     - 2.373
-     - 0.539
+     - 1.867
+     - 2.067
+     - 2.344
+     - 0.477
    * - typical, 1.20 V, 25 C
-     - 1.168
-     - 1.310
-     - 1.539
-     - 0.371
+     - 1.175
+     - 1.317
+     - 1.479
+     - 0.304
    * - fast, 1.32 V, -40 C
-     - 0.788
-     - 0.887
-     - 1.062
-     - 0.274
+     - 0.793
+     - 0.893
+     - 1.014
+     - 0.221
 
-The figures were measured by ``scripts/clock_tree.sh`` on the final database of run full_20 with the sign-off
+The figures were measured by ``scripts/clock_tree.sh`` on the final database of run full_21 with the sign-off
 command's parasitics of each corner (maximum RC at the slow corner, minimum at the fast corner), over 7,213 sinks
 including the four memory clock pins. These parasitics are the parasitics view, so the chip's timing with the
 netlist and parasitics views sees the same arrivals, and the constraints views count the port budgets from the
@@ -219,7 +219,7 @@ mean.
 the ring clock multiplexer. The chip balances the four ``ring_clk`` pins in the same way, because the abutted ring
 paths are timed on it.
 
-.. list-table:: ``ring_clk`` arrival at the block's sinks (ns), run full_20
+.. list-table:: ``ring_clk`` arrival at the block's sinks (ns), run full_21
    :header-rows: 1
 
    * - Corner
@@ -228,20 +228,20 @@ paths are timed on it.
      - Latest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 1.123
-     - 1.139
-     - 1.219
-     - 0.096
+     - 1.170
+     - 1.193
+     - 1.275
+     - 0.105
    * - typical, 1.20 V, 25 C
-     - 0.709
-     - 0.719
-     - 0.777
-     - 0.069
+     - 0.733
+     - 0.749
+     - 0.805
+     - 0.072
    * - fast, 1.32 V, -40 C
-     - 0.469
-     - 0.477
-     - 0.521
-     - 0.052
+     - 0.482
+     - 0.493
+     - 0.533
+     - 0.051
 
 These were measured on the same database and parasitics as the ``clk`` table, over 84 sinks.
 
@@ -270,14 +270,14 @@ straps therefore run east to west across the array and are joined to each stripe
 
 The static drop of 3% per rail is shared. The block's limit is 2.0% from its TopMetal1 pins to the cells
 (24 mV at 1.2 V), and the chip's grid may drop at most 1.0% (12 mV at 1.2 V) from its supply to those pins. The
-sign-off run of full_20 measured 0.09% (1.08 mV) on ``VDD`` and 0.06% (0.72 mV) on ``VSS``, static, with ideal
-supplies at the pins and the activity of the sustained workload. The same run gave 47.39 mW for one instance at the
+sign-off run of full_21 measured 0.06% (0.74 mV) on ``VDD`` and 0.07% (0.78 mV) on ``VSS``, static, with ideal
+supplies at the pins and the activity of the sustained workload. The same run gave 47.63 mW for one instance at the
 typical corner on that workload, glitch power left out, which is about 40 mA at 1.2 V.
 
 Scan and test control
 ---------------------
 
-All 7,293 scan flops of the block (run full_20) are stitched by location after placement into eight chains, and
+All 7,293 scan flops of the block (run full_21) are stitched by location after placement into eight chains, and
 every chain ends on a ``clk`` register that is no synchroniser's first stage. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The order of the flops in each chain is the one in the netlist view. The order of
 the scan ports on the south edge is kept from one release to the next, because the chip's test wiring follows it.
@@ -289,7 +289,7 @@ chain    input            output            input (um)     output (um)     flops
 7        ``scan_in[7]``   ``scan_out[7]``   655.2          1,192.8         909
 =======  ===============  ================  =============  ==============  ======
 
-The chain lengths are those of the scan shift simulation of run full_20, which shifted all eight chains at 40 ns
+The chain lengths are those of the scan shift simulation of run full_21, which shifted all eight chains at 40 ns
 without a mismatch. The chains are shifted on ``clk`` at 25 MHz (40 ns), so one load of the longest chain takes
 912 cycles, about 36.5 us.
 
@@ -461,18 +461,25 @@ chip must balance the four instances' mean arrivals of both clocks as closely as
 Sign-off status
 ---------------
 
-Release 2.1 is signed off. Run full_20 (commit c334993) gives SIGNOFF PASS with setup +0.104 ns at the slow corner,
-hold +0.041 ns at the fast corner, clock pin slew at most 132.9 ps at the typical corner and ``clk`` skew 0.539 ns at
+Release 2.2 is signed off. Run full_21 (commit 1be18b0) gives SIGNOFF PASS with setup +0.031 ns at the slow corner,
+hold +0.045 ns at the fast corner, clock pin slew at most 113.4 ps at the typical corner and ``clk`` skew 0.477 ns at
 the slow corner, and every check of the project's own passes on the same database. The hold figure is in ``shift``,
-on paths from the ring registers into the configuration, and ``func`` hold is +0.077 ns.
+from ``scan_in[0]`` into a register's scan data pin, and ``func`` hold is +0.046 ns.
 
-Release 2.0 (commit 88b35d6, run full_18) was signed off before it and has the same outline, pins, pixel rate and
-configuration. For the chip it differs in its halo receiver, which follows the earlier restart rules. After a lone
-core reset of one instance or an edge-to-halo change, abutted instances of release 2.0 can stop, or use a
+Release 2.1 (commit c334993, run full_20) was signed off before it and has the same outline, pins, pixel rate,
+configuration and readout rule. For the chip it differs in one case of its halo receiver (design review R10). When
+an instance is reset alone after its pixel (0, 0) of a frame, and a neighbour that has not yet taken its own pixel
+(0, 0) of that frame has already taken the instance's row-0 record, the two instances stop. An array built from
+release 2.1 should not reset an instance alone between its own pixel (0, 0) of a frame and the last neighbour's pixel
+(0, 0) of that frame. Its ``clk`` insertion delay was 1.834 to 2.373 ns at the slow corner.
+
+Release 2.0 (commit 88b35d6, run full_18) was signed off before release 2.1 and has the same outline, pins, pixel
+rate and configuration. For the chip it differs in its halo receiver, which follows the earlier restart rules. After
+a lone core reset of one instance or an edge-to-halo change, abutted instances of release 2.0 can stop, or use a
 neighbour's pixel of another frame without a flag, in the six cases of the design review's findings R1 to R6, and a
 word that does not continue a record ends it. Its readout rule after a lone reset differs too. An array built from
-release 2.0 should resume a reset instance only by resetting all instances together. Its ``clk`` insertion delay
-was 1.818 to 2.373 ns at the slow corner.
+release 2.0 should resume a reset instance only by resetting all instances together. Its ``clk`` insertion delay was
+1.818 to 2.373 ns at the slow corner.
 
 Release 1.2 (commit 78c4cf8, run full_15) was signed off before release 2.0. For the chip it differs from release
 2.0 in its outline, 1,920 x 1,280 um, so four abutted instances span 7,680 um, in its pixel rate, one pixel every four
@@ -498,17 +505,17 @@ The sign-off leaves these items out or estimates them, and the chip team should 
    * - DRC
      - the sign-off ran the kit's main rules; the extra rules passed on the same GDS in a run of ``drc`` alone after
        it; density was not checked
-     - full_20
+     - full_21
    * - memories
      - DRC and LVS treat the four memories as black boxes, and the kit's memory views are taken as they are
-     - full_20
+     - full_21
    * - power
-     - the activity comes from a simulation without cell delays, so glitch power is left out of the 47.39 mW
-     - full_20
+     - the activity comes from a simulation without cell delays, so glitch power is left out of the 47.63 mW
+     - full_21
    * - registers against the RTL
-     - 251 of 23,128 compare points of the ``rtl`` check rest on 20,000 random cycles, not on a proof
-     - full_20
+     - 248 of 23,128 compare points of the ``rtl`` check rest on 20,000 random cycles, not on a proof
+     - full_21
    * - parasitics
      - the kit's extraction rules are nominal, and the corners' maximum and minimum RC are its capacitance times 1.12
        and 0.88
-     - full_20
+     - full_21
